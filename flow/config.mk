@@ -1,0 +1,47 @@
+export DESIGN_NAME = pim_canceller
+export DESIGN_NICKNAME = pim_canceller
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(FLOW_DIR)/constraints/pim_canceller.sdc
+
+# libraries
+MACROS = fakeram_256x128 fakeram7_2048x39
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 154.818 214.92
+export CORE_AREA = 2.16 2.16 152.658 212.76
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/bitslice.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

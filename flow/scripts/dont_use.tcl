@@ -1,0 +1,1 @@
+set_dont_use $::env(DONT_USE_CELLS)
