@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utilization_pct,note
+r01,2026-12-20,e9e5a40+,synthesis,,,,,,45514,6595.5,,RTL before the datapath stage split; TAPS kept at 4
+r02,2026-12-20,e9e5a40+,global placement,,,,,,,,,stopped by GPL-0301: slice regions took the rows of all other cells
+r03,2026-12-20,e9e5a40+,placement,22.0,0.0,13.7,0.100,,50567,7642.1,55.1,without slice regions; first outline; post-placement repair moved 2060 flops to RVT and SLVT
+r04,2026-12-20,e9e5a40+,placement,24.4,0.0,13.1,0.100,,50238,7745.6,55.4,as r03 with the cell bar in every repair; all flops LVT; netlist older than the RTL so the equivalence check failed
+r05,2026-12-20,e9e5a40+,synthesis,,,,,,47516,6889.4,,complete RTL with the datapath stage split; decides TAPS and the outline
+r06,2026-12-20,e9e5a40+,placement,18.2,0.0,10.1,0.100,,50728,7835.6,55.7,complete RTL (47516 cells synthesized) in the first outline; proved equivalent
+r07,2026-12-20,e9e5a40+,placement,21.7,0.0,15.1,0.100,,50801,7824.7,54.9,outline derived from the complete RTL; without slice regions; proved equivalent
+r08,2026-12-20,e9e5a40+,placement,26.5,0.0,15.1,0.097,,51727,7911.3,55.2,with the slice regions (3408 flops in 120 regions; none misplaced); floorplan check passed; proved equivalent
+r09,2026-12-20,e9e5a40+,placement,27.2,0.0,14.8,0.098,,51743,7896.3,55.1,later RTL (47726 cells synthesized); slice regions; floorplan and slice checks passed; proved equivalent
+r10,2026-12-20,e9e5a40+,placement,23.3,0.0,13.5,0.098,,52231,7933.4,55.3,trial: 10% late derate in synthesis only; 546 more cells and 3.9 ps less slack than r09; not adopted
