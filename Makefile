@@ -1,0 +1,67 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG := signoff/pim_canceller.toml
+SIGNOFF_OUT := $(ROOT)/build/signoff
+SIGNOFF_CORES ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+LAYOUT := $(ROOT)/build/pim_canceller/layout
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+.DEFAULT_GOAL := help
+
+include tools/sim.mk
+include tools/flow.mk
+
+.PHONY: help
+help:
+	@echo "model-test cases cases-check sim xcheck taps-sweep bench"
+	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
+	@echo "ci signoff"
+
+# model and cases
+.PHONY: model-test cases cases-check
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	$(PYTHON) model/gen_cases.py
+	diff -r build/cases-check/committed tests/cases
+
+# simulation
+.PHONY: sim xcheck taps-sweep
+sim: sim-bench
+
+xcheck: sim-xcheck
+
+taps-sweep:
+	scripts/taps_sweep.sh $(ROOT)/build/taps_sweep
+
+# sign-off groups while working
+.PHONY: bench mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
+
+# checks on the placed design
+.PHONY: early check-floorplan check-slices
+early: $(LAYOUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+check-floorplan: $(LAYOUT)/place.def
+	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-slices: $(LAYOUT)/place.def
+	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
+
+# continuous integration
+.PHONY: ci
+ci:
+	.ci/run
