@@ -62,8 +62,8 @@ module pim_ahb_slave #(
     assign resp_pop = (state == STATE_READ_WAIT) & ~resp_empty & ~peer_rst;
 
     // transfer state
-    // A transfer seen while the own reset is still asserted (the first cycles after hresetn is
-    // released) gets an ERROR response, because the command fifo cannot take it yet.
+    // a transfer sampled while rst is still high (two cycles after hresetn is released) gets
+    // ERROR, because the command fifo cannot take it yet
     always @(posedge hclk) begin
         if (hreadyout & transfer & (reject | rst)) begin
             state <= STATE_ERROR;

@@ -51,7 +51,7 @@ module pim_async_fifo #(
 
     // write side
     wire wr_reset = wr_rst | wr_peer_rst;
-    wire wr_accept = wr_en & ~wr_full & ~wr_reset;
+    wire wr_accept = wr_en & ~wr_full;
     wire [ADDR_WIDTH:0] wr_bin_next = wr_accept ? wr_bin + ONE : wr_bin;
     wire [ADDR_WIDTH:0] wr_used_next = wr_bin_next - rd_bin_sync;
 
@@ -83,7 +83,7 @@ module pim_async_fifo #(
 
     // read side
     wire rd_reset = rd_rst | rd_peer_rst;
-    wire rd_accept = rd_en & ~rd_empty & ~rd_reset;
+    wire rd_accept = rd_en & ~rd_empty;
     wire [ADDR_WIDTH:0] rd_bin_next = rd_accept ? rd_bin + ONE : rd_bin;
     wire [ADDR_WIDTH:0] rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 

@@ -149,7 +149,7 @@ module pim_canceller #(
 
     pim_async_fifo #(
         .WIDTH      (32),
-        .ADDR_WIDTH (3)
+        .ADDR_WIDTH (1)
     ) u_response_fifo (
         .wr_clk         (clk),
         .wr_rst         (rst_clk),
@@ -215,7 +215,6 @@ module pim_canceller #(
     ) u_registers (
         .clk                  (clk),
         .rst                  (rst_clk),
-        .peer_rst             (peer_rst_clk),
         .cmd_empty            (cmd_empty),
         .cmd_data             (cmd_read_data),
         .cmd_pop              (cmd_pop),

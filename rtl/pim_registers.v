@@ -3,7 +3,6 @@ module pim_registers #(
 ) (
     input  wire        clk,
     input  wire        rst,
-    input  wire        peer_rst,
 
     input  wire        cmd_empty,
     input  wire [46:0] cmd_data,
@@ -32,22 +31,22 @@ module pim_registers #(
     input  wire        ev_align_lost,
 
     output reg         coef_rd_req,
-    output reg  [1:0]  coef_rd_branch,
-    output reg  [3:0]  coef_rd_index,
+    output wire [1:0]  coef_rd_branch,
+    output wire [3:0]  coef_rd_index,
     input  wire        coef_rd_valid,
     input  wire [17:0] coef_rd_i,
     input  wire [17:0] coef_rd_q,
 
     output reg         pb_wr_req,
-    output reg         pb_wr_buf,
-    output reg  [10:0] pb_wr_addr,
-    output reg  [31:0] pb_wr_data,
+    output wire        pb_wr_buf,
+    output wire [10:0] pb_wr_addr,
+    output wire [31:0] pb_wr_data,
     input  wire        pb_wr_ack,
 
     output reg         ref_wr_req,
-    output reg         ref_wr_buf,
-    output reg         ref_wr_ready,
-    output reg  [15:0] ref_wr_number,
+    output wire        ref_wr_buf,
+    output wire        ref_wr_ready,
+    output wire [15:0] ref_wr_number,
     output reg  [6:0]  ecc_mask,
 
     input  wire [1:0]  ref_ready,
@@ -81,7 +80,7 @@ module pim_registers #(
 
     reg        busy;
     reg [13:0] command_addr;
-    reg [11:0] command_data;
+    reg [31:0] command_data;
     reg        register_write;
     reg        register_read;
     reg        coef_wait;
@@ -89,7 +88,8 @@ module pim_registers #(
     reg [31:0] response_value;
     reg [8:0]  status;
     reg [8:0]  irq_en;
-    reg [31:0] coef_q;
+    reg [17:0] coef_q;
+    reg [31:0] read_value;
 
     // command decode at the fifo head
     wire        head_write = cmd_data[46];
@@ -99,7 +99,7 @@ module pim_registers #(
     wire        head_ref = (head_addr[13:1] == 13'd4);
     wire        head_coef = (head_addr[13:6] == 8'd1);
 
-    assign cmd_pop = ~busy & ~cmd_empty & ~peer_rst;
+    assign cmd_pop = ~busy & ~cmd_empty;
 
     wire command_done = register_write | (pb_wr_req & pb_wr_ack) | (response_valid & ~resp_full);
 
@@ -138,50 +138,25 @@ module pim_registers #(
         end
     end
 
-    // command fields
+    // command fields, which also carry the request fields to the core and the pilot buffer
     always @(posedge clk) begin
         if (rst) begin
             command_addr <= 14'd0;
-            command_data <= 12'd0;
+            command_data <= 32'd0;
         end else if (cmd_pop) begin
             command_addr <= head_addr;
-            command_data <= head_data[11:0];
+            command_data <= head_data;
         end
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            coef_rd_branch <= 2'd0;
-            coef_rd_index <= 4'd0;
-        end else if (cmd_pop & head_coef) begin
-            coef_rd_branch <= head_addr[5:4];
-            coef_rd_index <= head_addr[3:0];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pb_wr_buf <= 1'b0;
-            pb_wr_addr <= 11'd0;
-            pb_wr_data <= 32'd0;
-        end else if (cmd_pop & head_write & head_refbuf) begin
-            pb_wr_buf <= head_addr[12];
-            pb_wr_addr <= head_addr[10:0];
-            pb_wr_data <= head_data;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            ref_wr_buf <= 1'b0;
-            ref_wr_ready <= 1'b0;
-            ref_wr_number <= 16'd0;
-        end else if (cmd_pop & head_write & head_ref) begin
-            ref_wr_buf <= head_addr[0];
-            ref_wr_ready <= head_data[31];
-            ref_wr_number <= head_data[15:0];
-        end
-    end
+    assign coef_rd_branch = command_addr[5:4];
+    assign coef_rd_index = command_addr[3:0];
+    assign pb_wr_buf = command_addr[12];
+    assign pb_wr_addr = command_addr[10:0];
+    assign pb_wr_data = command_data;
+    assign ref_wr_buf = command_addr[0];
+    assign ref_wr_ready = command_data[31];
+    assign ref_wr_number = command_data[15:0];
 
     // register writes
     wire in_registers = (command_addr[13:4] == 10'd0);
@@ -273,8 +248,6 @@ module pim_registers #(
     end
 
     // read data
-    reg [31:0] read_value;
-
     always @(*) begin
         read_value = 32'd0;
         if (in_registers) begin
@@ -290,7 +263,7 @@ module pim_registers #(
                 ADDR_REF0: read_value = {ref_ready[0], 15'd0, ref_number0};
                 ADDR_REF1: read_value = {ref_ready[1], 15'd0, ref_number1};
                 ADDR_REF_STATE: read_value = {dmrs_count, 15'd0, ref_active};
-                ADDR_COEF_Q: read_value = coef_q;
+                ADDR_COEF_Q: read_value = {{14{coef_q[17]}}, coef_q};
                 default: read_value = 32'd0;
             endcase
         end
@@ -301,34 +274,20 @@ module pim_registers #(
         if (rst) begin
             response_valid <= 1'b0;
             response_value <= 32'd0;
-            coef_q <= 32'd0;
+            coef_q <= 18'd0;
         end else if (register_read) begin
             response_valid <= 1'b1;
             response_value <= read_value;
         end else if (coef_wait & coef_rd_valid) begin
             response_valid <= 1'b1;
             response_value <= {{14{coef_rd_i[17]}}, coef_rd_i};
-            coef_q <= {{14{coef_rd_q[17]}}, coef_rd_q};
+            coef_q <= coef_rd_q;
         end else if (~resp_full) begin
             response_valid <= 1'b0;
         end
     end
 
-    // A read that was in progress while the hclk side was in reset belongs to a transfer that is gone.
-    // Its response is dropped, because the response fifo may already be out of reset again.
-    reg response_drop;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            response_drop <= 1'b0;
-        end else if (cmd_pop) begin
-            response_drop <= 1'b0;
-        end else if (peer_rst) begin
-            response_drop <= 1'b1;
-        end
-    end
-
-    assign resp_push = response_valid & ~response_drop;
+    assign resp_push = response_valid;
     assign resp_data = response_value;
 
 endmodule
