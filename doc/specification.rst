@@ -1,0 +1,961 @@
+PIM canceller specification
+===========================
+
+The PIM canceller (``pim_canceller``) removes uplink passive intermodulation from the four receive branches of a 4T4R FDD radio unit.
+It sits between the receive DFE and the FFT.
+For each receive sample it forms an estimate of the PIM from the delayed transmit samples of the same branch and subtracts it.
+During DMRS symbols the block also removes the known pilot, filtered by a channel estimate of the branch, from the error, and adapts the PIM and channel coefficients together, so that adaptation runs during live traffic.
+
+The block is a flat ASAP7 hard macro of about 49,000 cells and four SRAMs, built for 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C).
+The level, the top module and the sign-off configuration share the name ``pim_canceller``.
+There are no hardened partitions, because a partition would add abstract views, flat timing and a split IR budget without a gain in timing or run time.
+
+The ports, the register map and the outcome of requests that meet on one resource are given in the PIM canceller interface.
+
+
+Function and data flow
+----------------------
+
+A beat carries one sample time of all four branches.
+Branch *b* occupies bits 32b+31 to 32b, with I in bits 32b+15 to 32b and Q in bits 32b+31 to 32b+16.
+The transmit, receive and output streams use the same layout.
+
+Transmit beats are registered at the input, numbered, and written into the alignment buffer.
+For each receive beat the alignment buffer returns the transmit beat that lies ``tx_delay`` beats behind it.
+The basis generator forms the third-order and fifth-order PIM terms of each branch from that transmit sample, and the tap histories keep the newest terms of each branch beside the newest samples of the DMRS reference.
+The MAC columns multiply the coefficients of a branch by its taps and form the PIM estimate and the pilot term.
+The output stage subtracts the narrowed PIM estimate from the receive sample, sends the result to the FFT and forms the error.
+The update columns then adapt the coefficients of the branch from the error and the same taps.
+The host writes the reference of each DMRS symbol into the pilot buffer over AHB-Lite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Function
+   * - TX input
+     - ``pim_tx_input``
+     - Two-entry input buffer of the transmit stream.
+   * - alignment buffer
+     - ``pim_align_buffer``
+     - Two 256x128 SRAMs used as one circular buffer of 512 beats. Numbers the transmit and receive beats, applies the availability and overwrite rules and counts the lead.
+   * - basis generator
+     - ``pim_basis``
+     - Forms x·\|x\|² and x·\|x\|⁴ of one branch every four cycles, with a gain shift for each order.
+   * - tap history
+     - ``pim_tap_history``
+     - Per branch, TAPS+1 ages of each PIM term. Shared by all branches, five ages of the DMRS reference.
+   * - coefficient bank
+     - ``pim_coefficient_bank``
+     - Per branch, 2·TAPS PIM coefficients and four channel coefficients, complex and 18-bit, in flops.
+   * - MAC columns
+     - ``pim_mac_column``
+     - COLUMNS complex multiply-accumulate columns, 18x16 into 40-bit accumulators, shared by the branches.
+   * - canceller output
+     - ``pim_output``
+     - Narrows the PIM estimate, subtracts it from the receive sample, forms the error and assembles the output beat in a two-entry output buffer.
+   * - update columns
+     - ``pim_update_column``
+     - COLUMNS columns that form e·conj(x), shift by the step of the term, narrow and add into the coefficient.
+   * - sequencer
+     - ``pim_sequencer``
+     - The beat schedule, receive acceptance, symbol tracking, the shadow configuration and the reference index.
+   * - RX input
+     - ``pim_rx_input``
+     - Two-entry input buffer of the receive stream with its TUSER and TLAST.
+   * - pilot buffer
+     - ``pim_pilot_buffer``
+     - Two 2048x39 SRAMs as ping-pong reference buffers, with SECDED encoding on write and correction on read.
+   * - host interface
+     - ``pim_ahb_slave``, ``pim_async_fifo``, ``pim_registers``
+     - AHB-Lite slave on ``hclk``, command and response FIFOs into the ``clk`` domain, and the register file.
+   * - wrappers
+     - ``pim_sram_256x128``, ``pim_sram_2048x39``, ``pim_clock_gate``, ``pim_sync``, ``pim_reset_sync``
+     - The SRAMs, clock gates and synchronizers are instantiated through these.
+
+TAPS is the number of memory taps of each PIM term.
+It is a parameter of the top module, planned at 4 and legal from 3 to 6, and it is set once from the first synthesis.
+The channel estimate always has four taps, and a branch has NCOEF = 2·TAPS+4 coefficients.
+The number of MAC columns, and of update columns, is COLUMNS = ceil(TAPS/2)+1.
+
+
+Beat schedule
+-------------
+
+A beat takes 16 cycles, as four slots of four cycles, one slot for each branch in the order 0 to 3.
+In cycle *k* of the slot of branch *b*, column *c* multiplies the coefficient of branch *b* held in slot *k* of column *c* by its tap.
+All four branches of a beat therefore pass through the MAC columns in 16 cycles, and the next beat can start in the cycle after.
+
+The MAC column has four stages: operand select, two multiply stages, and accumulate.
+The update column has four stages: operand select, multiply, shift with rounding and saturation, and add with saturation into the coefficient flop.
+The update reads the coefficient in its third stage, which gives the same value as a read in the first, because no write to that coefficient lies between them.
+The step shift is chosen for each slot, since a column can hold coefficients of two terms.
+
+The cycles below count from the first cycle of the slot of a branch, for the coefficient in slot *k* (0 to 3) of its column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle
+   * - MAC operand select (coefficient and tap read)
+     - k
+   * - MAC multiply, first and second stage
+     - k+1, k+2
+   * - accumulate
+     - k+3
+   * - last product of the branch accumulated
+     - 6
+   * - PIM sum and pilot sum formed
+     - 7
+   * - PIM estimate narrowed, subtracted from the receive sample, output narrowed
+     - 8
+   * - error formed and narrowed
+     - 9
+   * - update operand select (tap and error read)
+     - 10+k
+   * - update multiply
+     - 11+k
+   * - update shift, rounding and saturation, coefficient read
+     - 12+k
+   * - add with saturation, write-back at the end of the cycle
+     - 13+k
+   * - next MAC read of the same coefficient
+     - 16+k
+
+The update of branch *b* therefore runs while the MAC columns already read the next beat for the earlier branches.
+Seen from the start of a beat, branch *b* reads its coefficients at cycles 4b to 4b+3 and writes them back at the end of cycles 4b+13 to 4b+16.
+
+Each tap history shifts once a beat, before the first MAC read of the beat that uses it.
+The basis history of a branch shifts when the basis generator delivers the new terms of that branch, and the shared DMRS history shifts before the first MAC read of the beat.
+The MAC reads ages 0 to TAPS-1 of the basis histories and ages 0 to 3 of the DMRS history.
+An update read must use the same sample as the MAC read of the same coefficient, and it therefore adds to the age the number of shifts of that history since that MAC read.
+This offset is 0 or 1 and is decided for each read cycle, not once for an update.
+For example, with back-to-back beats the DMRS history shifts between cycles 15 and 16 of the beat.
+The update of branch 0 then reads it at cycles 10 to 13 with an offset of 0, branch 1 at cycles 14 to 17 with 0 for the first two reads and 1 for the last two, and branches 2 and 3 at cycles 18 to 25 with 1.
+A gap of one or more cycles between beats moves the boundary, and the offset follows it.
+The basis history of a branch shifts at the end of the cycle before the slot of that branch, at least two cycles after the last update read of the branch in the previous beat, so in this schedule only the DMRS history is ever read with an offset of 1.
+An update read is at most one shift behind, because a history shifts at most once in 16 cycles and the update read of a coefficient follows its MAC read by ten cycles.
+The histories hold TAPS+1 ages of each PIM term and five ages of the DMRS reference for this reason.
+
+
+Update loop
+-----------
+
+An update must take effect on the next sample of the same branch.
+The next MAC read of a coefficient is 16 cycles after the previous one, so the read of a coefficient by the MAC and its write-back must lie within 16 cycles.
+In the schedule above the write-back ends with cycle 13+k, 14 cycles after the MAC read at *k*, which leaves two spare cycles before the read at 16+k.
+No stage may be added to this loop unless another is removed.
+
+When beats are not back to back the next read comes later and the loop has more margin.
+The result of the pipelined loop is identical to a sequential model that, for each beat and each branch in turn, forms the estimate, the output and the error, and then updates all coefficients of that branch.
+
+
+Pipeline
+--------
+
+The sequencer starts the schedule of a receive beat in cycle S, when the beat is at the head of the RX input buffer, 16 cycles or more have passed since the previous start, and fewer than three beats are between their start and their transfer at the output.
+The table gives the later steps of that beat, counted from S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle
+   * - alignment buffer read requested
+     - S+1
+   * - transmit beat returned (two-cycle read), basis generator started
+     - S+3
+   * - reference sample read from the pilot SRAM
+     - S+10
+   * - DMRS history shifted (at the end of the cycle)
+     - S+11
+   * - basis terms of branch *b* delivered, its history shifted (eight stages)
+     - S+11+4b
+   * - slot of branch *b* starts (MAC read of slot 0)
+     - S+12+4b
+   * - output sample of branch *b* formed
+     - S+20+4b
+   * - last update write-back of branch *b*
+     - end of S+28+4b
+   * - output beat valid at the port
+     - S+34
+
+With the pipeline idle, S is the cycle after the receive beat is transferred, and the output beat is valid 34 cycles after the receive beat was transferred.
+Three beats in flight cover the 34 cycles at one start each 16 cycles, and the two-entry output buffer takes the beats that the FFT holds back.
+
+
+Coefficient placement
+---------------------
+
+Coefficient *j* of a branch is numbered as follows: *j* = 0 to TAPS-1 are the third-order coefficients for ages 0 to TAPS-1, *j* = TAPS to 2·TAPS-1 the fifth-order coefficients for ages 0 to TAPS-1, and *j* = 2·TAPS to 2·TAPS+3 the channel coefficients for taps 0 to 3.
+The same index is used by the host read-back.
+
+PIM coefficient *j* sits in column floor(j/4), slot j mod 4.
+Slots past 2·TAPS in the PIM columns hold a constant zero and have no flops.
+Channel tap *k* always sits in the last column, slot *k*.
+The PIM and pilot sums therefore keep separate accumulators at any TAPS.
+
+In the table, T3 and T5 name the third-order and fifth-order coefficients with their age, H the channel taps and 0 a zero slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 20 20 20 18
+
+   * - TAPS
+     - COLUMNS
+     - Column 0, slots 0 to 3
+     - Column 1
+     - Column 2
+     - Column 3
+   * - 3
+     - 3
+     - T3.0 T3.1 T3.2 T5.0
+     - T5.1 T5.2 0 0
+     - H0 H1 H2 H3
+     -
+   * - 4
+     - 3
+     - T3.0 T3.1 T3.2 T3.3
+     - T5.0 T5.1 T5.2 T5.3
+     - H0 H1 H2 H3
+     -
+   * - 5
+     - 4
+     - T3.0 T3.1 T3.2 T3.3
+     - T3.4 T5.0 T5.1 T5.2
+     - T5.3 T5.4 0 0
+     - H0 H1 H2 H3
+   * - 6
+     - 4
+     - T3.0 T3.1 T3.2 T3.3
+     - T3.4 T3.5 T5.0 T5.1
+     - T5.2 T5.3 T5.4 T5.5
+     - H0 H1 H2 H3
+
+The step of a PIM slot is ``step3`` for *j* < TAPS and ``step5`` otherwise, and the step of a channel slot is ``step_ch``.
+
+
+Arithmetic
+----------
+
+All values are two's complement unless stated unsigned.
+Each narrowing rounds half up and then saturates to the target width.
+With ``rs(v, s)`` for a right shift with rounding, ``sat_N`` for saturation to N bits signed and ``satu_N`` to N bits unsigned::
+
+   rs(v, s)   = floor((v + 2^(s-1)) / 2^s)     for s >= 1,   rs(v, 0) = v
+   sat_N(v)   = min(max(v, -2^(N-1)), 2^(N-1) - 1)
+   satu_N(v)  = min(max(v, 0), 2^N - 1)
+
+The shift is arithmetic, and a negative value exactly half-way rounds towards plus infinity.
+A complex operation applies ``rs`` and ``sat`` to each component.
+
+Basis terms
+~~~~~~~~~~~
+
+For the transmit sample x = (xi, xq) of a branch, with the gain shifts g3 = ``gain3`` and g5 = ``gain5`` (0 to 15)::
+
+   m2 = xi*xi + xq*xq
+   p2 = satu_17(rs(m2, 15))
+   m4 = p2*p2
+   p4 = satu_17(rs(m4, 15))
+   b3 = sat_16(rs(x * p2 * 2^g3, 15))
+   b5 = sat_16(rs(x * p4 * 2^g5, 15))
+
+\|x\|² and \|x\|⁴ are narrowed to 17 bits unsigned before they multiply x, so no multiplier in the basis generator is wider than 18x18.
+A transmit sample that is not available is zero, and so are its terms.
+
+Estimate and output
+~~~~~~~~~~~~~~~~~~~
+
+A coefficient c = (ci, cq) is 18 bits per component, and the product with a tap x is exact::
+
+   c*x = (ci*xi - cq*xq, ci*xq + cq*xi)
+
+For branch *b*, with X_j the basis tap of coefficient *j* (``b3`` at age *j* for *j* < TAPS, ``b5`` at age *j*-TAPS otherwise) and R_k the DMRS history at age *k*::
+
+   acc_pim   = sum over j = 0 .. 2*TAPS-1 of C[b][j] * X_j
+   acc_pilot = sum over k = 0 .. 3 of H[b][k] * R_k
+   e16       = sat_16(rs(acc_pim, 15))
+   canc      = sat_16(y - e16)
+   out       = canc  if cancel_en and aligned_rx,  else y
+
+Both accumulators are 40 bits per component and cannot overflow at any TAPS.
+``y`` is the receive sample of the branch and ``out`` the output sample.
+
+Error and update
+~~~~~~~~~~~~~~~~
+
+::
+
+   d   = canc * 2^15 - (pilot_on ? acc_pilot : 0)
+   err = sat_8(rs(d, 23))
+   g   = err * conj(x) = (ei*xi + eq*xq, eq*xi - ei*xq)     with err = (ei, eq)
+   u   = sat_18(rs(g, 7 + s))
+   c'  = sat_18(c + u)
+
+Here ``x`` is the tap that the MAC multiplied by the coefficient ``c`` in this beat, and ``s`` is the step of its slot (0 to 15).
+The error is formed from ``canc`` whether or not cancellation is enabled.
+
+Binary points
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 42
+
+   * - Quantity
+     - Width
+     - Fraction bits
+     - Range and narrowing
+   * - x, y, R (samples, reference)
+     - 16
+     - 15
+     - [-1, 1)
+   * - m2
+     - 32 unsigned
+     - 30
+     - [0, 2], exact
+   * - p2 (\|x\|²)
+     - 17 unsigned
+     - 15
+     - narrowed, never saturates
+   * - m4
+     - 33 unsigned
+     - 30
+     - exact
+   * - p4 (\|x\|⁴)
+     - 17 unsigned
+     - 15
+     - narrowed, saturates only at p2 = 2.0
+   * - b3, b5 (basis terms)
+     - 16
+     - 15
+     - narrowed after the gain shift, [-1, 1)
+   * - C, H (coefficients)
+     - 18
+     - 15
+     - [-4, 4), saturated after the add
+   * - product c*x
+     - 34
+     - 30
+     - exact
+   * - acc_pim, acc_pilot
+     - 40
+     - 30
+     - exact
+   * - e16 (PIM estimate)
+     - 16
+     - 15
+     - narrowed before the subtraction
+   * - canc, out
+     - 16
+     - 15
+     - saturated after the subtraction
+   * - d
+     - 40
+     - 30
+     - exact
+   * - err
+     - 8
+     - 7
+     - narrowed, [-1, 1)
+   * - g
+     - 25
+     - 22
+     - exact
+   * - u (update)
+     - 18
+     - 15
+     - narrowed after the step shift, weighted by 2^-s, never saturates
+
+The narrowing points are therefore p2, p4, b3 and b5, e16, canc, err, u and the coefficient after the add.
+The model follows these formulas bit for bit, and so must the RTL.
+
+
+Symbols and the reference
+-------------------------
+
+Symbol tracking
+~~~~~~~~~~~~~~~
+
+Receive TUSER bit 0 (``cp``) flags beats of a cyclic prefix and bit 1 (``dmrs``) flags beats of a DMRS symbol.
+TLAST marks the last beat of a symbol and is passed to the output with the beat.
+A symbol starts at an accepted receive beat with ``cp`` set whose previous accepted beat had ``cp`` clear.
+After a reset the previous beat counts as one with ``cp`` clear.
+The DMRS flag of the symbol is the ``dmrs`` flag of its first beat.
+Within a symbol the cyclic-prefix beats are numbered c = 0, 1, 2 and so on, and the body beats n = 0, 1, 2 and so on.
+
+At a symbol start, before its first beat is processed, the following happens in this order:
+
+#. If a coefficient clear is pending, all coefficients of all branches become zero and the pending bit clears.
+#. The shadow configuration is loaded from the registers (``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5`` and ``tx_delay``).
+#. If the symbol is a DMRS symbol, it gets the number N = ``dmrs_count``, the count increments (16 bits, wrapping), and the ping-pong decision below is taken.
+
+The shadow values travel with each beat through the MAC and update pipelines, so a register write cannot change the datapath inside a beat.
+
+A receive framing error (``rx_framing``) is flagged at a symbol start whose previous beat did not have TLAST set, except for the first symbol after a reset or a resynchronization.
+It is also flagged for a DMRS symbol with fewer than four cyclic-prefix beats, and that symbol is treated as one without a reference.
+
+Adaptation
+~~~~~~~~~~
+
+A beat is processed with the following flags, where ``aligned_rx`` is described in section Transmit alignment and ``ref_ok`` in section Ping-pong buffers::
+
+   pilot_on = dmrs symbol and body beat and ref_ok
+   upd_pim  = aligned_rx and body beat and
+              ((dmrs symbol and ref_ok and adapt_dmrs_en) or (not dmrs symbol and adapt_empty_en))
+   upd_ch   = aligned_rx and body beat and dmrs symbol and ref_ok and adapt_dmrs_en
+
+Cyclic-prefix beats are cancelled but never adapt.
+Outside DMRS symbols the PIM coefficients adapt only where the host enables it for symbols that it knows to be empty, and the channel coefficients hold.
+A DMRS symbol without a usable reference is cancelled without adaptation.
+
+Ping-pong buffers
+~~~~~~~~~~~~~~~~~
+
+Each pilot buffer holds the 2048 samples of one symbol without its cyclic prefix, one sample a word.
+The host writes a reference into the idle buffer, then sets the ready bit of that buffer together with the number of the DMRS symbol the reference is meant for.
+After a reset, buffer 1 is active, both ready bits are clear and ``dmrs_count`` is zero, and the reference of DMRS symbol 0 therefore goes into buffer 0.
+
+At the start of DMRS symbol N, with *o* the buffer that is not active:
+
+* If *o* is ready and its number equals N, *o* becomes active, the ready bit of the buffer left behind clears and ``ref_ok`` is set for the symbol.
+* Otherwise ``ref_ok`` is clear for the symbol and ``ref_missing`` is flagged. If *o* is ready and its number has passed, that is (N - number) mod 2^16 lies in 1 to 32767, the ready bit of *o* also clears and ``ref_stale`` is flagged. A number still ahead of N stays ready.
+
+A late reference is therefore not used for a later symbol.
+A host write into the active buffer, of a sample or of its ready bit, is dropped and flags ``active_write``.
+The order of a swap against a host write in the same cycle is given in the PIM canceller interface, section Requests that meet.
+
+DMRS history
+~~~~~~~~~~~~
+
+The DMRS history is shared by all branches and shifts only in DMRS symbols, once a beat, before the MAC reads of the beat.
+In cyclic-prefix beats c = 0 to 3 it takes reference sample 2044+c, and in body beat *n* it takes sample n mod 2048.
+The first body sample therefore sees samples 2047, 2046 and 2045 behind it, which are the samples that the cyclic prefix repeats.
+Cyclic-prefix beats from c = 4 on do not shift it, and outside DMRS symbols it holds.
+The datapath reads one reference sample a beat from the active buffer, and only in a DMRS symbol with ``ref_ok`` set.
+In a DMRS symbol without a usable reference the history holds, which changes no output, because the next DMRS symbol with a reference replaces all four ages in its cyclic prefix before its first body beat.
+The body beats of a symbol with fewer than four cyclic-prefix beats do not read the reference.
+
+The basis histories of each branch shift once for each processed receive beat, cyclic prefix or body, aligned or not, with the terms of the transmit sample of that beat as age 0.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+A pilot word holds the I sample in bits 15 to 0, the Q sample in bits 31 to 16 and seven check bits in bits 38 to 32.
+The code is a Hamming code over code positions 1 to 38 with an overall parity bit.
+Check bit c_k (k = 0 to 5) sits at position 2^k, and data bits d0 to d31 fill the remaining positions 3, 5, 6, 7, 9 and so on up to 38, in increasing order.
+Check bit c_k is the XOR of the data bits whose position has bit *k* set, and ``p`` is the XOR of all 38 code bits.
+The stored bits 38 to 32 are {p, c5, c4, c3, c2, c1, c0}, each XORed on write with the matching bit of ``ECC_MASK`` (bit 0 with c0, bit 6 with p).
+
+On a read the syndrome *s* is the XOR of the positions of all set code bits, and the parity is the XOR of all 39 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome and parity
+     - Outcome
+   * - s = 0, parity 0
+     - clean
+   * - parity 1, s at a data position
+     - that data bit is corrected, ``ecc_corrected`` is flagged
+   * - parity 1, s = 0 or at a check position
+     - the error was in a check bit or in p, data used as read, ``ecc_corrected`` is flagged
+   * - parity 1, s above 38
+     - data used as read, ``ecc_uncorrectable`` is flagged
+   * - s ≠ 0, parity 0
+     - data used as read, ``ecc_uncorrectable`` is flagged
+
+Only datapath reads check the code, and the ECC flags therefore come only from DMRS symbols with a usable reference.
+A buffer must be written in full before it is marked ready, because the SRAM contents survive a reset and are undefined at power-up.
+
+
+Transmit alignment
+------------------
+
+The block numbers the beats of each stream from a marked start, because the transmit and receive streams have no common time origin.
+After a reset, and at once when the host requests a resynchronization, both streams are unstarted, the transmit count W is zero and all slots of the alignment buffer become unavailable.
+
+Transmit numbering
+~~~~~~~~~~~~~~~~~~
+
+While the transmit stream is unstarted, accepted transmit beats are discarded unless ``tx_tuser`` is set.
+The first beat with ``tx_tuser`` set starts the stream and is written as transmit beat 0.
+After that each accepted transmit beat is written as beat W, W increments, and ``tx_tuser`` is ignored.
+Beat W goes to slot W mod 512, which is SRAM W[0] at address W[8:1].
+
+Receive numbering
+~~~~~~~~~~~~~~~~~
+
+While the receive stream is unstarted, receive beats pass to the output uncancelled and adapt nothing (``aligned_rx`` is clear).
+The first symbol start starts the receive stream and is receive beat R = 0, with ``aligned_rx`` set.
+R increments with each processed receive beat.
+
+Availability
+~~~~~~~~~~~~
+
+Receive beat R needs transmit beat q = R - ``tx_delay``, with the delay of the shadow that the beat carries.
+The beat is available when q ≥ 0 and W-512 ≤ q < W at the time of the read, that is, only the last 512 written beats are available.
+An unavailable beat reads as a zero sample.
+When q ≥ 0 and the beat is not available, ``tx_underrun`` is flagged, for aligned beats only.
+The read of a receive beat counts all transmit beats accepted in the same cycle as that receive beat or earlier, which lets a delay of 0 work with streams that arrive together.
+
+Reception does not wait for the transmit stream.
+A transmit beat that arrives late is still written and still advances W.
+The numbering therefore stays correct after an underrun, and after a delay increase a read gives either the right beat or zero, not a wrong one.
+
+Overwrite rule
+~~~~~~~~~~~~~~
+
+Transmit beat W is written only if W - q_next ≤ 511, where q_next is the transmit beat needed by the next receive beat not yet read.
+Otherwise the beat waits in the TX input buffer with ``tx_tready`` low, and ``tx_overrun`` is flagged in each cycle in which it waits.
+q_next is formed with the delay of the latest receive beat read, because the delay of the next beat is not known before its read, and that delay is zero after a reset.
+A delay of 511 therefore holds under FFT back-pressure.
+After a reset, transmit beats 0 to 511 can be written ahead of the first receive symbol start, and later ones wait.
+After a delay increase the first beats under the new delay can find their slot already overwritten, and they read zero and flag ``tx_underrun``, as the availability rule states.
+
+The lead W-R is kept in a saturating signed 16-bit counter, and each cycle in which it would pass +32767 or -32768 flags ``align_lost``.
+The host then requests a resynchronization.
+A resynchronization also blocks the transmit write in the cycle of the request.
+
+
+Register writes at a symbol boundary
+------------------------------------
+
+The datapath settings act through the shadow copies loaded at a symbol start, so a register write reaches the datapath at a symbol boundary and not inside a symbol.
+This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay`` and a pending coefficient clear.
+A resynchronization acts at once and is not shadowed.
+
+The shadow is loaded in the cycle in which the start beat of a symbol enters the sequencer, that is, the cycle in which the sequencer starts the schedule of that beat.
+A write is in the shadow of that symbol if the register was updated at a clock edge before that cycle, and in the shadow of the next symbol otherwise.
+The path from the AHB port to the register file crosses the clock domains in a number of ``clk`` cycles that depends on the phase of the two clocks and on the resolution of the synchronizer.
+A write whose transfer ends close to a symbol start, within the spread of that crossing, therefore takes effect at either that symbol or the next one, and both outcomes are correct.
+A write that ends earlier than that window takes effect at that symbol, and one that ends later at the next.
+The crossing latency and the window are given in the PIM canceller interface, section Latencies.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Clocks
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - datapath, SRAMs, register file, FIFO read and write sides in the ``clk`` domain
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave, FIFO sides in the ``hclk`` domain, ``irq``
+
+The two clocks are asynchronous.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both modes, and the SDC clock names equal the port names.
+The sign-off modes are ``func`` and ``shift``.
+In ``func``, ``scan_en`` and ``scan_mode`` are low.
+In ``shift`` both are high and both clocks run at 10 ns.
+
+Each signal that crosses between the domains goes through a ``pim_sync`` or through the Gray-coded pointers of a ``pim_async_fifo``.
+Paths between the domains are bounded to one ``clk`` period (941 ps), so that the bits of a pointer arrive within one ``clk`` cycle of each other.
+The ``irq`` output is formed in the ``clk`` domain, synchronized into ``hclk`` and registered there.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Each is asserted asynchronously and released through a two-flop ``pim_reset_sync`` in its domain.
+All other flops reset synchronously or have no reset, so that they can become scan flops.
+Each domain also receives the raw reset of the other domain through a two-flop ``pim_sync``, with the assertion synchronized as well, so that no asynchronous signal enters logic that is still running.
+The FIFO pointers of each side are reset by the reset of that side or by the synchronized reset of the other side.
+Each reset must stay low for at least four cycles of the slower clock (10 ns in ``func``), because a shorter pulse can leave a stale FIFO pointer visible on the far side after the reset.
+
+A reset of ``clk`` alone clears the datapath, the coefficients, the tap histories, the alignment state, the ping-pong state and all registers.
+The stream inputs accept no beat and the output is not valid while it lasts.
+On the ``hclk`` side each AHB transfer gets an ERROR response while the synchronized ``clk`` reset is asserted, and a read that is waiting for its data ends with ERROR when that reset rises.
+The ``hclk`` side FIFO pointers clear, and queued commands are lost.
+
+A reset of ``hclk`` alone clears the AHB slave, the ``hclk`` side of the FIFOs and ``irq``.
+The ``clk`` side stops taking commands from the command FIFO while the synchronized ``hclk`` reset is asserted, and its FIFO pointers then clear.
+Queued commands and the response of an outstanding read are dropped.
+A command that the register file has already taken is completed.
+The datapath, the coefficients and the registers keep running.
+
+No port accepts a transfer while the logic behind it is in reset.
+The exact behaviour of each port during and after a reset is given in the PIM canceller interface, section Resets.
+
+Modes
+~~~~~
+
+``scan_en`` selects scan shift and drives the test enable of all clock gates.
+``scan_mode`` bypasses the reset synchronizers, so that in scan the synchronized resets equal the reset ports.
+The tester holds ``rst_n`` and ``hresetn`` high while it shifts.
+
+
+Scan and clock gating
+---------------------
+
+All flops are scan flops, except those named below, in nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``.
+Each chain holds flops of one clock only, and no lockup latches are needed.
+The ``clk`` flops are shared out evenly over chains 0 to 7, which run in eight strips from west to east in the order of their ports, and each chain runs north and back south within its strip.
+Each scan input and output has a buffer of its own.
+The first stages of the synchronizers and the four flops of the reset synchronizers, which reset asynchronously, stay plain flops and are in no chain.
+The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
+The scan flops of the kit have only an inverted output, and the shift simulation allows for chains that invert.
+
+Clock gates (``pim_clock_gate`` around the kit ICG) sit on the coefficient words of each branch and column, on the basis history of each branch, on the DMRS history and on each update column, which makes 20 gates at TAPS = 4.
+Each gate enable includes the synchronized reset of its domain, so that gated coefficients and histories clear during a reset.
+The test enable of the gates is ``scan_en``.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 54% utilization of cells and SRAMs in a rectangle 1.4 times as tall as it is wide, which holds the 166.6 um pilot SRAMs upright with room for rows above them.
+The plan started from about 6,000 um² of cells (about 49,000 cells) and 9,580 um² of SRAMs, which at 54% gives about 28,900 um².
+A width *w* and a height 1.4w then give 1.4w² = 28,900 um², which makes w = 144 um and the height 201 um.
+
+The outline was fixed from the first synthesis of the complete RTL with the same derivation, and it is frozen with the RTL.
+The cells grow by the scan swap, which widens each flop by one site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - standard cells, first synthesis (47,516 cells)
+     - 6,889.4 um²
+   * - scan swap, 8,991 flops at 0.0729 um² each
+     - 655.4 um²
+   * - two ``fakeram_256x128``, 16.72 x 84.0 um
+     - 2,808.5 um²
+   * - two ``fakeram7_2048x39``, 20.33 x 166.6 um
+     - 6,774.0 um²
+   * - total
+     - 17,127.8 um²
+   * - core at 54%
+     - 31,718 um²
+
+With 1.4w² = 31,718 um² the core is 150.52 um by 210.73 um, which is snapped to 2,787 sites by 780 rows, or 150.498 um by 210.600 um.
+The snapped core is 54.0% full and 1.399 times as tall as wide.
+A margin of 2.16 um (eight rows) on each side keeps the core origin where the 0.27 um rows and the 0.048 um M4 tracks of the SRAM pins meet, and makes the die 154.818 um by 214.920 um.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - Instance
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_align_buffer.u_ram0.u_macro``
+     - south-west corner of the core
+     - MY
+     - east
+   * - ``u_align_buffer.u_ram1.u_macro``
+     - north-west corner of the core
+     - MY
+     - east
+   * - ``u_pilot_buffer.u_ram1.u_macro``
+     - east edge, south end
+     - R0
+     - west, into the channel
+   * - ``u_pilot_buffer.u_ram0.u_macro``
+     - 18.9 um west of ``u_ram1``, south end
+     - R0
+     - west, towards the datapath
+
+The SRAM pins all lie on one long edge on M4, and the SRAMs block M1 to M4.
+The alignment SRAMs stand flush with the west edge of the core, mirrored so that their pins face the TX input, the basis generator and the RX input beside them.
+The two pilot SRAMs stand side by side at the east edge with a channel of 18.9 um between them, so that the rows in it stay at least 14 um wide beside the 2 um halos and get tap cells.
+The channel holds the write and read logic of the pilot buffer, and the rows above the pilot SRAMs hold the rest of it.
+Each macro stands flush with the core edges next to it for the same reason.
+Macro origins lie on multiples of 2.16 um in y, where the 0.27 um rows and the 0.048 um M4 tracks of the SRAM pins meet, and on the 0.054 um site grid in x.
+
+The bit-sliced datapath fills the middle.
+The last MAC column, which takes the DMRS taps, and the DMRS history lie next to the pilot SRAMs.
+The canceller output sits at the east side of the datapath, and its wires cross over the pilot SRAMs on M6 to the east pins.
+The AHB slave and the FIFOs sit under the north pins, with the register file below them.
+
+Bit slices
+~~~~~~~~~~
+
+The tap-history, coefficient and accumulator registers are placed in bit slices by a placement script of the project.
+Bit *i* of each such word goes into slice *i*, a horizontal band, with bit 0 at the south.
+Within a band the words run from west to east in the order the MAC columns consume them, column by column, so that the last column lies next to the pilot SRAMs.
+The multipliers and adders are placed around the bands.
+Each such flop must still lie inside its band on the routed database, and a check script of the project verifies this after placement and on the routed database.
+
+The bands lie between the alignment SRAMs and the inner pilot SRAM and are spread over the height of the core in proportion to the number of registers of each bit.
+Each band is only as large as its registers need at 50% density, and the rows between the bands hold the multipliers, adders and clock buffers.
+The placer keeps each region closed to cells outside its group, so bands that covered the whole datapath would leave no rows for the rest of the logic.
+Within a band the registers of each column have a region, in column order from west to east.
+At TAPS = 4 the bands hold 3,408 flops: 1,728 coefficient flops (18 bits), 1,440 history flops (16 bits) and 240 accumulator flops (40 bits).
+The bands of bits 0 to 15 are therefore the largest, and those of bits 18 to 39 hold only accumulator bits.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, from the south or west end
+   * - west
+     - M6
+     - 266
+     - receive stream, then ``rst_n`` and ``clk`` at the middle, then transmit stream
+   * - east
+     - M6
+     - 133
+     - output stream
+   * - north
+     - M5
+     - 93
+     - AHB-Lite inputs, then ``hresetn`` and ``hclk`` at the middle, then ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq``
+   * - south
+     - M5
+     - 20
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+West and east pins are on M6, a horizontal layer, because the SRAMs along those edges block M1 to M4 and the pins cross over them.
+North and south pins are on M5, a vertical layer.
+The pins of each group are spread evenly over their stretch of the edge, 4 um clear of the corners.
+At the M6 pitch of 0.064 um the 266 west pins need 17 um of the 205 um edge, and they stand about 0.7 um apart.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - row
+     - rails on every row
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps, 2.7 um over the SRAMs, where they cross the M4 supply bars of the SRAM
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - 0.544 um
+     - 21.6 um
+     - only under the M9 straps, to carry the via stacks
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - mesh
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - mesh, the supply pins of the block
+
+The M6 to M7 and M8 to M9 vias are placed with a cut pitch of 0.078 um and 0.114 um, because the default via arrays break the cut spacing of those layers.
+Signals are routed on M2 to M7, and power alone uses M8 and M9.
+
+
+Timing budgets
+--------------
+
+Clock period
+~~~~~~~~~~~~
+
+At SS with 5% OCV, 28 ps of setup uncertainty and the clock-to-output and setup of a scan flop, a stage of the 941 ps period has about 776 ps of logic.
+The multiply with its 20:1 tap select needs about 840 ps and the shift, rounding, saturation and add about 960 ps.
+The update column therefore has four stages, and the select, the multiply, the shift and the add each take a stage.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+Each stream port is registered on both sides and no input reaches an output through logic, and each port path is therefore a wire, at most one buffer and the input select of a buffer entry between a pin and a flop.
+The time left for that path is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Period
+     - External delay
+     - Left for the path
+   * - ``tx_tdata``, ``tx_tuser``, ``tx_tvalid`` (in)
+     - 941 ps
+     - 330 ps
+     - 583 ps
+   * - ``rx_tdata``, ``rx_tuser``, ``rx_tlast``, ``rx_tvalid`` (in)
+     - 941 ps
+     - 375 ps
+     - 538 ps
+   * - ``tx_tready``, ``rx_tready`` (out)
+     - 941 ps
+     - 470 ps
+     - 443 ps
+   * - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``, ``fft_tvalid`` (out), ``fft_tready`` (in)
+     - 941 ps
+     - 470 ps
+     - 443 ps
+   * - AHB-Lite and ``irq``, each way
+     - 2.5 ns
+     - 1.25 ns
+     - 1,222 ps
+
+All budgets leave at least 440 ps, the least being 443 ps on the paths that cross the channel to the FFT and the ready signals back to the DFEs.
+The port registers are kept within 30 ps of the mean clock arrival, so that their skew takes only a small share of these margins.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the west pin, runs a trunk on M5 and M6 to the middle of the datapath, and balances the gated and ungated branches.
+It aims at 300 ps of insertion delay and 60 ps of skew at SS, against limits of 350 ps and 80 ps, which match the TX and RX DFEs that share the streams synchronously.
+An ICG adds 56 to 66 ps at SS, which would give about 85 ps of skew if left unbalanced and about 360 ps of insertion if padded.
+Each clock gate therefore takes the place of a tree level instead of adding one.
+The tree reaches the gate inputs, and the inputs of the last buffer level on ungated branches, in 240 ps.
+The gate, or that last buffer, adds about 60 ps, which gives 300 ps at each sink and leaves the 10 ps spread of the gate delays inside the skew aim.
+The clock gates are sized x4, and each gated net is given to the tree builder so that gated and ungated sinks are balanced together.
+The tree uses LVT buffers of sizes x12, x8 and x4, its wires are estimated on M5, and the tree builder is bounded to 55 ps of skew so that it does not spend skew on timing.
+The SRAM clock pins are left out while the tree is built and then join the nearest ungated register leaf net, so that the SRAMs are clocked with the flops and not ahead of them.
+Flops and clock buffers use LVT.
+
+Pilot read path
+~~~~~~~~~~~~~~~
+
+A reference read must reach the DMRS history in one cycle.
+The path is the SRAM clock-to-output (218 ps, 240 ps with its 10% derate), up to 70 um of wire from the far SRAM across the channel and the near SRAM, the buffer select, the SECDED correction and the input select of the history.
+It comes to about 780 ps against the 913 ps left after uncertainty.
+If placement shows that the path cannot close, the correction moves to the next cycle and fixes the history entry in place before the MAC reads it, so that the read still reaches the history in one cycle.
+
+Throughput
+~~~~~~~~~~
+
+A beat takes 16 cycles, and the block processes 1062.5/16 = 66.4 Mbeat/s, one sample of each branch per beat.
+Against the line rate of 61.44 Msample/s this is a margin of 8.1%.
+The margin holds only if beats follow each other without a lost cycle, and the sequencer therefore starts a beat 16 cycles after the previous one whenever a receive beat is waiting and the output buffer has room.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers are LVT, critical paths may use SLVT up to 32% of the cells (about 15,700 at 49,000), and the rest is RVT.
+
+
+Power and IR drop
+-----------------
+
+Static IR drop is held to 3% of the supply on each rail at the power of the workload, which is 21 mV at the 0.70 V of the typical corner.
+Each 2048x39 SRAM is counted with 3 mW and each 256x128 SRAM with 2 mW, on top of the clock power in its Liberty view (1.345 pJ per edge, about 2.9 mW at full rate).
+The four SRAMs then draw about 21 mW together, or 31 mA, through their M4 supply pins.
+The figure counts the SRAM clock power twice and is conservative.
+The M5 and M6 straps cross the SRAM supply pins, and the M9 straps, which are the supply pins of the block, lie 21.6 um apart over the whole core.
+Until the chip gives its bump map, the drop is judged with a flip-chip array of 16 um pads.
+Each rail has a pad every 43.2 um across and 50 um up, each over one M9 strap of its rail, with the VSS pads offset from the VDD pads by 32.4 um and 25 um, and each pad feeds five points along the strap under it.
+No cell is then more than about 33 um from a pad of each rail.
+The power of the logic comes from the workload on the final netlist.
+The SRAM views are typical-only and abstract, so all timing and power figures that involve them are estimates, and sign-off applies a 10% derate to them.
+
+
+Size
+----
+
+The plan estimated the cells by unit at TAPS = 4, and the first synthesis counted them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit (TAPS = 4)
+     - Plan
+     - First synthesis
+   * - MAC columns (3)
+     - 19,500
+     - 14,312
+   * - update columns (3)
+     - 9,000
+     - 6,766
+   * - basis generator
+     - 6,500
+     - 6,021
+   * - coefficient bank
+     - 3,500
+     - 6,733
+   * - tap histories
+     - 2,900
+     - 3,382
+   * - stream inputs, alignment buffer, output and sequencer
+     - 3,300
+     - 5,733
+   * - host interface and pilot buffer logic
+     - 2,100
+     - 3,664
+   * - top-level logic
+     -
+     - 905
+   * - total
+     - about 46,800
+     - 47,516
+
+The first synthesis has 9,014 registers, and 17.5% of its cells are SLVT.
+The coefficient bank holds 4·NCOEF·36 flops (1,728 at TAPS = 4) and the tap histories 4·2·(TAPS+1)·32 + 5·32 flops (1,440).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - TAPS
+     - COLUMNS
+     - Cells (plan)
+   * - 3
+     - 3
+     - about 45,700
+   * - 4
+     - 3
+     - about 46,800
+   * - 5
+     - 4
+     - about 57,400
+   * - 6
+     - 4
+     - about 59,000
+
+A fourth column adds a MAC and an update column, about 10,000 cells, so TAPS above 4 is chosen only with 20% headroom at the first synthesis.
+The first synthesis lies 3% under 49,000 cells, which leaves no such headroom, so TAPS is 4.
+The cell setting of the sign-off limits is 98,000, twice the planned size, because synthesis settings alone move the count by half.
+
+
+Verification
+------------
+
+The Python model follows the section Arithmetic bit for bit and generates the test cases with their expected outputs.
+The self-checking testbench drives the streams and the AHB port from those cases and compares each output beat and each register read.
+Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb and alignment.
+The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
+The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
+The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
