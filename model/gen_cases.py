@@ -36,13 +36,14 @@ def coef_address(branch, index):
 
 
 class Symbol:
-    def __init__(self, cp, body, dmrs=0, reference=None, last=1, offset=0):
+    def __init__(self, cp, body, dmrs=0, reference=None, last=1, offset=0, flipped=()):
         self.cp = cp
         self.body = body
         self.dmrs = dmrs
         self.reference = reference
         self.last = last
         self.offset = offset
+        self.flipped = set(flipped)
 
 
 class Air:
@@ -198,10 +199,11 @@ class Case:
         flags = [(0, 0, 0, None, 0)] * lead_in
         for symbol in symbols:
             for c in range(symbol.cp):
-                flags.append((1, symbol.dmrs, 0, None, c))
+                flags.append((1, symbol.dmrs ^ (c in symbol.flipped), 0, None, c))
             for n in range(symbol.offset, symbol.offset + symbol.body):
                 last = symbol.last if n == symbol.offset + symbol.body - 1 else 0
-                flags.append((0, symbol.dmrs, last, symbol.reference, n))
+                dmrs = symbol.dmrs ^ (symbol.cp + n - symbol.offset in symbol.flipped)
+                flags.append((0, dmrs, last, symbol.reference, n))
         for index, (cp, dmrs, last, reference, position) in enumerate(flags):
             if cp and not previous_cp and not started:
                 started = 1
@@ -457,12 +459,12 @@ def check(case, coefficients=True):
 
 def workload():
     case = Case("workload", seed=101)
-    air = Air(case.rng, gain3=2, gain5=4, delay=8, pim_level=16000)
-    reference = case.reference()
+    air = Air(case.rng, gain3=2, gain5=4, delay=8, pim_level=16000, pilot_level=48000)
+    reference = case.reference(level=10000)
 
     case.phase("setup")
     case.read(ADDRESS_ID)
-    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=8)
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 2), gains=(2, 4), delay=8)
     case.load_reference(0, 0, reference, REFERENCE_LENGTH)
     case.read(ADDRESS_REF0)
 
@@ -487,8 +489,15 @@ def stalls():
     case.phase("traffic", ready=70, gaps=1)
     symbols = [Symbol(8, 24), Symbol(8, 40), Symbol(16, 200, 1, reference), Symbol(8, 32), Symbol(8, 64)]
     traffic(case, symbols, air, level=16000)
+    check(case)
 
-    case.phase("check")
+    case.phase("second_reference")
+    reference = case.reference()
+    case.load_reference(1, 1, reference, 128)
+
+    case.phase("traffic_ready_high", gaps=1)
+    symbols = [Symbol(8, 24), Symbol(16, 128, 1, reference), Symbol(8, 32)]
+    traffic(case, symbols, air, level=16000)
     check(case)
     return case
 
@@ -533,6 +542,17 @@ def reset_clk():
 
     case.phase("check")
     check(case)
+
+    case.comment("a reset of eleven cycles, the shortest allowed, while coefficients are being updated")
+    case.phase("short_reset")
+    symbols = [Symbol(8, 32), Symbol(8, 40)]
+    traffic(case, symbols, air, level=16000, events=[("rstclk", 40 + 8 + 17, 11)])
+    case.phase("after_short_reset")
+    case.comment("first access after the reset")
+    case.read(coef_address(1, 2))
+    case.read(ADDRESS_COEF_Q)
+    check(case)
+    case.read(ADDRESS_CTRL)
     return case
 
 
@@ -994,6 +1014,17 @@ def alignment():
     case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1))
     case.load_reference(0, 0, reference, 32)
     traffic(case, [Symbol(8, 24, last=0), Symbol(8, 24), Symbol(2, 32, 1, reference), Symbol(8, 24)], air)
+    check(case)
+
+    case.comment("the symbol's first beat alone decides whether it is a dmrs symbol")
+    case.phase("dmrs_flag")
+    references = [case.reference() for _ in range(2)]
+    case.load_reference(1, 1, references[0], 32)
+    traffic(case, [Symbol(8, 32, 1, references[0], flipped=range(1, 40)), Symbol(8, 24, flipped=range(3, 32))], air)
+    check(case)
+    case.phase("dmrs_flag_body")
+    case.load_reference(0, 2, references[1], 32)
+    traffic(case, [Symbol(8, 32, 1, references[1], flipped=range(12, 30)), Symbol(8, 24, flipped=(9, 20))], air)
     check(case)
     return case
 

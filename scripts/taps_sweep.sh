@@ -1,6 +1,5 @@
 #!/bin/bash
-# Runs the testbench against the model's case at TAPS 3 to 6. The testbench may not override
-# parameters, so each TAPS gets its own copy of the RTL with the default of the top changed.
+# the testbench may not override parameters, so each TAPS gets a copy of the RTL with the top's default changed
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,7 +25,7 @@ for taps in 3 4 5 6; do
     echo "TAPS $taps: pass"
   else
     echo "TAPS $taps: FAIL (see $folder/sweep.log)"
-    grep -E "ERROR|BENCH FAIL" "$folder/sweep.log" | head -n 5
+    tail -n 5 "$folder/sweep.log"
     failed=1
   fi
 done
