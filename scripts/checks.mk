@@ -1,0 +1,39 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_LAYOUT ?= $(CHECKS_ROOT)/build/pim_canceller/layout
+CHECKS_DEF ?= $(CHECKS_LAYOUT)/final.def
+CHECKS_NETLIST ?= $(CHECKS_LAYOUT)/final.v
+CHECKS_DIR ?= $(CHECKS_ROOT)/build/checks
+CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+CHECKS_OPENROAD ?= openroad
+CHECKS_PYTHON ?= python3
+
+.PHONY: clock-report vt-share final-floorplan final-slices final-checks
+
+final-checks: clock-report vt-share final-floorplan final-slices
+
+# Both corners read one copy of the layout, so that a layout written meanwhile can't meet the other's parasitics.
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	cp $(CHECKS_DEF) $(CHECKS_DIR)/clock_report.def
+	DEF_FILE=$(CHECKS_DIR)/clock_report.def PLATFORM_DIR=$(CHECKS_PLATFORM) REPORT_DIR=$(CHECKS_DIR) CORNER=slow PARASITICS=extract \
+	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/clock_report.tcl > $(CHECKS_DIR)/clock_slow.log 2>&1; \
+	status=$$?; if [ $$status -eq 0 ]; then sed -n '/^clock_report:/,$$p' $(CHECKS_DIR)/clock_slow.log; \
+	else tail -n 20 $(CHECKS_DIR)/clock_slow.log; fi; exit $$status
+	DEF_FILE=$(CHECKS_DIR)/clock_report.def PLATFORM_DIR=$(CHECKS_PLATFORM) REPORT_DIR=$(CHECKS_DIR) CORNER=fast \
+	  PARASITICS=$(CHECKS_DIR)/clock_report.spef \
+	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/clock_report.tcl > $(CHECKS_DIR)/clock_fast.log 2>&1; \
+	status=$$?; if [ $$status -eq 0 ]; then sed -n '/^clock_report:/,$$p' $(CHECKS_DIR)/clock_fast.log; \
+	else tail -n 20 $(CHECKS_DIR)/clock_fast.log; fi; exit $$status
+
+vt-share:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/vt_share.py $(CHECKS_NETLIST)
+
+# utilization, macros, keep-outs, pins and chains of the routed layout
+final-floorplan:
+	DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_floorplan.tcl
+
+# every slice register still inside its region after routing
+final-slices:
+	DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/flow/scripts/check_slices.tcl
