@@ -34,14 +34,27 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/bitslice.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_chains.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_pre.tcl
+# leaves aim at 30 ps because they route on layers slower than the M5 that the estimates assume
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 55 -max_slew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_post.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

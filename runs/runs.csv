@@ -9,3 +9,9 @@ r07,2026-12-20,e9e5a40+,placement,21.7,0.0,15.1,0.100,,50801,7824.7,54.9,outline
 r08,2026-12-20,e9e5a40+,placement,26.5,0.0,15.1,0.097,,51727,7911.3,55.2,with the slice regions (3408 flops in 120 regions; none misplaced); floorplan check passed; proved equivalent
 r09,2026-12-20,e9e5a40+,placement,27.2,0.0,14.8,0.098,,51743,7896.3,55.1,later RTL (47726 cells synthesized); slice regions; floorplan and slice checks passed; proved equivalent
 r10,2026-12-20,e9e5a40+,placement,23.3,0.0,13.5,0.098,,52231,7933.4,55.3,trial: 10% late derate in synthesis only; 546 more cells and 3.9 ps less slack than r09; not adopted
+r11,2026-12-20,0c8bd3c+,routing,20.8,0.0,5.6,0,0,55007,8132.9,55.9,first routed layout; chains stitched after global placement; slack and clocks passed at sign-off; scan_en tree slew and two unbuffered scan_out ports failed the electrical check; overflow is global route tracks from here on
+r12,2026-12-20,0c8bd3c+,routing,23.4,0.0,5.8,1,0,54532,8089.5,55.8,scan ports buffered; scan_en tree still over the slew limit because its estimates had no wire
+r13,2026-12-20,0c8bd3c+,routing,18.8,0.0,8.3,0,0,54547,8089.9,55.8,scan_en tree repaired after the clock tree with fresh estimates; 16 pins still over the slew limit after routing
+r14,2026-12-20,0c8bd3c+,routing,19.7,0.0,9.2,0,0,54549,8090.1,55.8,scan_en tree repaired again on global route parasitics; slack electrical and clocks pass at sign-off; final netlist equivalent; shift simulation and slice check pass on the routed layout
+r15,2026-12-20,0c8bd3c+,routing,12.2,0.0,8.2,0,0,54407,8101.6,55.8,trial on the placement of r14 with the clock tree leaves aimed at 30 ps; slacks are the flow's own; extracted clock pin slew at TT 48.9 ps instead of 57.9; adopted
+r16,2026-12-20,0c8bd3c+,routing,22.9,0.0,8.2,0,0,54407,8101.6,55.8,as r14 with the leaf slew aim of r15; slack electrical and clocks pass at sign-off; final netlist equivalent; shift simulation slice and floorplan checks pass on the routed layout

@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+
+# clock root and gate of a flop
+# Walks up from the clock pin through buffers and clock gates to the port.
+proc scan_clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list [[lindex $ports 0] getName] $gate]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$cell getName]
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "scan chains: clock of [$inst getName] does not lead to a port"
+}
+
+proc scan_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# serpentine order
+# Flops of the west half run north in bands of four rows, the east half comes back south, so that a
+# chain starts and ends near its ports on the south edge.
+proc scan_order {flops} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set band [expr {4 * [$site getHeight]}]
+    set by_x [lsort -integer -index 1 [lmap inst $flops { concat [list $inst] [scan_center $inst] }]]
+    set half [expr {[llength $by_x] / 2}]
+    set order {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {1 -1} {
+        set keyed {}
+        foreach entry $part {
+            lassign $entry inst x y
+            set row [expr {$direction * ($y / $band)}]
+            set along [expr {($row % 2 == 0) ? $x : -$x}]
+            lappend keyed [list $inst $row $along]
+        }
+        foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+            lappend order [lindex $entry 0]
+        }
+    }
+    return $order
+}
+
+proc scan_net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# port buffer
+# Each scan port gets a buffer of its own next to it, because every switching port needs one and
+# the flow's port buffering ran before the chains existed.
+proc scan_port_buffer {port from_net to_net} {
+    set block [ord::get_db_block]
+    set name "[string map {[ _ ] ""} [$port getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $from_net
+    [$buffer findITerm Y] connect $to_net
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
+# scan flops by clock
+# Synchronizer first stages are plain flops and reset synchronizers have asynchronous resets, so
+# neither is a scan flop. The name filter keeps them out should that change.
+set core_flops {}
+set host_flops {}
+set domain {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match *first_stage* $name] || [string match *reset_sync.* $name]} continue
+    lassign [scan_clock_of $inst] clock gate
+    dict set domain $inst [expr {$gate eq "" ? $clock : [string map {\\ ""} $gate]}]
+    switch $clock {
+        clk { lappend core_flops $inst }
+        hclk { lappend host_flops $inst }
+        default { error "scan chains: $name is clocked by $clock" }
+    }
+}
+
+# eight chains on clk
+# The core flops are cut into eight strips of equal count from west to east, in the order of the
+# scan ports along the south edge.
+set core_chains 8
+set by_x [lsort -integer -index 1 [lmap inst $core_flops { concat [list $inst] [scan_center $inst] }]]
+set count [llength $by_x]
+set chains {}
+for {set k 0} {$k < $core_chains} {incr k} {
+    set first [expr {$k * $count / $core_chains}]
+    set last [expr {($k + 1) * $count / $core_chains - 1}]
+    lappend chains [list clk [scan_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]]
+}
+
+# one chain on hclk
+lappend chains [list hclk [scan_order $host_flops]]
+
+# disconnect the tie of scan_out
+set tie_net ""
+for {set k 0} {$k < [llength $chains]} {incr k} {
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set net [$port getNet]
+    if {$net ne "NULL"} {
+        set tie_net $net
+        $port disconnect
+    }
+}
+if {$tie_net ne "" && [string match scan_out* [$tie_net getName]]} {
+    $tie_net rename scan_out_tie_low
+}
+
+# stitch
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# generated by flow/scripts/scan_chains.tcl after global placement"
+set crossings 0
+set k 0
+foreach chain $chains {
+    lassign $chain clock flops
+    set scan_in [$block findBTerm "scan_in\[$k\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
+    scan_port_buffer $scan_in [$scan_in getNet] $previous
+    set previous_domain ""
+    puts $chain_file "chain $k $clock [llength $flops]"
+    set position 0
+    foreach inst $flops {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+            $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set previous [scan_net_of [$inst findITerm QN] "scan_chain_${k}_$position"]
+        set this_domain [dict get $domain $inst]
+        if {$previous_domain ne "" && $this_domain ne $previous_domain} {
+            incr crossings
+        }
+        set previous_domain $this_domain
+        puts $chain_file "[string map {\\ ""} [$inst getName]] # $this_domain"
+        incr position
+    }
+    set scan_out [$block findBTerm "scan_out\[$k\]"]
+    set port_net [odb::dbNet_create $block "scan_out\[$k\]"]
+    $scan_out connect $port_net
+    scan_port_buffer $scan_out $previous $port_net
+    puts [format "scan chains: chain %d on %s, %d flops" $k $clock [llength $flops]]
+    incr k
+}
+close $chain_file
+puts "scan chains: $crossings changes of clock gate along the chains"
