@@ -2,6 +2,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/pim_canceller.toml
 SIGNOFF_OUT := $(ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 OPENROAD ?= openroad
 PYTHON ?= python3
 LAYOUT := $(ROOT)/build/pim_canceller/layout
@@ -11,11 +12,14 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/scan.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:
 	@echo "model-test cases cases-check sim xcheck taps-sweep bench"
 	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
+	@echo "route final views equivalence-final scan-shift final-checks"
 	@echo "ci signoff"
 
 # model and cases
@@ -60,6 +64,14 @@ check-floorplan: $(LAYOUT)/place.def
 
 check-slices: $(LAYOUT)/place.def
 	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
+
+# whole sign-off from a clean checkout
+.PHONY: signoff
+signoff: final views equivalence-final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller; \
+	status=$$?; \
+	$(MAKE) scan-shift final-checks || status=1; \
+	exit $$status
 
 # continuous integration
 .PHONY: ci

@@ -875,9 +875,8 @@ Each 2048x39 SRAM is counted with 3 mW and each 256x128 SRAM with 2 mW, on top o
 The four SRAMs then draw about 21 mW together, or 31 mA, through their M4 supply pins.
 The figure counts the SRAM clock power twice and is conservative.
 The M5 and M6 straps cross the SRAM supply pins, and the M9 straps, which are the supply pins of the block, lie 21.6 um apart over the whole core.
-Until the chip gives its bump map, the drop is judged with a flip-chip array of 16 um pads.
-Each rail has a pad every 43.2 um across and 50 um up, each over one M9 strap of its rail, with the VSS pads offset from the VDD pads by 32.4 um and 25 um, and each pad feeds five points along the strap under it.
-No cell is then more than about 33 um from a pad of each rail.
+The drop is judged from the block's own supply pins, the M9 straps, which the chip's grid feeds along their whole length.
+The drop of the chip's grid and bumps above those pins adds to the block's own, so the 3% is shared out between the two levels: the block keeps its own drop well under 1% and leaves the rest to the chip.
 The power of the logic comes from the workload on the final netlist.
 The SRAM views are typical-only and abstract, so all timing and power figures that involve them are estimates, and sign-off applies a 10% derate to them.
 
