@@ -5,30 +5,8 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] cell_summary.tcl]
 set reports $::env(REPORTS_DIR)
-
-# cells
-set cells 0
-set slvt 0
-set area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set inst_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $inst_area}]
-        continue
-    }
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    incr cells
-    set area [expr {$area + $inst_area}]
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 set summary [open $reports/6_final_summary.rpt w]
 foreach corner $::env(CORNERS) {
@@ -36,10 +14,7 @@ foreach corner $::env(CORNERS) {
     puts $summary [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
     puts $summary [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -scene $corner]]
 }
-puts $summary [format "cells %d" $cells]
-puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
-puts $summary [format "cell_area_um2 %.1f" $area]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts $summary [cell_summary]
 close $summary
 
 file delete $reports/6_clock_tree.rpt

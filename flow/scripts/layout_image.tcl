@@ -8,7 +8,8 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
