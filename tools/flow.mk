@@ -44,7 +44,7 @@ ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
 	scripts/floorplan.tcl scripts/scan_swap.tcl scripts/macro_placement.tcl scripts/pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl scan_chains.tcl place_report.tcl)
+PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_enable_repair.tcl)
 
 .PHONY: floorplan place cts image
@@ -84,7 +84,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 .PHONY: final
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.png
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(addprefix $(PROJECT_DIR)/flow/scripts/,layer_rc.tcl final_report.tcl)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(addprefix $(PROJECT_DIR)/flow/scripts/,layer_rc.tcl final_report.tcl cell_summary.tcl)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
