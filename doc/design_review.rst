@@ -106,9 +106,29 @@ The changes to transmit alignment and to the resets were reviewed in the same wa
      - A reset of one domain drove an asynchronous signal into synchronous logic still running in the other domain (FIFO pointers, AHB response).
      - high
      - The reset of the other domain is synchronized, assertion included, into each running domain. It stops FIFO pops and ends AHB transfers with ERROR before the pointers clear. Each reset is held for at least four cycles of the slower clock.
-     - reset_clk, reset_hclk
+     - reset_clk, reset_hclk, full sign-off run (crossings: each port reset reaches only synchronizer chains)
    * - 15
      - After an underrun or a delay increase the alignment buffer returned a wrong transmit beat.
      - high
      - Availability is decided by beat numbers: only the last 512 written beats are available, and others read as zero. Reception never waits, and late transmit beats still advance the count.
      - delay
+
+Results of the first full pass
+------------------------------
+
+The first whole sign-off run (r17 in the run records) gives these results for the findings that it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Result
+   * - 6
+     - The reset_clk run reads every coefficient as zero in the first access after the ``clk`` reset, and the sign-off ran every testbench run on the synthesized and the final netlist from three random starts and from all ones, with no failure (gatesim, 22 of 22 items).
+   * - 10
+     - With the clock gates in the tree, ``clk`` reaches every register and SRAM clock pin at SS within 232.5 ps of insertion delay and 25.3 ps of skew (135.6 ps and 19.7 ps at FF), against limits of 350 ps and 80 ps.
+   * - 12
+     - On the workload the block draws 44.3 mW at TT, of which the SRAMs draw 22.0 mW including the specified 3 mW and 2 mW a macro. The static drop from the M9 supply pins is 0.76% on VDD and 0.63% on VSS against 3%, so the double count of the SRAM clock power leaves ample margin.
+   * - 14
+     - The sign-off's crossing check passes on the final netlist: each port reset reaches only the reset synchronizer of its own domain and the two-flop synchronizer of the other.

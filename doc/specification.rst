@@ -958,3 +958,32 @@ Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturatio
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
+
+The sign-off draws 50 mutants of the RTL and requires the testbench to catch most of them.
+Six survive, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port output changes
+   * - ``column[2].u_mac_column.acc_q[28]`` cleared while the accumulator holds
+     - The accumulators are read only in the cycle after the last product of a branch, so the hold arm acts only after the last read of a beat, and the next beat's first product replaces the held value.
+   * - ``u_tap_history.window[1].since_shift`` counting wrongly
+     - The shift flag of a basis history differs only 5 to 10 cycles after its shift, and the update reads that history 10 to 13 cycles after it.
+   * - ``column[1].upd_shifted`` stuck at 0
+     - A basis history never shifts between the MAC read and the update read of the same coefficient, so the age offset of a basis column is 0 in every valid update cycle. Only the DMRS history needs the offset.
+   * - ``u_response_fifo`` read pointer bit 1 stuck at 1 on the clk side
+     - It changes the full flag only while one response waits, and the AHB slave never has a second read outstanding.
+   * - ``u_sequencer.upd_count`` without reset
+     - The update columns take the count only while the update token, which is reset, is valid, and the token rises in the cycle that loads the count with 0.
+   * - ``u_registers.command_addr`` captured without a pop
+     - The address is used only in the cycle after a pop, where it equals the value captured in the pop cycle.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit bdb2f2e, after the first whole sign-off run passed on it.
+The outline is frozen with it: a die of 154.818 x 214.920 um and a core of 150.498 x 210.600 um at (2.16, 2.16), which the placed cells, taps and SRAMs fill to 55.8% after routing.
+After the freeze, each change of the RTL needs a reason from a report, a review or a failing test, stated with the change.

@@ -15,3 +15,5 @@ r13,2026-12-20,0c8bd3c+,routing,18.8,0.0,8.3,0,0,54547,8089.9,55.8,scan_en tree 
 r14,2026-12-20,0c8bd3c+,routing,19.7,0.0,9.2,0,0,54549,8090.1,55.8,scan_en tree repaired again on global route parasitics; slack electrical and clocks pass at sign-off; final netlist equivalent; shift simulation and slice check pass on the routed layout
 r15,2026-12-20,0c8bd3c+,routing,12.2,0.0,8.2,0,0,54407,8101.6,55.8,trial on the placement of r14 with the clock tree leaves aimed at 30 ps; slacks are the flow's own; extracted clock pin slew at TT 48.9 ps instead of 57.9; adopted
 r16,2026-12-20,0c8bd3c+,routing,22.9,0.0,8.2,0,0,54407,8101.6,55.8,as r14 with the leaf slew aim of r15; slack electrical and clocks pass at sign-off; final netlist equivalent; shift simulation slice and floorplan checks pass on the routed layout
+r17,2026-12-20,2f48e03,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,make signoff from a clean checkout; every sign-off check passed but record (no runs/signoff.csv yet); scan shift clock report SLVT floorplan and slice checks pass
+r18,2026-12-20,2f48e03,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,whole sign-off with --record on the build of r17; SIGNOFF PASS; wrote runs/signoff.csv
