@@ -115,8 +115,13 @@ $(VIEWS) &: $(RESULTS)/6_final.gds
 		$(ORFS) FLOW_VARIANT=views_$$corner CORNERS=$$corner do-generate_abstract > $(call VIEW_RESULTS,$$corner)/abstract.log 2>&1 || \
 		{ tail -5 $(call VIEW_RESULTS,$$corner)/abstract.log; exit 1; }; \
 	done
-	cp $(call VIEW_RESULTS,slow)/$(DESIGN_NAME)_slow.lib $(LAYOUT_DIR)/$(DESIGN_NAME)_ss.lib
-	cp $(call VIEW_RESULTS,fast)/$(DESIGN_NAME)_fast.lib $(LAYOUT_DIR)/$(DESIGN_NAME)_ff.lib
+	# each corner's library gets its own name, so that both can be loaded in one timing session
+	sed '1,5s/^library ($(DESIGN_NAME))/library ($(DESIGN_NAME)_ss)/' $(call VIEW_RESULTS,slow)/$(DESIGN_NAME)_slow.lib \
+		> $(LAYOUT_DIR)/$(DESIGN_NAME)_ss.lib
+	sed '1,5s/^library ($(DESIGN_NAME))/library ($(DESIGN_NAME)_ff)/' $(call VIEW_RESULTS,fast)/$(DESIGN_NAME)_fast.lib \
+		> $(LAYOUT_DIR)/$(DESIGN_NAME)_ff.lib
+	grep -q '^library ($(DESIGN_NAME)_ss)' $(LAYOUT_DIR)/$(DESIGN_NAME)_ss.lib
+	grep -q '^library ($(DESIGN_NAME)_ff)' $(LAYOUT_DIR)/$(DESIGN_NAME)_ff.lib
 	cp $(call VIEW_RESULTS,slow)/$(DESIGN_NAME).lef $(LAYOUT_DIR)/$(DESIGN_NAME).lef
 	cp $(RESULTS)/6_final.spef $(LAYOUT_DIR)/$(DESIGN_NAME).spef
 
