@@ -2,6 +2,8 @@ BRANCHES = 4
 CHANNEL_TAPS = 4
 REFERENCE_LENGTH = 2048
 ALIGN_DEPTH = 512
+LEAD_MAX = 32767
+LEAD_MIN = -32768
 ID_BASE = 0x5049_4D00
 
 STATUS_TX_OVERRUN = 1 << 0
@@ -240,13 +242,22 @@ class PimCanceller:
         self.framing_checked = False
         self.resync()
 
+    # a resynchronization falls between two receive beats, and the symbol state carries on across it
     def resync(self):
         self.written_max = 0
         self.tx_started = 0
         self.rx_started = 0
         self.tx_written = 0
         self.rx_read = 0
+        self.lead = 0
         self.align_slots = [None] * ALIGN_DEPTH
+
+    def step_lead(self, step):
+        lead = self.lead + step
+        if LEAD_MIN <= lead <= LEAD_MAX:
+            self.lead = lead
+        else:
+            self.status |= STATUS_ALIGN_LOST
 
     # host side
 
@@ -306,6 +317,13 @@ class PimCanceller:
                 self.pilot_written[buffer][index] = True
         return OKAY
 
+    # the write gets OKAY but reaches neither the registers nor the pilot SRAM
+    def host_write_at_reset(self, address, data, size=2):
+        if not self.address_valid(address, size):
+            return ERROR
+        self.reset_clk()
+        return OKAY
+
     def host_read(self, address, size=2):
         if not self.address_valid(address, size):
             return ERROR, 0
@@ -348,12 +366,13 @@ class PimCanceller:
             self.tx_started = 1
         self.align_slots[self.tx_written % ALIGN_DEPTH] = data
         self.tx_written += 1
+        self.step_lead(1)
         return True
 
+    # availability follows the saturating lead, which equals W-R until align_lost
     def transmit_available(self, needed, written=None):
-        if written is None:
-            written = self.tx_written
-        return needed >= 0 and written - ALIGN_DEPTH <= needed < written
+        lead = self.lead if written is None else written - self.rx_read
+        return needed >= 0 and 0 < lead + self.rx_read - needed <= ALIGN_DEPTH
 
     # receive side
 
@@ -436,10 +455,15 @@ class PimCanceller:
                     raise AmbiguousTransmit("receive beat %d needs %d, written %d..%d"
                                             % (self.rx_read, needed, self.tx_written, written_max))
             if self.transmit_available(needed):
-                transmit = split_beat(self.align_slots[needed % ALIGN_DEPTH])
+                slot = self.align_slots[needed % ALIGN_DEPTH]
+                if slot is None:
+                    raise AmbiguousTransmit("receive beat %d reads slot %d, not written since the numbering restarted"
+                                            % (self.rx_read, needed % ALIGN_DEPTH))
+                transmit = split_beat(slot)
             elif needed >= 0:
                 self.status |= STATUS_TX_UNDERRUN
             self.rx_read += 1
+            self.step_lead(-1)
 
         # basis histories
         for branch in range(BRANCHES):

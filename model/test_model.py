@@ -123,5 +123,65 @@ class Beat(unittest.TestCase):
         self.assertEqual(split_beat(output)[1], (5000, 0))
 
 
+class Alignment(unittest.TestCase):
+    def setUp(self):
+        self.model = PimCanceller(4)
+        self.model.host_write(ADDRESS_CTRL, 1)
+        self.model.coefficients[0][0] = (32767, 0)
+        self.transmit = join_beat([(16384, 0)] * 4)
+        self.receive = join_beat([(5000, 0)] * 4)
+
+    def first_branch(self, user, last=0):
+        return split_beat(self.model.rx_beat(self.receive, user, last))[0]
+
+    def test_resync_between_beats(self):
+        model = self.model
+        model.tx_beat(self.transmit, 1)
+        self.assertEqual(self.first_branch(1), (904, 0))
+        model.host_write(ADDRESS_CTRL, 0x11)
+        self.assertEqual(self.first_branch(1), (5000, 0))
+        self.assertFalse(model.tx_beat(join_beat([(-16384, 0)] * 4), 0))
+        self.assertTrue(model.tx_beat(self.transmit, 1))
+        self.assertEqual(self.first_branch(0, 0), (5000, 0))
+        self.assertEqual(self.first_branch(1), (904, 0))
+        self.assertEqual(model.status, 0)
+
+    def test_lead_saturates(self):
+        model = self.model
+        model.tx_beat(self.transmit, 1)
+        model.rx_beat(self.receive, 1, 0)
+        model.lead = LEAD_MIN + 1
+        model.rx_beat(self.receive, 1, 0)
+        self.assertEqual((model.lead, model.status & STATUS_ALIGN_LOST), (LEAD_MIN, 0))
+        model.rx_beat(self.receive, 1, 0)
+        self.assertEqual((model.lead, model.status & STATUS_ALIGN_LOST), (LEAD_MIN, STATUS_ALIGN_LOST))
+        model.host_write(ADDRESS_STATUS, STATUS_ALIGN_LOST)
+        model.tx_beat(self.transmit, 0)
+        self.assertEqual((model.lead, model.status & STATUS_ALIGN_LOST), (LEAD_MIN + 1, 0))
+        model.host_write(ADDRESS_CTRL, 0x11)
+        self.assertEqual(model.lead, 0)
+
+    def test_lead_limit_high(self):
+        model = self.model
+        model.tx_beat(self.transmit, 1)
+        model.lead = LEAD_MAX
+        model.tx_beat(self.transmit, 0)
+        self.assertEqual((model.lead, model.status), (LEAD_MAX, STATUS_ALIGN_LOST))
+
+
+class Reset(unittest.TestCase):
+    def test_write_at_reset_is_lost(self):
+        model = PimCanceller(4)
+        model.host_write(ADDRESS_REFBUF0 + 4 * 5, 0x1111_2222)
+        word = model.pilot_memory[0][5]
+        model.host_write(ADDRESS_DELAY, 7)
+        self.assertEqual(model.host_write_at_reset(ADDRESS_REFBUF0 + 4 * 5, 0x3333_4444), OKAY)
+        self.assertEqual(model.pilot_memory[0][5], word)
+        self.assertEqual(model.host_read(ADDRESS_DELAY), (OKAY, 0))
+        self.assertEqual(model.host_write_at_reset(ADDRESS_DELAY, 9), OKAY)
+        self.assertEqual(model.host_read(ADDRESS_DELAY), (OKAY, 0))
+        self.assertEqual(model.host_write_at_reset(0x0030, 9), ERROR)
+
+
 if __name__ == "__main__":
     unittest.main()
