@@ -173,8 +173,12 @@ class Case:
         samples = [(self.rng.randint(-level, level), self.rng.randint(-level, level)) for _ in range(BRANCHES)]
         return join_beat(samples)
 
-    def transmit_beats(self, count, level=12000, markers=(0,), junk=0, values=None):
-        if self.model.tx_started:
+    def transmit_beats(self, count, level=12000, markers=(0,), junk=0, values=None, fresh=False):
+        if fresh:
+            self.transmit = {}
+            self.tx_planned = 0
+            self.tx_planned_started = 0
+        elif self.model.tx_started:
             markers = ()
         if self.tx_planned is None:
             self.tx_planned = self.model.tx_written
@@ -191,10 +195,12 @@ class Case:
             beats.append((data, marker))
         return beats
 
-    def receive_beats(self, symbols, air, level=300, values=None, lead_in=0):
+    def receive_beats(self, symbols, air, level=300, values=None, lead_in=0, state=None):
         started = self.model.rx_started
         number = self.model.rx_read
         previous_cp = self.model.previous_cp
+        if state is not None:
+            started, number, previous_cp = state
         beats = []
         flags = [(0, 0, 0, None, 0)] * lead_in
         for symbol in symbols:
@@ -237,12 +243,16 @@ class Case:
 
     # streams
 
-    def beat_numbers(self, tx, rx):
+    # a resync at split restarts both numberings there, (transmit index, receive index)
+    def beat_numbers(self, tx, rx, split=None):
         model = self.model
         started = model.tx_started
         written = model.tx_written
         beat_of = []
-        for data, marker in tx:
+        for index, (data, marker) in enumerate(tx):
+            if split is not None and index == split[0]:
+                started = 0
+                written = 0
             if started or marker:
                 started = 1
                 beat_of.append(written)
@@ -254,7 +264,10 @@ class Case:
         number = model.rx_read
         previous_cp = model.previous_cp
         number_of = []
-        for data, user, last in rx:
+        for index, (data, user, last) in enumerate(rx):
+            if split is not None and index == split[1]:
+                started = 0
+                number = 0
             if user & 1 and not previous_cp and not started:
                 started = 1
                 number = 0
@@ -264,14 +277,15 @@ class Case:
             previous_cp = user & 1
         return beat_of, number_of
 
-    def transmit_gates(self, beat_of, number_of, tx_lead):
+    def transmit_gates(self, beat_of, number_of, tx_lead, first=0, rx_read=None, gate=-1):
         model = self.model
-        numbers = [value for value in number_of if value is not None]
-        position = {value: r for r, value in enumerate(number_of) if value is not None}
-        start_limit = model.rx_read - max(model.shadow.tx_delay, model.delay) + 511
+        if rx_read is None:
+            rx_read = model.rx_read
+        numbers = [value for value in number_of[first:] if value is not None]
+        position = {value: first + r for r, value in enumerate(number_of[first:]) if value is not None}
+        start_limit = rx_read - max(model.shadow.tx_delay, model.delay) + 511
         last = len(number_of) - 1
         after_rx = []
-        gate = -1
         for beat in beat_of:
             if beat is not None and numbers:
                 limit = beat - tx_lead
@@ -282,18 +296,32 @@ class Case:
                 if beat > start_limit:
                     # held back until the first symbol start has loaded the new delay, which either
                     # blocks this beat or lets it overwrite a slot the new delay needs
-                    gate = max(gate, min(4, last))
+                    gate = max(gate, min(first + 4, last))
             after_rx.append(gate)
         return after_rx
 
-    def stream(self, tx, rx, events=(), lead=4, tx_lead=None):
+    # resync = (receive index, transmit index, CTRL value): the output is held so that receive beats up
+    # to that index have started and the next two wait in the RX input buffer when the write lands,
+    # and transmit beats from that index on are presented only after it
+    def stream(self, tx, rx, events=(), lead=4, tx_lead=None, resync=None):
         assert not self.streamed, "%s: one stream per phase, host commands after it run after the drain" % self.name
         self.streamed = True
         self.phase_previous_cp = self.model.previous_cp
         model = self.model
         models = [model]
-        beat_of, number_of = self.beat_numbers(tx, rx)
+        split = None
+        if resync is not None:
+            resync_rx, split_tx, resync_ctrl = resync
+            split = (split_tx, resync_rx + 1)
+            assert 2 <= resync_rx < len(rx) - 3 and 0 < split_tx <= len(tx), "%s: resync out of the stream" % self.name
+            assert model.tx_started and all(event[1] <= resync_rx for event in events), \
+                "%s: the held transmit count needs a started stream and the events first" % self.name
+        beat_of, number_of = self.beat_numbers(tx, rx, split)
         after_rx = self.transmit_gates(beat_of, number_of, lead + 4 if tx_lead is None else tx_lead)
+        if split is not None:
+            after_rx = after_rx[:split_tx] + self.transmit_gates(beat_of[split_tx:], number_of, lead + 4, first=split[1],
+                                                                 rx_read=0, gate=resync_rx + 3)
+            start_written = model.tx_written
         after_tx = []
 
         timed = {}
@@ -304,7 +332,8 @@ class Case:
         prefix_written = {-1: 0}
         gated = {}
         for index, beat in enumerate(beat_of):
-            prefix_written[index] = prefix_written[index - 1] if beat is None else beat + 1
+            before = 0 if split is not None and index == split_tx else prefix_written[index - 1]
+            prefix_written[index] = before if beat is None else beat + 1
             gated.setdefault(after_rx[index], []).append(index)
 
         # transmit presented at the phase start
@@ -324,10 +353,13 @@ class Case:
         for r in range(len(rx)):
             # guaranteed transmit, never a beat that the overwrite rule could hold back
             limits = (limits + [model.rx_read - model.shadow.tx_delay + 511])[-4:]
+            resynced = split is not None and r >= split[1]
             if number_of[r] is not None:
                 target = min([number_of[r] + lead] + limits)
+                # transmit beats left over from before a resync are discarded, whatever their number
                 while rx_gate + 1 < len(tx) and after_rx[rx_gate + 1] < r and \
-                        (beat_of[rx_gate + 1] is None or beat_of[rx_gate + 1] <= target):
+                        (beat_of[rx_gate + 1] is None or beat_of[rx_gate + 1] <= target
+                         or (resynced and rx_gate + 1 < split_tx)):
                     rx_gate += 1
                 while rx_gate >= 0 and beat_of[rx_gate] is None:
                     rx_gate -= 1
@@ -341,7 +373,12 @@ class Case:
             # transmit that may have been written as well
             while possible + 1 < len(tx) and after_rx[possible + 1] <= r + 3:
                 possible += 1
-            written_max = max(model.tx_written, prefix_written[possible])
+            if split is None:
+                written_max = max(model.tx_written, prefix_written[possible])
+            elif not resynced:
+                written_max = max(model.tx_written, prefix_written[min(possible, split_tx - 1)])
+            else:
+                written_max = max(model.tx_written, prefix_written[possible] if possible >= split_tx else 0)
 
             results = [each.rx_beat(*rx[r], written_max=written_max, written_floor=floor) for each in models]
             floor = max(floor, model.written_max)
@@ -372,8 +409,16 @@ class Case:
                             "%s: racy write at %d diverges" % (self.name, r)
                     models = [model, copy.deepcopy(model)]
                     model.host_write(event[2], event[3])
-                elif event[0] == "rstclk":
+                elif event[0] in ("rstclk", "rstwrite"):
                     aborted = r
+            if split is not None and r == resync_rx:
+                # transmit beats that the overwrite rule holds back: two in the TX input buffer, one at the port
+                held = min(split_tx, model.rx_read - model.shadow.tx_delay + ALIGN_DEPTH - start_written + 2)
+                for each in models:
+                    each.host_write(ADDRESS_CTRL, resync_ctrl)
+                floor = 0
+                limits = []
+                states[-1] = (model.rx_read, model.shadow.tx_delay)
             if aborted is not None:
                 break
 
@@ -381,7 +426,11 @@ class Case:
             assert self.signature(models[0]) == self.signature(models[1]), "%s: racy write diverges" % self.name
 
         if aborted is not None:
-            model.reset_clk()
+            for event in timed[aborted]:
+                if event[0] == "rstwrite":
+                    assert model.host_write_at_reset(event[4], event[5]) == OKAY
+                else:
+                    model.reset_clk()
             self.unknown = 0
             self.transmit = {}
         else:
@@ -401,12 +450,28 @@ class Case:
                 self.lines.append("@ %d R %04X %08X %08X" % (event[1], event[2], event_reads[id(event)], event[3]))
             elif event[0] in ("@W", "~W"):
                 self.lines.append("%s %d W %04X %08X" % (event[0][0], event[1], event[2], event[3]))
+            elif event[0] == "rstwrite":
+                self.lines.append("rstwrite %d %d %d %04X %08X" % event[1:])
             else:
                 self.lines.append("%s %d %d" % event)
+        if split is not None:
+            self.lines.append("B %d %d %04X %08X" % (resync_rx, held, ADDRESS_CTRL, resync_ctrl))
 
         self.cycles += CYCLES_PER_BEAT * len(rx) * (3 if self.gaps else 1)
         self.tx_planned = None
         return outputs
+
+    # receive beats with no transmit behind them, so that each output equals its input, in one line
+    def repeat_symbols(self, count, cp, body):
+        assert not self.streamed, "%s: one stream per phase" % self.name
+        self.streamed = True
+        for index in range(count * (cp + body)):
+            position = index % (cp + body)
+            data = repeat_beat(index)
+            output = self.model.rx_beat(data, 1 if position < cp else 0, 1 if position == cp + body - 1 else 0)
+            assert output == data, "%s: repeated beat %d is not passed through" % (self.name, index)
+        self.lines.append("Y %d %d %d" % (count, cp, body))
+        self.cycles += CYCLES_PER_BEAT * count * (cp + body)
 
     def check_quiet(self, rx, r):
         for index in range(max(0, r - 3), r + 1):
@@ -437,6 +502,11 @@ class Case:
 
 
 # runs
+
+def repeat_beat(index):
+    return join_beat([(((index * 73 + branch * 997) % 8192) - 4096, ((index * 151 + branch * 331) % 8192) - 4096)
+                      for branch in range(BRANCHES)])
+
 
 def symbol_beats(symbols):
     return sum(symbol.cp + symbol.body for symbol in symbols)
@@ -553,6 +623,25 @@ def reset_clk():
     case.read(ADDRESS_COEF_Q)
     check(case)
     case.read(ADDRESS_CTRL)
+
+    case.comment("writes that end as clk enters reset are lost, first a sample write still in the command fifo")
+    case.phase("sample_write_at_reset")
+    lost_sample = ADDRESS_REFBUF0 + 4 * 5
+    traffic(case, [Symbol(8, 24)], air, level=16000, events=[("rstwrite", 20, 16, 0, lost_sample, 0x1234_4321)])
+    case.phase("after_sample_write")
+    case.read(ADDRESS_REF_STATE)
+    case.comment("then a register write that would update at the edge where the reset acts")
+    case.phase("register_write_at_reset")
+    traffic(case, [Symbol(8, 24)], air, level=16000, events=[("rstwrite", 20, 16, 4, ADDRESS_DELAY, 0x1A5)])
+    case.phase("after_register_write")
+    case.read(ADDRESS_DELAY)
+    case.read(ADDRESS_CTRL)
+    case.comment("the old sample 5 is still in buffer 0")
+    case.phase("old_sample")
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=4)
+    case.write(ADDRESS_REF0, ref_word(0))
+    traffic(case, [Symbol(8, 24), Symbol(8, 40, 1, reference)], air, level=16000)
+    check(case)
     return case
 
 
@@ -1026,6 +1115,74 @@ def alignment():
     case.load_reference(0, 2, references[1], 32)
     traffic(case, [Symbol(8, 32, 1, references[1], flipped=range(12, 30)), Symbol(8, 24, flipped=(9, 20))], air)
     check(case)
+
+    case.comment("resync with transmit held by the overwrite rule, the output held and six body beats to come")
+    case.phase("resync_busy")
+    before = [Symbol(8, 32), Symbol(8, 32)]
+    resync_rx = symbol_beats(before) - 7
+    reads = case.model.rx_read + resync_rx + 1
+    held = reads - case.model.delay + ALIGN_DEPTH - case.model.tx_written + 2
+    tx = case.transmit_beats(held + 1)
+    rx = case.receive_beats(before, air)
+    after = [Symbol(8, 32), Symbol(8, 40)]
+    tx_after = case.transmit_beats(symbol_beats(after) + 6, junk=5, fresh=True)
+    rx_after = case.receive_beats(after, air, state=(0, 0, 0))
+    case.stream(tx + tx_after, rx + rx_after, tx_lead=2 * ALIGN_DEPTH,
+                resync=(resync_rx, len(tx), ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, resync=1)))
+    check(case)
+    return case
+
+
+def align_lost():
+    case = Case("align_lost", seed=1313)
+    air = Air(case.rng, gain3=2, gain5=4, delay=3, pim_level=14000)
+
+    case.phase("setup")
+    case.configure(cancel=1, adapt_dmrs=0, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=3)
+    case.write(ADDRESS_IRQ_EN, STATUS_ALIGN_LOST)
+
+    case.phase("aligned")
+    traffic(case, [Symbol(8, 32)] * 3, air)
+    check(case)
+
+    case.comment("resync, then receive alone until the lead reaches -32768, which is not yet lost")
+    case.phase("resync")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_empty=1, resync=1))
+    case.write(ADDRESS_STATUS, 0x1FF)
+    case.phase("receive_alone")
+    case.stream([], case.receive_beats([Symbol(8, 32), Symbol(8, 40)], air))
+    case.read(ADDRESS_STATUS)
+    case.phase("lead_at_limit")
+    count, rest = divmod(-LEAD_MIN - case.model.rx_read, 40)
+    assert rest == 0
+    case.repeat_symbols(count, 8, 32)
+    assert case.model.lead == LEAD_MIN
+    case.read(ADDRESS_STATUS)
+    case.irq()
+
+    case.comment("the next receive beat would pass it")
+    case.phase("past_limit")
+    case.stream([], case.receive_beats([Symbol(8, 32)], air))
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.write(ADDRESS_STATUS, STATUS_ALIGN_LOST)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+
+    case.comment("the lead stays saturated, so each receive beat flags it again")
+    case.phase("still_lost")
+    case.stream([], case.receive_beats([Symbol(8, 32)], air))
+    case.read(ADDRESS_STATUS)
+    case.irq()
+
+    case.comment("resync and normal operation")
+    case.phase("recover")
+    case.write(ADDRESS_STATUS, 0x1FF)
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_empty=1, resync=1))
+    case.read(ADDRESS_STATUS)
+    traffic(case, [Symbol(8, 32)] * 3, air)
+    check(case)
+    case.irq()
     return case
 
 
@@ -1049,7 +1206,7 @@ def taps(count):
     return case
 
 
-RUNS = [workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment,
+RUNS = [workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment, align_lost,
         lambda: taps(3), lambda: taps(4), lambda: taps(5), lambda: taps(6)]
 
 
