@@ -9,7 +9,7 @@ SIM_PERIOD_NS ?= 0.941
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 
-SIM_RUNS ?= workload stalls reset_clk reset_hclk pingpong delay saturation ecc modes ahb alignment
+SIM_RUNS ?= workload stalls reset_clk reset_hclk pingpong delay saturation ecc modes ahb alignment align_lost
 SIM_ARGS_stalls ?= +seed=1
 
 POPPY ?= poppy
