@@ -371,7 +371,7 @@ Responses
 
 An ERROR takes two cycles: HREADYOUT low with HRESP high, then HREADYOUT high with HRESP high.
 The ERROR is decided on the ``hclk`` side, and a refused transfer does not reach the command FIFO.
-A write whose data phase completes with OKAY as the ``clk`` domain enters reset can be lost with the queued commands.
+A write whose data phase completes with OKAY as the ``clk`` domain enters reset is lost, as section Resets states.
 
 Latencies
 ~~~~~~~~~
@@ -491,8 +491,8 @@ CTRL
 Writing 1 to ``coef_clear`` requests that all coefficients of all branches be cleared at the next symbol start, and the bit reads 1 until that happens.
 Writing 0 to it has no effect.
 A new request in the cycle in which a pending clear completes wins, so the bit stays set and the clear repeats at the following symbol start.
-Writing 1 to ``resync`` resynchronizes the transmit and receive numbering at once, and the bit reads 0.
-The host requests a resynchronization only while both streams are idle and the output has drained, because the outcome for beats in flight is not specified.
+Writing 1 to ``resync`` resynchronizes the transmit and receive numbering in the cycle after the register update, and the bit reads 0.
+The host may request it while both streams carry beats, and the beats in flight are treated as section Requests that meet states.
 
 STATUS
 ~~~~~~
@@ -566,6 +566,24 @@ Commands are executed in the order of their transfers.
 A read returns its data only after all earlier writes have taken effect in the ``clk`` domain, including a sample write that waited for the pilot SRAM.
 A read of a register just written returns the new value, except for ``resync``, which reads 0, and the bits that the block itself changes (STATUS events, ``coef_clear`` and the REF ready bits).
 
+Resynchronization and beats in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A resynchronization acts in the ``clk`` cycle after the CTRL update, called the resync cycle here.
+A receive beat whose schedule started before the resync cycle (cycle S of the PIM canceller specification, section Pipeline) reads the alignment buffer with the old numbering, even when that read falls in the resync cycle.
+It is completed with the old alignment and leaves the pipeline and the output buffer in order, cancelled as before.
+A receive beat that starts in the resync cycle or later, such as one waiting in the RX input buffer, is unaligned until the next symbol start, and it passes uncancelled and adapts nothing.
+The symbol tracking carries on, so that symbol start is the next receive beat with ``cp`` set after one with ``cp`` clear.
+It is not checked for TLAST, unless it starts in the resync cycle itself, in which case it is checked and the symbol start after it is not.
+No receive beat is dropped, duplicated or inserted.
+
+No transmit beat is written in the resync cycle.
+Transmit beats written before it keep their old numbers and are never read again, because the alignment slots keep their contents but none is available until it is written anew.
+A transmit beat still in the TX input buffer, whether the overwrite rule held it back or it had just arrived, is treated as one transferred after the resynchronization.
+It is discarded unless ``tx_tuser`` is set, and the first beat with ``tx_tuser`` set becomes transmit beat 0.
+A marked beat that is written before the resync cycle is lost with the old numbering, so the transmit source must send its marker after the write has taken effect, for example after a read of CTRL has returned.
+The lead starts again from zero, and any ``tx_overrun``, ``tx_underrun`` or ``align_lost`` event already raised stays in STATUS.
+
 Status clear and an event
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -591,6 +609,12 @@ From the first ``clk`` edge with ``rst_n`` low, ``tx_tready``, ``rx_tready`` and
 The synchronized reset is released at the second rising ``clk`` edge after ``rst_n`` rises, and the ready outputs rise at the third, so the first beat can be transferred at the fourth.
 The registers, the coefficients, the histories, the alignment numbering and the ping-pong state return to their reset values.
 The SRAM contents are kept, but all alignment slots become unavailable and both reference buffers become not ready.
+
+A command that has not taken effect by the first ``clk`` edge with ``rst_n`` low is dropped, even if its transfer ended with OKAY.
+A write takes effect at the 5th or 6th rising ``clk`` edge after its data phase ends (section Latencies), so a write whose data phase ends after ``rst_n`` falls, or fewer than six ``clk`` cycles before, is lost.
+A register write that took effect earlier is then cleared by the reset, so after the reset every register holds its reset value whatever the timing of the write.
+A sample write that took effect earlier stays in the pilot SRAM, and a lost one leaves the old word there.
+The host therefore repeats the setup after a reset of ``clk`` and rewrites any sample it wrote around the reset.
 
 On the AHB port each transfer gets ERROR while the ``clk`` reset is seen through its synchronizer on ``hclk``, from about two ``hclk`` edges after ``rst_n`` falls until two or three ``hclk`` edges after it rises.
 A read waiting for its data then ends with ERROR, and commands still queued are lost.

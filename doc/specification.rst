@@ -480,7 +480,8 @@ Transmit alignment
 ------------------
 
 The block numbers the beats of each stream from a marked start, because the transmit and receive streams have no common time origin.
-After a reset, and at once when the host requests a resynchronization, both streams are unstarted, the transmit count W is zero and all slots of the alignment buffer become unavailable.
+After a reset, and from the cycle after the CTRL update when the host requests a resynchronization, both streams are unstarted, the transmit count W is zero and all slots of the alignment buffer become unavailable.
+Receive beats whose schedule started before that cycle keep the old alignment, and every later beat of either stream follows the new numbering, as the PIM canceller interface, section Requests that meet, states for the beats in flight.
 
 Transmit numbering
 ~~~~~~~~~~~~~~~~~~
@@ -520,9 +521,19 @@ A delay of 511 therefore holds under FFT back-pressure.
 After a reset, transmit beats 0 to 511 can be written ahead of the first receive symbol start, and later ones wait.
 After a delay increase the first beats under the new delay can find their slot already overwritten, and they read zero and flag ``tx_underrun``, as the availability rule states.
 
-The lead W-R is kept in a saturating signed 16-bit counter, and each cycle in which it would pass +32767 or -32768 flags ``align_lost``.
-The host then requests a resynchronization.
-A resynchronization also blocks the transmit write in the cycle of the request.
+Lead
+~~~~
+
+The lead W-R is kept in a signed 16-bit counter, which a reset or a resynchronization clears.
+A transmit write raises it and an aligned receive read lowers it, and a write and a read in the same cycle leave it as it is.
+A step that would take it past +32767 or -32768 leaves it at the limit and flags ``align_lost``, in each cycle in which that happens.
+The overwrite rule keeps the lead at 512 or less, so only the lower limit can be reached.
+That happens when the receive stream runs 32,769 aligned beats more than the transmit stream, for example with the transmit stream stopped, which takes about 524,000 ``clk`` cycles at one receive beat each 16 cycles.
+At 32,768 beats the lead stands at -32768 and nothing is flagged yet.
+The receive beats that flag ``align_lost`` are processed like the ones before them, as underruns with zero transmit samples, and nothing is dropped.
+After the flag the counter no longer holds W-R, so the availability decisions that use it can be wrong, and each further receive read without a transmit write flags ``align_lost`` again.
+The host then requests a resynchronization, after which the block works as after a reset of the numbering.
+A resynchronization also blocks the transmit write in the cycle in which it acts.
 
 
 Register writes at a symbol boundary
@@ -530,7 +541,7 @@ Register writes at a symbol boundary
 
 The datapath settings act through the shadow copies loaded at a symbol start, so a register write reaches the datapath at a symbol boundary and not inside a symbol.
 This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay`` and a pending coefficient clear.
-A resynchronization acts at once and is not shadowed.
+A resynchronization acts in the cycle after the CTRL update and is not shadowed.
 
 The shadow is loaded in the cycle in which the start beat of a symbol enters the sequencer, that is, the cycle in which the sequencer starts the schedule of that beat.
 A write is in the shadow of that symbol if the register was updated at a clock edge before that cycle, and in the shadow of the next symbol otherwise.
@@ -954,7 +965,12 @@ Verification
 
 The Python model follows the section Arithmetic bit for bit and generates the test cases with their expected outputs.
 The self-checking testbench drives the streams and the AHB port from those cases and compares each output beat and each register read.
-Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb and alignment.
+Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment and align_lost.
+The alignment run requests a resynchronization while the FFT holds the output, with three receive beats started, two in the RX input buffer, and two transmit beats in the TX input buffer behind the overwrite rule, and the model predicts every output beat.
+The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the edge of its register update, and checks that both writes are lost.
+The align_lost run takes the lead to -32768 with the receive stream alone, checks that ``align_lost`` is still clear there and set one beat later, then resynchronizes and runs normal traffic.
+It lasts 535,927 ``clk`` cycles, 1.4 s in the simulator and 4.9 s in Verilator, ten times the longest of the other runs.
+It therefore stands outside ``design.json``, so continuous integration and the sign-off's bench, gate simulation, coverage and mutant checks do not run it, and ``make sim`` runs it with the other eleven.
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
