@@ -610,11 +610,14 @@ The synchronized reset is released at the second rising ``clk`` edge after ``rst
 The registers, the coefficients, the histories, the alignment numbering and the ping-pong state return to their reset values.
 The SRAM contents are kept, but all alignment slots become unavailable and both reference buffers become not ready.
 
-A command that has not taken effect by the first ``clk`` edge with ``rst_n`` low is dropped, even if its transfer ended with OKAY.
-A write takes effect at the 5th or 6th rising ``clk`` edge after its data phase ends (section Latencies), so a write whose data phase ends after ``rst_n`` falls, or fewer than six ``clk`` cycles before, is lost.
-A register write that took effect earlier is then cleared by the reset, so after the reset every register holds its reset value whatever the timing of the write.
-A sample write that took effect earlier stays in the pilot SRAM, and a lost one leaves the old word there.
-The host therefore repeats the setup after a reset of ``clk`` and rewrites any sample it wrote around the reset.
+A command that has not taken effect when the ``clk`` domain enters reset, at the first rising ``clk`` edge with ``rst_n`` low, is dropped, even if its transfer ended with OKAY.
+A write takes effect at the 5th or 6th rising ``clk`` edge after its data phase ends (section Latencies).
+A register write is lost if the reset acts at the 5th edge or earlier.
+A sample write is lost if the reset acts at the 4th edge or earlier, because the pilot SRAM has no reset and completes a write that is under way at the reset edge.
+Every write whose data phase ends after ``rst_n`` falls is therefore lost, and every write takes effect if the reset acts at the 7th edge or later.
+A register write that took effect is cleared by the reset, so after the reset every register holds its reset value whatever the timing of the write.
+A sample write that took effect stays in the pilot SRAM, and a lost one leaves the old word there.
+The host therefore repeats the setup after a reset of ``clk`` and rewrites any sample that it wrote around the reset.
 
 On the AHB port each transfer gets ERROR while the ``clk`` reset is seen through its synchronizer on ``hclk``, from about two ``hclk`` edges after ``rst_n`` falls until two or three ``hclk`` edges after it rises.
 A read waiting for its data then ends with ERROR, and commands still queued are lost.

@@ -967,7 +967,7 @@ The Python model follows the section Arithmetic bit for bit and generates the te
 The self-checking testbench drives the streams and the AHB port from those cases and compares each output beat and each register read.
 Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment and align_lost.
 The alignment run requests a resynchronization while the FFT holds the output, with three receive beats started, two in the RX input buffer, and two transmit beats in the TX input buffer behind the overwrite rule, and the model predicts every output beat.
-The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the edge of its register update, and checks that both writes are lost.
+The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the earliest edge of its register update, and checks that both writes are lost.
 The align_lost run takes the lead to -32768 with the receive stream alone, checks that ``align_lost`` is still clear there and set one beat later, then resynchronizes and runs normal traffic.
 It lasts 535,927 ``clk`` cycles, 1.4 s in the simulator and 4.9 s in Verilator, ten times the longest of the other runs.
 It therefore stands outside ``design.json``, so continuous integration and the sign-off's bench, gate simulation, coverage and mutant checks do not run it, and ``make sim`` runs it with the other eleven.
