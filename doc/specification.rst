@@ -969,7 +969,7 @@ Its runs are workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturatio
 The alignment run requests a resynchronization while the FFT holds the output, with three receive beats started, two in the RX input buffer, and two transmit beats in the TX input buffer behind the overwrite rule, and the model predicts every output beat.
 The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the earliest edge of its register update, and checks that both writes are lost.
 The align_lost run takes the lead to -32768 with the receive stream alone, checks that ``align_lost`` is still clear there and set one beat later, then resynchronizes and runs normal traffic.
-It lasts 535,927 ``clk`` cycles, 1.4 s in the simulator and 4.9 s in Verilator, ten times the longest of the other runs.
+It lasts 535,927 ``clk`` cycles, which took 0.8 to 1.4 s in the simulator and 2.9 to 4.9 s in Verilator on the shared build machine, against at most 0.55 s for any other run.
 It therefore stands outside ``design.json``, so continuous integration and the sign-off's bench, gate simulation, coverage and mutant checks do not run it, and ``make sim`` runs it with the other eleven.
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
