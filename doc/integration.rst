@@ -1,0 +1,397 @@
+PIM canceller integration notes
+===============================
+
+The PIM canceller (``pim_canceller``) is delivered as a flat ASAP7 hard macro with four SRAMs.
+It is timed for ``clk`` at 941 ps (1.0625 GHz) and ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C), and for hold at the FF corner (0.77 V, 0 C).
+These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
+The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
+
+Each figure names the run that made it.
+Run r17 is the whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
+The figures marked r19 were measured for these notes on the routed layout of r19, with the parasitics and the method stated beside them.
+
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - die
+     - 154.818 x 214.920 um (33,273.5 um²), origin at its lower left corner
+   * - core
+     - 150.498 x 210.600 um at (2.16, 2.16), 780 rows of 0.27 um and 2,787 sites of 0.054 um
+   * - margin
+     - 2.16 um on each side, which holds no cell
+   * - SRAMs
+     - two ``fakeram_256x128`` and two ``fakeram7_2048x39``, placed as the PIM canceller specification, section Macros, gives
+   * - routing layers
+     - signals on M2 to M7, supply on M1, M2 and M5 to M9
+   * - abstract
+     - ``CLASS BLOCK``, ``SIZE 154.818 BY 214.92``, no symmetry stated
+
+The block was built and checked in R0, and its pins and views describe that orientation.
+The abstract obstructs M1 to M9 over the whole outline, so the chip routes no wire across the block and reaches it only at its pins.
+The outline and the core are frozen with the RTL and were derived in the PIM canceller specification, section Outline.
+
+
+Pins
+----
+
+Every signal pin is one rectangle on the die edge.
+West and east pins are on M6, 0.070 um deep and 0.032 um wide, because the SRAMs along those edges block M1 to M4.
+North and south pins are on M5, 0.024 um wide and 0.084 um deep.
+Each pin is centred on a track of the block, at x = 0.012 + 0.048k um on M5 and at y = 0.016 + 0.064k um on M6, measured from the die origin.
+The pins of a group are spread evenly over their stretch of the edge and snapped to tracks, so their spacing takes two values one track apart.
+Buses run from bit 0 at the south or west end.
+
+The table gives the centres along the edge, from the south end of the west and east edges and from the west end of the north and south edges (r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 40 7 14 13 12
+
+   * - Edge
+     - Layer
+     - Ports, from the south or west end
+     - Pins
+     - Centres (um)
+     - Spacing (um)
+     - Mean spacing (um)
+   * - west
+     - M6
+     - ``rx_tdata[0]`` to ``[127]``, ``rx_tuser[0]``, ``[1]``, ``rx_tlast``, ``rx_tvalid``, ``rx_tready``
+     - 133
+     - 4.368 to 103.056
+     - 0.704, 0.768
+     - 0.748
+   * - west
+     - M6
+     - ``rst_n``, ``clk``
+     - 2
+     - 105.488, 109.456
+     - 3.968
+     -
+   * - west
+     - M6
+     - ``tx_tdata[0]`` to ``[127]``, ``tx_tuser``, ``tx_tvalid``, ``tx_tready``
+     - 131
+     - 111.824 to 210.512
+     - 0.704, 0.768
+     - 0.759
+   * - east
+     - M6
+     - ``fft_tdata[0]`` to ``[127]``, ``fft_tuser[0]``, ``[1]``, ``fft_tlast``, ``fft_tvalid``, ``fft_tready``
+     - 133
+     - 4.752 to 210.128
+     - 1.536, 1.600
+     - 1.556
+   * - north
+     - M5
+     - ``ahb_haddr[0]`` to ``[15]``, ``ahb_htrans[0]``, ``[1]``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hwdata[0]`` to ``[31]``
+     - 56
+     - 4.620 to 72.780
+     - 1.200, 1.248
+     - 1.239
+   * - north
+     - M5
+     - ``hresetn``, ``hclk``
+     - 2
+     - 75.420, 79.404
+     - 3.984
+     -
+   * - north
+     - M5
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0]`` to ``[31]``, ``irq``
+     - 35
+     - 82.380 to 149.820
+     - 1.968, 2.016
+     - 1.983
+   * - south
+     - M5
+     - ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+     - 20
+     - 7.692 to 147.132
+     - 7.296, 7.344
+     - 7.339
+
+The positions follow from the pin placement script of the flow, which spreads each group over its stretch 4 um clear of the corners and puts each clock with its reset at the middle of its edge.
+The block's constraints assume that ``BUFx2_ASAP7_75t_L`` drives each input, that ``BUFx8_ASAP7_75t_L`` drives ``clk`` and ``hclk``, and that each output carries 10 fF.
+The input capacitances and output drives of the block are in its timing models.
+
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the only supplies.
+Their pins are the block's M9 straps, seven for each net, 1.6 um wide and 21.6 um apart, with the two nets interleaved every 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Net
+     - Strap centres, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 18.36, 39.96, 61.56, 83.16, 104.76, 126.36, 147.96
+     - 2.151 to 213.560
+   * - ``VSS``
+     - 7.56, 29.16, 50.76, 72.36, 93.96, 115.56, 137.16
+     - 2.151 to 212.769
+
+The grid below the straps (rails on M1 and M2, straps on M5 and M6, an M8 mesh, and M7 only under the M9 straps) is given in the PIM canceller specification, section Power grid and layers.
+The chip connects to the M9 straps from above.
+
+The block draws 44.3 mW on the workload at the typical corner, of which the SRAMs take 22.0 mW and the clock 4.2 mW (r17).
+The SRAM share counts their clock power twice, as the PIM canceller specification, section Power and IR drop, explains, so the figure is conservative.
+
+Static IR drop is held to 3% of the supply on each rail, or 21 mV at the 0.70 V of the typical corner, for the block and the chip together.
+The block's own drop was judged with each M9 strap held at the supply along its whole length.
+The chip's grid and bumps above the straps must keep within the remainder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Budget
+     - Block's own drop (r17)
+     - Left for the chip
+   * - ``VDD``
+     - 3% (21 mV)
+     - 0.76% (5.3 mV)
+     - at most 2.24% (15.7 mV)
+   * - ``VSS``
+     - 3% (21 mV)
+     - 0.63% (4.4 mV)
+     - at most 2.37% (16.6 mV)
+
+The drop along the straps between the points where the chip feeds them is not in the block's figure, so it belongs to the chip's share.
+The worst point on ``VDD`` lies at the north alignment SRAM (r17).
+
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous, and the chip needs no phase relation between them.
+Every signal that crosses between them inside the block goes through a synchronizer or an asynchronous FIFO.
+
+Each clock enters at its pin and reaches the registers through the block's own tree.
+The ``clk`` tree also clocks the four SRAMs, whose clock pins hang on register leaf nets so that they are clocked with the flops.
+The insertion delay is the latest arrival at a register or SRAM clock pin, and the skew is the spread of those arrivals.
+The project's clock script measures them on the routed layout, with freshly extracted parasitics, propagated clocks and the derates of the constraints taken off, and the FF corner reads the parasitics of the SS extraction because the kit has one set of extraction rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 13 32 30
+
+   * - Clock
+     - Functional
+     - Shift
+     - Insertion and skew, SS / FF
+     - Mean register arrival, SS / FF (r19)
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - 232.5 ps and 25.3 ps / 135.6 ps and 19.7 ps (r17)
+     - 213.3 ps / 121.6 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - arrivals 94.7 to 98.3 ps / 55.4 to 58.3 ps (r19)
+     - 97.1 ps / 57.0 ps
+
+The mean arrivals and the ``hclk`` arrivals were measured by the clock script's method, over the ``hclk`` registers for the latter.
+On the layout of r19 that method gives the ``clk`` insertion of r17 at both corners.
+
+The limits of the specification on ``clk`` are 350 ps of insertion and 80 ps of skew at SS, and they were chosen to match the TX and RX DFEs that share the streams synchronously.
+At the chip, each clock pin of the block is a sink whose registers see the clock later than the pin by the figures above, and the chip's tree allows for that delay when it balances the block against the DFEs.
+The timing models carry the tree's delay as minimum and maximum clock tree path arcs on ``clk`` and ``hclk``.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both modes.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each output comes straight from a flop, and no input reaches an output through logic.
+The budgets of the ports are external delays counted from the mean clock arrival at the block's registers, not from the clock pin.
+They are given in the PIM canceller interface, section Ports, and derived in the PIM canceller specification, section Timing budgets.
+An input budget is the time from the active edge at the registers' mean arrival to the latest change at the pin.
+An output budget is the time that the chip may take from the pin to its capturing register, setup included, against the next edge at that arrival.
+The specification keeps the block's port registers within 30 ps of the mean arrival, and the sign-off's clock checks passed at every corner (r17).
+
+Before the clock tree the constraints count the budgets from the ideal clock.
+After it, each budget names as its reference pin the register clock pin whose arrival lies nearest the mean.
+In the final constraints that is the clock pin of a ``u_tx_input.tx_beat_data`` register for ``clk`` and of a ``u_command_fifo.storage`` register for ``hclk``, which lie within 0.2 ps of the mean at SS and FF (r19).
+The budgets thus assume that the chip's registers at the other end of these paths are clocked at the block's mean register arrival.
+A chip that clocks them earlier or later moves its share of each path by the difference.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Both are active low, may be asserted at any time and in any order, and are released inside the block through a two-flop synchronizer in each domain, so the chip needs no reset synchronizer of its own.
+Each reset must stay low for at least four cycles of the slower clock, which is 10 ns in functional mode, because a shorter pulse can leave a stale FIFO pointer visible on the far side.
+Both clocks must run while a reset is low, since every flop outside the reset synchronizers resets synchronously.
+
+The reset pins are asynchronous and have no budget.
+Inside the block the release reaches every synchronizer within one ``clk`` period (941 ps).
+
+At start-up both resets are held low with both clocks running, for at least 10 ns, and released in either order.
+The synchronized ``clk`` reset is released at the second rising ``clk`` edge after ``rst_n`` rises, and the ready outputs rise at the third, so the first beat can be transferred at the fourth.
+AHB transfers get ERROR while ``hresetn`` is low and at the first two rising ``hclk`` edges after it rises, and also while the ``clk`` reset is seen through its synchronizer, which ends two or three ``hclk`` edges after ``rst_n`` rises.
+
+A reset of one domain alone leaves the other running:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Cleared
+     - Kept, and seen at the other side
+   * - ``rst_n`` alone
+     - datapath, coefficients, histories, alignment numbering, ping-pong state and all registers, and the beats in flight. ``tx_tready``, ``rx_tready`` and ``fft_tvalid`` are low from the first ``clk`` edge with ``rst_n`` low.
+     - The SRAM contents are kept, but every alignment slot becomes unavailable and both reference buffers become not ready. AHB transfers get ERROR, queued commands are lost, a waiting read ends with ERROR, and ``irq`` falls.
+   * - ``hresetn`` alone
+     - AHB slave, the ``hclk`` side of the FIFOs and ``irq``, and the queued commands and the response of an outstanding read
+     - The streams, the datapath, the coefficients, the registers and STATUS keep running. A command that the register file has already taken is completed, and ``irq`` returns after the reset if an enabled STATUS bit is still set.
+
+The behaviour of each port during and after a reset is given in full in the PIM canceller interface, section Resets.
+
+
+Scan
+----
+
+Every flop is a scan flop except the first stages of the synchronizers and the four flops of the reset synchronizers, which reset asynchronously.
+The 8,724 scan flops form nine chains, each of one clock, so no lockup latch is needed (r17).
+Each chain has a buffer of its own at its scan input and output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 12 42
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+     - ``scan_out`` after as many shift edges as flops
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1034 each
+     - the bit shifted in
+   * - 7
+     - ``clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1035
+     - its complement
+   * - 8
+     - ``hclk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 451
+     - its complement
+
+The scan flops of the kit have only an inverted output, so every stage inverts and a chain of odd length returns the complement.
+Chains 0 to 7 lie in eight strips from west to east in the order of their ports, and chain 8 holds every scan flop on ``hclk``.
+The flow writes the order of the flops in each chain beside the layout.
+
+In shift, ``scan_en`` and ``scan_mode`` are high, both clocks run at 10 ns and the tester holds ``rst_n`` and ``hresetn`` high.
+``scan_en`` selects the scan inputs of the flops and is also the test enable of the 20 clock gates.
+``scan_mode`` bypasses the reset synchronizers, so that the synchronized resets equal the reset pins.
+In functional mode both are low.
+The two pins are held constant in each timed mode and carry no budget, so they must settle before the first shift edge and stay constant while the chains shift.
+
+The tester drives every input 3 ns after the clock edge and strobes every output 3 ns before the next edge, counted from the mean register arrival of the port's clock.
+Ports of the streams and ``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to ``[7]`` belong to ``clk``, and the AHB ports with ``scan_in[8]`` and ``scan_out[8]`` to ``hclk``.
+These budgets are part of the shift constraints and of the sign-off configuration.
+In functional mode the scan ports have budgets of half a period of their clock.
+
+Shift met setup by +79.0 ps at SS and +495.4 ps at FF, and hold by +20.8 ps at SS and +8.2 ps at FF (r17).
+A shift simulation of the final netlist with zero-delay cell models passed every chain, with 9,035 ``scan_out`` bits and 209,376 flop states compared and no mismatch (r17).
+Capture with ``scan_mode`` high and ``scan_en`` low, and the change of ``scan_en`` between shift and capture, are not timed, and no test patterns or fault coverage come with the block.
+
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the signed-off build into ``build/handoff/``, with a manifest that lists each file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 42 43
+
+   * - View
+     - Made by
+     - Limits
+   * - GDS
+     - the flow's final stage, which merges the kit's cell layouts into the routed and filled layout
+     - The SRAM cells are empty, because the kit's SRAMs have no layout, and the chip merges in the layouts of the real memories. Pins are drawn on datatype 251 with their labels on datatype 2.
+   * - LEF
+     - ``write_abstract_lef`` in the abstract step of OpenROAD-flow-scripts, from the final database
+     - It obstructs M1 to M9 and the threshold-voltage layers over the whole outline, and carries no antenna data.
+   * - netlist
+     - the routed database, written as Verilog
+     - It holds the logic cells and the four SRAMs, without supply pins and without tap, fill or decap cells. The scan chains are stitched.
+   * - timing models, SS and FF, for ``func`` and ``shift``
+     - ``write_timing_model`` in the abstract step of OpenROAD-flow-scripts, one corner a session, from the routed database with its extracted parasitics and the constraints of the mode without ``set_driving_cell``
+     - Each model holds one corner and one mode. The exceptions with ``-through`` or ``-to`` are left out, so a model can be tighter than flat timing.
+   * - SPEF
+     - the flow's extraction of the final database
+     - The kit has one set of extraction rules, so the same parasitics serve both corners. On this file the mean ``clk`` register arrival reads 215.8 ps at SS and 124.7 ps at FF, against 213.3 and 121.6 ps on the clock script's own extraction (r19).
+   * - SDC, ``func`` and ``shift``
+     - the constraints of each mode as the final database holds them, without ``set_driving_cell``
+     - Each budget names its reference register pin, so the files fit this layout only.
+
+Each corner's model is written in a session of its own, because with both corners loaded the fast model takes the slow clock-to-output.
+The driving cells are left out because the model would otherwise count the driver into every arc.
+The exceptions that the models leave out are the bounds and the hold waivers between ``clk`` and ``hclk``, so a port path that runs from one clock to the other is timed in a model as a synchronous one.
+What that costs against flat timing of the routed layout, port group by port group, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port group
+     - Setup at SS, model against flat timing
+     - Hold at FF, model against flat timing
+   * - transmit inputs (``tx_*``)
+     - not yet measured
+     - not yet measured
+   * - receive inputs (``rx_*``)
+     - not yet measured
+     - not yet measured
+   * - ready outputs (``tx_tready``, ``rx_tready``)
+     - not yet measured
+     - not yet measured
+   * - output stream (``fft_*``)
+     - not yet measured
+     - not yet measured
+   * - AHB inputs
+     - not yet measured
+     - not yet measured
+   * - AHB outputs and ``irq``
+     - not yet measured
+     - not yet measured
+   * - scan ports (``shift``)
+     - not yet measured
+     - not yet measured
+
+
+Caveats
+-------
+
+The SRAM views are typical only and abstract, so every timing and power figure that involves them is an estimate.
+The sign-off applies a derate of 10% to their delays instead of 5%.
+
+The DRC check ran the flow's deck on 71 of the die's 352 windows of 10 um, as the sign-off samples them, and judged no marker of a rule that stock blocks also break (r17).
+The rest of the die was not checked for DRC.
+LVS holds each cell to its library's layout and traces the metal to every pin, and treats the empty SRAM cells as black boxes. No device is extracted.
+The kit has no antenna rules and no current-density limits, so neither was judged.
+
+The final netlist was proved equivalent to the RTL with scan held off and the scan outputs left out (r17).
+The sign-off's own comparison of the netlist with the RTL rests 1,158 of its 26,782 compare points, the SRAM write-data pins of the pilot buffer, on 20,000 random cycles rather than a proof (r17).
