@@ -344,40 +344,34 @@ Hand-off views
      - the flow's extraction of the final database
      - The kit has one set of extraction rules, so the same parasitics serve both corners. On this file the mean ``clk`` register arrival reads 215.8 ps at SS and 124.7 ps at FF, against 213.3 and 121.6 ps on the clock script's own extraction (r19).
    * - SDC, ``func`` and ``shift``
-     - the constraints of each mode as the final database holds them, without ``set_driving_cell``
+     - the constraints of each mode, written out from the final database with the reference pins resolved and without ``set_driving_cell``
      - Each budget names its reference register pin, so the files fit this layout only.
 
 Each corner's model is written in a session of its own, because with both corners loaded the fast model takes the slow clock-to-output.
 The driving cells are left out because the model would otherwise count the driver into every arc.
 The exceptions that the models leave out are the bounds and the hold waivers between ``clk`` and ``hclk``, so a port path that runs from one clock to the other is timed in a model as a synchronous one.
-What that costs against flat timing of the routed layout, port group by port group, is given below.
+What that costs against flat timing of the routed layout is given for each port group below, as the difference between the model's slack and the flat slack, for setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Port group
-     - Setup at SS, model against flat timing
-     - Hold at FF, model against flat timing
-   * - transmit inputs (``tx_*``)
+     - ``func``, setup / hold
+     - ``shift``, setup / hold
+   * - ``tx_*``
      - not yet measured
      - not yet measured
-   * - receive inputs (``rx_*``)
+   * - ``rx_*``
      - not yet measured
      - not yet measured
-   * - ready outputs (``tx_tready``, ``rx_tready``)
+   * - ``fft_*``
      - not yet measured
      - not yet measured
-   * - output stream (``fft_*``)
+   * - ``ahb_*`` and ``irq``
      - not yet measured
      - not yet measured
-   * - AHB inputs
-     - not yet measured
-     - not yet measured
-   * - AHB outputs and ``irq``
-     - not yet measured
-     - not yet measured
-   * - scan ports (``shift``)
+   * - ``scan_in`` and ``scan_out``
      - not yet measured
      - not yet measured
 
