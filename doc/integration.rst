@@ -380,7 +380,7 @@ Caveats
 -------
 
 The SRAM views are typical only and abstract, so every timing and power figure that involves them is an estimate.
-The sign-off applies a derate of 10% to their delays instead of 5%.
+The constraints derate their delays by 10% instead of the 5% of the cells.
 
 The DRC check ran the flow's deck on 71 of the die's 352 windows of 10 um, as the sign-off samples them, and judged no marker of a rule that stock blocks also break (r17).
 The rest of the die was not checked for DRC.
