@@ -89,3 +89,51 @@ reason = "The scan flops and their chains are added in the layout, and functiona
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ both have HTRANS[1] set and IDLE and BUSY both have it clear, so a slave that does not follow bursts needs only HTRANS[1]."
+
+# faults in the project's own checks
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/cut_scan_link.py"
+command = "make scan-shift"
+says = "chain 3: scan_out[3] holds x"
+needs = ["$build/layout/final.v", "$build/layout/scan_chains.txt"]
+
+[[fault]]
+name = "slice_flop_moved"
+build = "python3 tests/faults/move_slice_flop.py"
+command = "make final-slices"
+says = "outside region slice_7_column_0"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "pilot_sram_mirrored"
+build = "python3 tests/faults/flip_pilot_sram.py"
+command = "make final-floorplan"
+says = "pins facing east, expected east side facing west"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "clock_detour"
+build = "python3 tests/faults/clock_detour.py"
+command = "make clock-report"
+says = "is over 80 ps"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/lvt_to_slvt.py"
+command = "make vt-share"
+says = "is over 32%"
+needs = ["$build/layout/final.v"]
+
+[[fault]]
+name = "fft_tvalid_no_reset"
+patch = "tests/faults/fft_tvalid_no_reset.patch"
+command = "make xcheck"
+says = "fft_tvalid x"
+
+[[fault]]
+name = "coef_count_width"
+patch = "tests/faults/coef_count_width.patch"
+command = "make taps-sweep"
+says = "TAPS 6: FAIL"
