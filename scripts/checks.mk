@@ -37,3 +37,35 @@ final-floorplan:
 final-slices:
 	DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) \
 	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/flow/scripts/check_slices.tcl
+
+# closure records from a sign-off run: worst endpoints, risk paths and hold cells
+REPORTS_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/pim_canceller
+REPORTS_DIR ?= $(CHECKS_ROOT)/build/reports
+PATH_TABLES := func_SS_max_10 shift_SS_max_5 func_FF_min_10 shift_FF_min_5
+
+.PHONY: closure-reports path-tables hold-cells
+
+closure-reports: path-tables hold-cells
+
+path-tables:
+	mkdir -p $(REPORTS_DIR)
+	@for table in $(PATH_TABLES); do \
+	  set -- $$(echo $$table | tr _ ' '); \
+	  SIGNOFF_DIR=$(REPORTS_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) MODE=$$1 LIBRARY_CORNER=$$2 DELAY_TYPE=$$3 COUNT=$$4 \
+	    $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/path_table.tcl > $(REPORTS_DIR)/paths_$$table.log 2>&1 || \
+	    { tail -n 5 $(REPORTS_DIR)/paths_$$table.log; exit 1; }; \
+	  grep -e '^path_table' -e '^[0-9]' -e '	' $(REPORTS_DIR)/paths_$$table.log | grep -v -e '^\[' > $(REPORTS_DIR)/paths_$$table.tsv; \
+	  echo "$(REPORTS_DIR)/paths_$$table.tsv"; \
+	done
+
+hold-cells:
+	mkdir -p $(REPORTS_DIR)
+	@for corner in fast:FF slow:SS; do \
+	  DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$${corner%:*} \
+	    SPEF_FILE=$(REPORTS_SIGNOFF)/parasitics/$${corner#*:}.spef CHAINS_FILE=$(dir $(CHECKS_DEF))scan_chains.txt OUT_FILE=$(REPORTS_DIR)/hold_cells_$${corner%:*}.tsv \
+	    $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffers.tcl > $(REPORTS_DIR)/hold_cells_$${corner%:*}.log 2>&1 || \
+	    { tail -n 5 $(REPORTS_DIR)/hold_cells_$${corner%:*}.log; exit 1; }; \
+	done
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/hold_cell_summary.py --fast $(REPORTS_DIR)/hold_cells_fast.tsv \
+	  --slow $(REPORTS_DIR)/hold_cells_slow.tsv --power $(REPORTS_SIGNOFF)/power/instances.tsv \
+	  

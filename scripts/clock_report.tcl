@@ -24,31 +24,7 @@ switch $corner {
     default { stop "CORNER must be slow or fast, not $corner" }
 }
 
-# libraries
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-set macros {fakeram_256x128 fakeram7_2048x39}
-foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-}
-foreach vt {LVT RVT SLVT} {
-    foreach group [list AO_${vt}_%s_nldm_211120.lib.gz INVBUF_${vt}_%s_nldm_220122.lib.gz OA_${vt}_%s_nldm_211120.lib.gz \
-                       SEQ_${vt}_%s_nldm_220123.lib SIMPLE_${vt}_%s_nldm_211120.lib.gz] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $library_corner]
-    }
-}
-# the SRAM views are typical only, so both corners use them
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# design and constraints
-if {[catch {read_def $def_file} message]} {
-    stop $message
-}
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] read_layout.tcl]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
