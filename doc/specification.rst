@@ -852,10 +852,61 @@ An ICG adds 56 to 66 ps at SS, which would give about 85 ps of skew if left unba
 Each clock gate therefore takes the place of a tree level instead of adding one.
 The tree reaches the gate inputs, and the inputs of the last buffer level on ungated branches, in 240 ps.
 The gate, or that last buffer, adds about 60 ps, which gives 300 ps at each sink and leaves the 10 ps spread of the gate delays inside the skew aim.
-The clock gates are sized x4, and each gated net is given to the tree builder so that gated and ungated sinks are balanced together.
+The clock gates are at least x4, and each gated net is given to the tree builder so that gated and ungated sinks are balanced together.
 The tree uses LVT buffers of sizes x12, x8 and x4, its wires are estimated on M5, and the tree builder is bounded to 55 ps of skew so that it does not spend skew on timing.
 The SRAM clock pins are left out while the tree is built and then join the nearest ungated register leaf net, so that the SRAMs are clocked with the flops and not ahead of them.
 Flops and clock buffers use LVT.
+
+The tree of the signed-off layout (runs r17 and r19, which are the same layout) is described below.
+The ``clk`` pin lies on the west edge at y = 109.5 um, and its net runs to the root buffer near the middle of the core at (59.6, 108.8) um.
+The trunk nets are routed mostly on M5 and M6, with short pieces on M7 and the via stacks down to the buffer pins.
+Every sink is five buffer or gate levels below the root.
+
+.. list-table:: ``clk`` tree levels in run r19
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Drives
+   * - 0 (root)
+     - 1 BUFx12
+     - level 1
+   * - 1
+     - 5 BUFx12, 1 BUFx8
+     - level 2
+   * - 2
+     - 20 clock gates (14 ICGx8DC, 5 ICGx6p67DC, 1 ICGx5p33DC), 4 BUFx12, 2 BUFx8, 7 BUFx4
+     - level 3
+   * - 3
+     - 38 BUFx12, 33 BUFx8
+     - level 4
+   * - 4 (leaf)
+     - 146 BUFx12, 345 BUFx8, 3 BUFx4
+     - 8,282 registers and 4 SRAM clock pins
+
+The clock gates take the place of level 2 as intended, so gated and ungated sinks see the same number of stages.
+The tree script sets every gate to ICGx4 before the tree is built, and the timing repair after the tree, which sizes all cells together, then moves them to the larger DC variants.
+No gate of the layout is smaller than x4.
+The one ICGx5p33DC (``u_coefficient_bank.branch[2].column[0]``) drives 144 registers through two leaf buffers, like the other gates of the coefficient bank.
+Its delay of 31.5 ps at SS lies inside the 27.0 to 32.6 ps of the other nineteen, and its output arrives at 134.2 ps, inside their 133.8 to 140.2 ps, so a larger gate would add area and clock power and not improve the balance.
+The delays of the DC variants are about half of the 56 to 66 ps that the estimate above assumed for an ICGx4, and the tree builder balanced the gated branches against the ungated ones without padding.
+The ``hclk`` tree has 21 buffers in three levels and 461 sinks.
+
+The four SRAM clock pins hang on the leaf nets ``clknet_leaf_140_clk``, ``clknet_leaf_167_clk``, ``clknet_leaf_190_clk`` and ``clknet_leaf_198_clk``, between 5.9 and 8.7 um from their leaf buffers.
+With the sign-off parasitics of run r19 and no derate, the SRAM clocks arrive 17 to 22 ps after the mean clock of the registers that drive their inputs at SS, and 9 to 13 ps after it at FF.
+
+.. list-table:: Clock figures of the project's clock script in run r19 (registers and SRAM clock pins, no derate)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew
+   * - SS
+     - 232.5 ps
+     - 25.3 ps
+   * - FF
+     - 135.6 ps
+     - 19.7 ps
 
 Pilot read path
 ~~~~~~~~~~~~~~~
