@@ -37,3 +37,40 @@ final-floorplan:
 final-slices:
 	DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) \
 	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/flow/scripts/check_slices.tcl
+
+# timing models against flat timing of the final netlist, at both corners of both modes
+MODEL_COMPARE_DIR ?= $(CHECKS_ROOT)/build/checks/model_compare
+MODEL_COMPARE_JOBS ?= 4
+MODEL_COMPARE_CASES := func_slow func_fast shift_slow shift_fast
+MODEL_COMPARE_SDC_func := $(CHECKS_ROOT)/flow/constraints/pim_canceller.sdc
+MODEL_COMPARE_SDC_shift := $(CHECKS_ROOT)/flow/constraints/pim_canceller_shift.sdc
+MODEL_COMPARE_LIB_func_slow := $(CHECKS_LAYOUT)/pim_canceller_ss.lib
+MODEL_COMPARE_LIB_func_fast := $(CHECKS_LAYOUT)/pim_canceller_ff.lib
+MODEL_COMPARE_LIB_shift_slow := $(CHECKS_LAYOUT)/pim_canceller_shift_ss.lib
+MODEL_COMPARE_LIB_shift_fast := $(CHECKS_LAYOUT)/pim_canceller_shift_ff.lib
+MODEL_COMPARE_RUN = SIDE=$(2) MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
+	RESULT_DIR=$(MODEL_COMPARE_DIR) PLATFORM_DIR=$(CHECKS_PLATFORM) SEQUENTIAL_DIR=$(MODEL_COMPARE_SEQUENTIAL) \
+	NETLIST_FILE=$(CHECKS_NETLIST) SPEF_FILE=$(CHECKS_LAYOUT)/pim_canceller.spef LEF_FILE=$(CHECKS_LAYOUT)/pim_canceller.lef \
+	MODEL_FILE=$(MODEL_COMPARE_LIB_$(1)) SDC_FILE=$(MODEL_COMPARE_SDC_$(word 1,$(subst _, ,$(1)))) \
+	$(CHECKS_OPENROAD) -exit -no_init -threads 1 $(CHECKS_ROOT)/scripts/model_compare.tcl
+
+# OpenSTA passes no clock edge through an ICG whose clock arc carries the kit's "when" condition once scan_en
+# holds SE high, which leaves every gated register untimed in shift mode. Both sides read run-time copies
+# of the flop libraries without that condition, made outside the repository.
+.PHONY: model-compare
+model-compare:
+	rm -rf $(MODEL_COMPARE_DIR)
+	mkdir -p $(MODEL_COMPARE_DIR)
+	sequential=$$(mktemp -d) && trap 'rm -rf $$sequential' EXIT && \
+	for library in $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib; do \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $$sequential/$$(basename $$library) || exit 1; \
+	done && \
+	$(MAKE) --no-print-directory -j $(MODEL_COMPARE_JOBS) MODEL_COMPARE_SEQUENTIAL=$$sequential \
+	  $(foreach case,$(MODEL_COMPARE_CASES),$(MODEL_COMPARE_DIR)/$(case)_model.txt $(MODEL_COMPARE_DIR)/$(case)_flat.txt)
+	$(call MODEL_COMPARE_RUN,,compare)
+
+$(MODEL_COMPARE_DIR)/%_model.txt:
+	$(call MODEL_COMPARE_RUN,$*,model) > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(MODEL_COMPARE_DIR)/%_flat.txt:
+	$(call MODEL_COMPARE_RUN,$*,flat) > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }

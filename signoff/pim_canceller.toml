@@ -89,3 +89,13 @@ reason = "The scan flops and their chains are added in the layout, and functiona
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ both have HTRANS[1] set and IDLE and BUSY both have it clear, so a slave that does not follow bursts needs only HTRANS[1]."
+
+# timing models
+[[fault]]
+name = "dropped_model_arc"
+build = "python3 tests/faults/drop_model_arc.py"
+command = "make model-compare"
+says = "fft_tready has no setup arc in the model"
+needs = ["build/pim_canceller/layout/final.v", "build/pim_canceller/layout/pim_canceller.spef",
+         "build/pim_canceller/layout/pim_canceller_ss.lib", "build/pim_canceller/layout/pim_canceller_ff.lib",
+         "build/pim_canceller/layout/pim_canceller_shift_ss.lib", "build/pim_canceller/layout/pim_canceller_shift_ff.lib"]
