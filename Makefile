@@ -19,8 +19,8 @@ include scripts/checks.mk
 help:
 	@echo "model-test cases cases-check sim xcheck taps-sweep bench"
 	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
-	@echo "route final views equivalence-final scan-shift final-checks"
-	@echo "ci signoff"
+	@echo "route final views equivalence-final scan-shift final-checks model-compare"
+	@echo "ci signoff handoff [RUN=rNN]"
 
 # model and cases
 .PHONY: model-test cases cases-check
@@ -72,6 +72,19 @@ signoff: final views equivalence-final
 	status=$$?; \
 	$(MAKE) scan-shift final-checks || status=1; \
 	exit $$status
+
+# hand-off of the signed-off build
+HANDOFF := $(ROOT)/build/handoff
+RUN ?=
+
+.PHONY: handoff
+handoff: final views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LAYOUT)/final.gds $(HANDOFF)/pim_canceller.gds
+	cp $(LAYOUT)/final.v $(HANDOFF)/pim_canceller.v
+	cp $(addprefix $(LAYOUT)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(HANDOFF)/
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_OUT)/pim_canceller/report.json --run '$(RUN)'
 
 # continuous integration
 .PHONY: ci
