@@ -137,3 +137,13 @@ name = "coef_count_width"
 patch = "tests/faults/coef_count_width.patch"
 command = "make taps-sweep"
 says = "TAPS 6: FAIL"
+
+# timing models
+[[fault]]
+name = "dropped_model_arc"
+build = "python3 tests/faults/drop_model_arc.py"
+command = "make model-compare"
+says = "fft_tready has no setup arc in the model"
+needs = ["$build/layout/final.v", "$build/layout/pim_canceller.spef",
+         "$build/layout/pim_canceller_ss.lib", "$build/layout/pim_canceller_ff.lib",
+         "$build/layout/pim_canceller_shift_ss.lib", "$build/layout/pim_canceller_shift_ff.lib"]
