@@ -350,31 +350,37 @@ Hand-off views
 Each corner's model is written in a session of its own, because with both corners loaded the fast model takes the slow clock-to-output.
 The driving cells are left out because the model would otherwise count the driver into every arc.
 The exceptions that the models leave out are the bounds and the hold waivers between ``clk`` and ``hclk``, so a port path that runs from one clock to the other is timed in a model as a synchronous one.
-What that costs against flat timing of the routed layout is given for each port group below, as the difference between the model's slack and the flat slack, for setup at SS and hold at FF.
+What that costs against flat timing of the routed layout is given for each port group below, as the model's slack less the flat slack, for inputs and outputs, setup at SS and hold at FF (r19, ``make model-compare``).
+A positive difference means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 36 36
 
    * - Port group
-     - ``func``, setup / hold
-     - ``shift``, setup / hold
+     - ``func``, setup / hold (in, out)
+     - ``shift``, setup / hold (in, out)
    * - ``tx_*``
-     - not yet measured
-     - not yet measured
+     - +0.1, -1.7 / -0.6, +0.9 ps
+     - +0.1, -1.7 / -0.6, +0.9 ps
    * - ``rx_*``
-     - not yet measured
-     - not yet measured
+     - +0.6, -1.5 / -0.7, +1.0 ps
+     - +0.6, -1.5 / -0.7, +1.0 ps
    * - ``fft_*``
-     - not yet measured
-     - not yet measured
+     - +0.8, -1.2 / -0.9, +0.9 ps
+     - +0.8, -1.2 / -0.9, +0.9 ps
    * - ``ahb_*`` and ``irq``
-     - not yet measured
-     - not yet measured
+     - -4.5, -0.9 / -0.5, +0.4 ps
+     - -4.5, -0.9 / -0.5, +0.4 ps
    * - ``scan_in`` and ``scan_out``
-     - not yet measured
-     - not yet measured
+     - +1.0, -1.7 / -1.0, +0.9 ps
+     - +0.5, -1.7 / -1.0, +0.9 ps
 
+No port path runs from one clock to the other, so the missing exceptions cost nothing that can be measured at the ports.
+The differences that remain, at most 1.0 ps optimistic and 4.5 ps pessimistic for a group, come from the table interpolation and the clock driver of the model.
+Single ports differ more: ``rx_tdata[56]`` hold at SS is 4.2 ps optimistic in the model, and ``rx_tuser[0]`` setup 18 ps pessimistic.
+The comparison counts the port budgets from the clock ports on both sides, because a model has no registers to take a mean arrival from, so its absolute slacks sit about one insertion delay below the sign-off's and only the differences are meaningful.
+The check fails when a group's model is more than 2 ps optimistic, or when a port has an arc on one side only.
 
 Caveats
 -------
