@@ -6,9 +6,9 @@ The review worked concrete cases through the plan, recomputed its budgets and re
 The plan, now the PIM canceller specification, has been corrected for every accepted finding.
 The table gives each finding with its failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 
-Test runs are named as in the testbench (workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment).
+Test runs are named as in the testbench (workload, stalls, reset_clk, reset_hclk, pingpong, delay, saturation, ecc, modes, ahb, alignment, align_lost).
 The taps sweep runs the testbench against the model at every TAPS from 3 to 6.
-The flow runs are the first synthesis, the placement timing run, the clock tree run and the full sign-off run.
+The flow runs are the first synthesis, the placement timing run, the clock tree run and the full sign-off run, and each result below names its run in the run records.
 
 Review of the plan
 ------------------
@@ -113,10 +113,42 @@ The changes to transmit alignment and to the resets were reviewed in the same wa
      - Availability is decided by beat numbers: only the last 512 written beats are available, and others read as zero. Reception never waits, and late transmit beats still advance the count.
      - delay
 
-Results of the first full pass
-------------------------------
+Behaviours settled for release 1.0
+----------------------------------
 
-The first whole sign-off run (r17 in the run records) gives these results for the findings that it covers.
+Three behaviours that the first specification left open were settled before release, each as a rule of the PIM canceller interface and the model and a directed case of a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - A resynchronization requested with both streams active had no stated outcome for the beats in the input buffers, the pipeline and the alignment buffer.
+     - medium
+     - Stated as the RTL behaves: receive beats already started finish with the old numbering, later ones pass uncancelled until the next symbol start, nothing is dropped, and transmit beats are discarded until the next ``tx_tuser``. The RTL did not change.
+     - alignment (phase with both streams active and beats held in both input buffers)
+   * - 17
+     - A register write that completes as ``clk`` enters reset could be lost or kept.
+     - low
+     - Stated: a register write is lost if the reset acts by the fifth ``clk`` edge after its data phase, a sample write by the fourth. The RTL did not change.
+     - reset_clk (write placed at the boundary cycle)
+   * - 18
+     - ``align_lost`` was never reached by a test.
+     - low
+     - Only the negative limit can be reached. The flag rises one beat after the lead reaches -32768 and again with each further beat until the host resynchronizes.
+     - align_lost (535,927 cycles, run by ``make sim`` and ``make signoff``, outside CI and the sign-off's bench)
+
+Results
+-------
+
+Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
+The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
+The align_lost run is not part of the sign-off's bench, and ``make signoff`` runs it in the simulator after the sign-off. Run r20 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +156,39 @@ The first whole sign-off run (r17 in the run records) gives these results for th
 
    * - No.
      - Result
+   * - 1
+     - The testbench matches the model bit for bit at TAPS 3, 4, 5 and 6 (taps sweep, CI), with the channel taps in the last column.
+   * - 2
+     - The workload and stalls runs match the model on every output beat with DMRS symbols, back-to-back beats and gaps of one and two cycles (r19, bench).
+   * - 3
+     - The delay run matches the model at delays of 0 and 511 under back-pressure, and the reset_clk run reads unwritten slots as zero (r19, bench).
+   * - 4
+     - The pingpong run matches the model with the host late, early and writing the active buffer (r19, bench).
+   * - 5
+     - The modes run matches the model with writes in mid-symbol and within a beat of a boundary (r19, bench).
    * - 6
-     - The reset_clk run reads every coefficient as zero in the first access after the ``clk`` reset, and the sign-off ran every testbench run on the synthesized and the final netlist from three random starts and from all ones, with no failure (gatesim, 22 of 22 items).
+     - The reset_clk run reads every coefficient as zero in the first access after the ``clk`` reset, and the sign-off ran every testbench run on the synthesized and the final netlist from three random starts and from all ones, with no failure (r19, gatesim, 22 of 22 items).
+   * - 7
+     - The saturation run matches the model at full scale, and no basis multiplier is wider than 18x18 in the first synthesis (r01, r19, bench).
+   * - 8
+     - TAPS 4 gives 46,631 cells in synthesis and 54,407 routed, against the planned 49,000 (r19).
+   * - 9
+     - The update column's worst stage has 33.9 ps of slack at SS, and the write-back into the coefficient bank 146.3 ps (r19, closure record).
    * - 10
-     - With the clock gates in the tree, ``clk`` reaches every register and SRAM clock pin at SS within 232.5 ps of insertion delay and 25.3 ps of skew (135.6 ps and 19.7 ps at FF), against limits of 350 ps and 80 ps.
+     - With the clock gates in the tree, ``clk`` reaches every register and SRAM clock pin at SS within 232.5 ps of insertion delay and 25.3 ps of skew (135.6 ps and 19.7 ps at FF), against limits of 350 ps and 80 ps (r17, r19).
+   * - 11
+     - The pilot read path from either SRAM to the DMRS history has 93.8 ps of slack at SS with the correction in the same cycle, so the fallback to the next cycle was not needed (r19, closure record). The figure rests on the SRAMs' typical-only views and is an estimate.
    * - 12
-     - On the workload the block draws 44.3 mW at TT, of which the SRAMs draw 22.0 mW including the specified 3 mW and 2 mW a macro. The static drop from the M9 supply pins is 0.76% on VDD and 0.63% on VSS against 3%, so the double count of the SRAM clock power leaves ample margin.
+     - On the workload the block draws 44.3 mW at TT, of which the SRAMs draw 22.0 mW including the specified 3 mW and 2 mW a macro. The static drop from the M9 supply pins is 0.76% on VDD and 0.63% on VSS against 3%, so the double count of the SRAM clock power leaves ample margin (r17, r19).
+   * - 13
+     - The alignment and reset_clk runs match the model with the transmit stream leading and lagging, and after a reset in traffic (r19, bench).
    * - 14
-     - The sign-off's crossing check passes on the final netlist: each port reset reaches only the reset synchronizer of its own domain and the two-flop synchronizer of the other.
+     - The sign-off's crossing check passes on the final netlist: each port reset reaches only the reset synchronizer of its own domain and the two-flop synchronizer of the other (r19, crossings). The reset_clk and reset_hclk runs pass (r19, bench).
+   * - 15
+     - The delay run matches the model after an underrun and a delay increase (r19, bench).
+   * - 16
+     - The alignment run matches the model on every output beat across a resynchronization with both streams active (r20, bench).
+   * - 17
+     - The reset_clk run reads the reset value of a register whose write completed at the boundary cycle, and the old SRAM word for a sample write lost the same way (r20, bench).
+   * - 18
+     - The align_lost run sees ``align_lost`` clear at a lead of -32768 and set one beat later, with ``irq``, and normal traffic after the resynchronization (r20, ``make sim`` within ``make signoff``).
