@@ -7,8 +7,9 @@ These notes give what the chip needs to place, supply, clock, reset and test the
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
 
 Each figure names the run that made it.
-Run r17 is the whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
-The figures marked r19 were measured for these notes on the routed layout of r19, with the parasitics and the method stated beside them.
+Run r17 is the first whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
+Runs r19 and r20 (the release run) rebuilt the same layout from clean checkouts and gave the same figures.
+The figures marked r19 were measured for these notes on the routed layout of r19, with the parasitics and the method stated beside them, and the views are those that ``make handoff`` collected in r20.
 
 
 Outline

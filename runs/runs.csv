@@ -18,3 +18,4 @@ r16,2026-12-20,0c8bd3c+,routing,22.9,0.0,8.2,0,0,54407,8101.6,55.8,as r14 with t
 r17,2026-12-20,2f48e03,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,make signoff from a clean checkout; every sign-off check passed but record (no runs/signoff.csv yet); scan shift clock report SLVT floorplan and slice checks pass
 r18,2026-12-20,2f48e03,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,whole sign-off with --record on the build of r17; SIGNOFF PASS; wrote runs/signoff.csv
 r19,2026-12-20,ef676eb,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,make signoff from a clean checkout under the locked die area goal (33273 of at most 33274 um2); SIGNOFF PASS with every figure as recorded; own checks pass; worst paths and hold cells in r19.rst
+r20,2026-12-20,ea1e92c,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,release 1.0: make signoff with --release and make handoff from a clean checkout; SIGNOFF PASS with nothing open; faults check catches all eight planted faults; own checks model comparison and all twelve simulation runs pass
