@@ -1026,6 +1026,13 @@ The workload run sustains back-to-back beats and prints the throughput per branc
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
 
+Some cases of these rules are specified but not tested.
+The framing check of a symbol start that falls in the resynchronization cycle itself is not expressed in the model, and no case reaches it.
+The model steps the lead up and then down when a transmit write and a receive read meet in one cycle, while the RTL leaves it unchanged; the two differ only with the lead at a limit, which no case reaches.
+Operation after ``align_lost`` without a resynchronization, with the transmit stream running, is not tested, and the model stops with an error where the RTL would read old SRAM contents.
+A sample write whose reset acts at the fifth ``clk`` edge is kept or lost depending on the synchronizer, and is not tested.
+A resynchronization that lands while the sequencer is still starting beats is not tested directly, because its cycle depends on the clock crossing.
+
 The sign-off draws 50 mutants of the RTL and requires the testbench to catch most of them.
 Six survive, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:
 
