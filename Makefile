@@ -86,6 +86,28 @@ handoff: final views
 	cp $(addprefix $(LAYOUT)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_OUT)/pim_canceller/report.json --run '$(RUN)'
 
+# release 1.1 sources
+# The release 1.0 sources stay as they are. A copy of them takes the patches of eco/, and only files
+# whose content changed are replaced, so that later stages see no new dates.
+ECO_DIR := $(ROOT)/build/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_SOURCE_DIRS := rtl tb model tests/cases
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_DIR)/patching
+	mkdir -p $(ECO_DIR)/patching/tests $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_DIR)/patching/
+	cp -r tests/cases $(ECO_DIR)/patching/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_DIR)/patching < $$patch || exit 1; done
+	find $(ECO_DIR)/patching \( -name '*.orig' -o -name '*.rej' \) | grep -q . && exit 1 || true
+	cd $(ECO_DIR)/patching && find . -type f | while read -r file; do \
+	  cmp -s $$file $(ECO_SOURCES)/$$file || { mkdir -p $(ECO_SOURCES)/$$(dirname $$file) && cp $$file $(ECO_SOURCES)/$$file; }; \
+	done
+	cd $(ECO_SOURCES) && find . -type f | while read -r file; do test -e $(ECO_DIR)/patching/$$file || rm $$file; done
+	rm -rf $(ECO_DIR)/patching
+
 # continuous integration
 .PHONY: ci
 ci:
