@@ -89,3 +89,85 @@ reason = "The scan flops and their chains are added in the layout, and functiona
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ both have HTRANS[1] set and IDLE and BUSY both have it clear, so a slave that does not follow bursts needs only HTRANS[1]."
+
+# the ECO against the release 1.0 routed database
+[frozen]
+start = "build/pim_canceller/layout/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# the seven flops of the receive clipping hold join existing clock leaf nets; no cell is removed
+except = [
+    "u_registers.cfg_clip_hold$_SDFFE_PP0P_",
+    "u_registers.irq_en[9]$_SDFFE_PP0P_",
+    "u_registers.status[9]$_SDFF_PP0_",
+    "u_sequencer.shadow_clip_hold$_SDFFE_PP0P_",
+    "u_sequencer.beat_clip_hold$_DFFE_PP_",
+    "u_output.beat_clip_hold$_DFFE_PP_",
+    "u_output.narrow_clipped$_SDFF_PP0_",
+]
+reason = "Release 1.1 adds seven registers (CTRL[5], its shadow, its copies in the beat descriptor and the output unit, the clip flag, STATUS[9] and IRQ_EN[9]). Each is a new sink on the leaf net of its nearest ungated neighbour, so the clock tree gains these sinks and nothing else."
+
+# ECO goals
+# The netlist patch holds 135 cells: the seven flops, 16 cells copied from the next-state cones of
+# their neighbours, and 112 cells of the synthesized patch logic.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 270
+
+[[goal]]
+figure = "nets_rerouted"
+
+# faults in the project's own checks on the ECO database
+[[fault]]
+name = "eco_scan_link_cut"
+build = "python3 tests/faults/cut_scan_link.py build/eco/layout"
+command = "make eco-scan-shift"
+says = "chain 3: scan_out[3] holds x"
+needs = ["$build/layout/final.v", "$build/layout/scan_chains.txt"]
+
+[[fault]]
+name = "eco_flop_unchained"
+build = "python3 tests/faults/unchain_eco_flop.py build/eco/layout"
+command = "make eco-scan-shift"
+says = "scan flops are in no chain"
+needs = ["$build/layout/final.v", "$build/layout/scan_chains.txt"]
+
+[[fault]]
+name = "eco_slice_flop_moved"
+build = "python3 tests/faults/move_slice_flop.py build/eco/layout"
+command = "make eco-final-slices"
+says = "outside region slice_7_column_0"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "eco_pilot_sram_mirrored"
+build = "python3 tests/faults/flip_pilot_sram.py build/eco/layout"
+command = "make eco-final-floorplan"
+says = "pins facing east, expected east side facing west"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "eco_clock_detour"
+build = "python3 tests/faults/clock_detour.py build/eco/layout"
+command = "make eco-clock-report"
+says = "is over 80 ps"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
+name = "eco_slvt_swap"
+build = "python3 tests/faults/lvt_to_slvt.py build/eco/layout"
+command = "make eco-vt-share"
+says = "is over 32%"
+needs = ["$build/layout/final.v"]
+
+[[fault]]
+name = "eco_dropped_model_arc"
+build = "python3 tests/faults/drop_model_arc.py build/eco/layout"
+command = "make eco-model-compare"
+says = "fft_tready has no setup arc in the model"
+needs = ["$build/layout/final.v", "$build/layout/pim_canceller.spef",
+         "$build/layout/pim_canceller_ss.lib", "$build/layout/pim_canceller_ff.lib",
+         "$build/layout/pim_canceller_shift_ss.lib", "$build/layout/pim_canceller_shift_ff.lib"]

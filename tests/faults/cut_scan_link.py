@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-layout = Path("build/pim_canceller/layout")
+layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout")
 netlist = layout / "final.v"
 chain = 3
 

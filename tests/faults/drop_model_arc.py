@@ -2,7 +2,7 @@
 # deliberate test bug: the setup arc of fft_tready is taken out of the built SS functional model
 import sys
 
-MODEL = "build/pim_canceller/layout/pim_canceller_ss.lib"
+MODEL = (sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout") + "/pim_canceller_ss.lib"
 
 with open(MODEL) as file:
     lines = file.read().split("\n")

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-def_file = Path("build/pim_canceller/layout/final.def")
+def_file = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout") / "final.def"
 name = "u_pilot_buffer.u_ram1.u_macro"
 
 text = def_file.read_text()

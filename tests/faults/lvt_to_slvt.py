@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-netlist = Path("build/pim_canceller/layout/final.v")
+netlist = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout") / "final.v"
 
 text, count = re.subn(r"^(\s*\w+_ASAP7_75t_)L(\s)", r"\1SL\2", netlist.read_text(), flags=re.M)
 if not count:

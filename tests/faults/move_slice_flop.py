@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-def_file = Path("build/pim_canceller/layout/final.def")
+def_file = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout") / "final.def"
 name = r"column\[0\].u_mac_column.acc_i\[7\]$_SDFFE_PP0P_"
 rows = 10
 row_height = 270
