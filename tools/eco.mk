@@ -24,13 +24,7 @@ $(ECO_SOURCE_DIR)/.patched: $(wildcard $(PROJECT_DIR)/eco/*.patch) $(RTL_FILES)
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl
-	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_SYNTH_DIR) && \
-	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(ECO_SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	MACRO_NAMES="$(MACROS)" VERILOG_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	$(SYNTH_EXE) --run-record $(ECO_SYNTH_DIR)/run.json $(PROJECT_DIR)/tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
-	{ tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+	$(call synth_recipe,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # cells of the netlist patch
 $(ECO_PATCH_NETLIST): $(PROJECT_DIR)/eco/clip_hold_patch.v $(PROJECT_DIR)/tools/eco_patch.tcl

@@ -25,15 +25,20 @@ EQCHECK_DIR := $(BUILD_DIR)/eqcheck
 .PHONY: synth
 synth: $(NETLIST)
 
+# $(1) is the output folder and $(2) the RTL files
+define synth_recipe
+	mkdir -p $(1)
+	cd $(1) && \
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	MACRO_NAMES="$(MACROS)" VERILOG_FILES="$(2)" SDC_FILE=$(SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	$(SYNTH_EXE) --run-record $(1)/run.json $(PROJECT_DIR)/tools/synth.tcl > $(1)/synth.log 2>&1 || \
+	{ tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synth.log
+	cat $(1)/cells_by_unit.rpt
+endef
+
 $(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	cd $(SYNTH_DIR) && \
-	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	MACRO_NAMES="$(MACROS)" VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(PROJECT_DIR)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || \
-	{ tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/cells_by_unit.rpt
+	$(call synth_recipe,$(SYNTH_DIR),$(RTL_FILES))
 
 # layout
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS, so the list is given here.
