@@ -143,12 +143,38 @@ Three behaviours that the first specification left open were settled before rele
      - Only the negative limit can be reached. The flag rises one beat after the lead reaches -32768 and again with each further beat until the host resynchronizes.
      - align_lost (535,927 cycles, run by ``make sim`` and ``make signoff``, outside CI and the sign-off's bench)
 
+Review of release 1.1
+---------------------
+
+The plan of the receive clipping hold and of its ECO on the release 1.0 layout was reviewed in the same way.
+The cycles of finding 19 count from the symbol start S_B, with back-to-back beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The hold setting changes inside a beat. A plan that read the sequencer's shadow ``clip_hold`` directly at the error would see the shadow change at the end of S_B, while the last beat of the previous symbol forms its errors at S_B+5 to S_B+17 and the beat before it forms the error of branch 3 at S_B+1. Set during symbol A, the hold would then apply to the last beats of A, and to one branch of a beat but not to the others.
+     - high
+     - ``clip_hold`` is copied into the beat descriptor with the other fields of the beat and into the canceller output at ``out_load``, like ``beat_cancel``. This costs two more flops and no stage.
+     - modes run, case ``clip_hold_switch``, which writes ``clip_hold`` during a DMRS symbol whose last body beats carry clipped samples, compared with the model on the patched RTL (r22, bench) and on the synthesized and ECO netlists (r22, gatesim)
+   * - 20
+     - Copying whole cones rebuilds the error adder, unrepaired and over the estimate. The error flops change function, so copying their fan-in cones copies two 27-bit additions, the range checks and the saturation selects, well over the planned 150 cells, and replaces the repaired, routed cells of the error path. Routing the new nets without design or timing repair leaves the status net from the east side to the register file under the north pins unbuffered.
+     - medium
+     - The netlist patch is made at the register boundary, with the hold term in the synchronous clear, so every release 1.0 gate of the adder stays and equivalence checking proves the result. Design and timing repair run on the new nets with the unchanged cells locked. New scan flops go into hops whose two ends share their leaf net. The cell estimate is redone from the patch.
+     - run record r22 (the patch against its estimate, the nets routed again and the slack of the touched paths), and the frozen, equiv and rtl checks of r22
+
 Results
 -------
 
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
-The align_lost run is not part of the sign-off's bench, and ``make signoff`` runs it in the simulator after the sign-off. Run r20 is the release run.
+The align_lost run is not part of the sign-off's bench, and ``make signoff`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +218,7 @@ The align_lost run is not part of the sign-off's bench, and ``make signoff`` run
      - The reset_clk run reads the reset value of a register whose write completed at the boundary cycle, and the old SRAM word for a sample write lost the same way (r20, bench).
    * - 18
      - The align_lost run sees ``align_lost`` clear at a lead of -32768 and set one beat later, with ``irq``, and normal traffic after the resynchronization (r20, ``make sim`` within ``make signoff``).
+   * - 19
+     - The modes run matches the model with ``clip_hold`` set in the middle of a DMRS symbol whose last eight body beats are clipped on all four branches and cleared in the middle of the next symbol: the beats before each symbol start keep the old setting on every branch, and the coefficients read back equal the model's (r22, bench and gatesim). Scratch copies of the patched RTL that took the hold straight from CTRL, or from the sequencer rather than from the output unit's copy, failed the bench. These copies are not among the committed checks.
+   * - 20
+     - The netlist patch added 135 cells and repair 117 more, 252 in all against the goal of 270, and no cell of release 1.0 was removed, resized or moved. The hold term entered the error flops' clear at three inputs and no gate of the error adder changed, and the frozen, equiv and rtl checks passed. The error flops keep 103.4 ps of setup slack at SS (103.5 ps before), and the new status net is 9.5 um long, because the output unit's control and the register file sit together at the north end of the datapath (r22).

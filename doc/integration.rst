@@ -5,11 +5,14 @@ The PIM canceller (``pim_canceller``) is delivered as a flat ASAP7 hard macro wi
 It is timed for ``clk`` at 941 ps (1.0625 GHz) and ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C), and for hold at the FF corner (0.77 V, 0 C).
 These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
+The notes apply to release 1.1, which differs from release 1.0 as section Release 1.1 gives.
 
 Each figure names the run that made it.
 Run r17 is the first whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
 Runs r19 and r20 (the release run) rebuilt the same layout from clean checkouts and gave the same figures.
 The figures marked r19 were measured for these notes on the routed layout of r19, with the parasitics and the method stated beside them, and the views are those that ``make handoff`` collected in r20.
+These runs built release 1.0, so the figures in the sections before section Release 1.1 are those of release 1.0.
+Section Release 1.1 gives what changed with release 1.1, from its sign-off run r22 and the model comparison on its views.
 
 
 Outline
@@ -382,6 +385,88 @@ The differences that remain, at most 1.0 ps optimistic and 4.5 ps pessimistic fo
 Single ports differ more: ``rx_tdata[56]`` hold at SS is 4.2 ps optimistic in the model, and ``rx_tuser[0]`` setup 18 ps pessimistic.
 The comparison counts the port budgets from the clock ports on both sides, because a model has no registers to take a mean arrival from, so its absolute slacks sit about one insertion delay below the sign-off's and only the differences are meaningful.
 The check fails when a group's model is more than 2 ps optimistic, or when a port has an arc on one side only.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the receive clipping hold, and the chip sees it only in the register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - Register
+     - Field
+     - Access, reset
+     - Function
+   * - CTRL
+     - [5] ``clip_hold``
+     - RW, 0
+     - holds the adaptation of a branch on clipped receive samples, from the next symbol start
+   * - STATUS
+     - [9] ``rx_clipped``
+     - W1C, 0
+     - sticky, set when a receive beat has a clipped sample
+   * - IRQ_EN
+     - [9]
+     - RW, 0
+     - enables ``rx_clipped`` onto ``irq``
+
+With the reset values the block behaves as release 1.0, except that ``rx_clipped`` can be set.
+The ID value is the same in both releases, and release 1.0 reads the three new bits as zero.
+The behaviour of the bits is given in the PIM canceller interface, section Register map.
+
+Release 1.1 is an ECO on the signed-off layout of release 1.0, as the PIM canceller specification, section Release 1.1 ECO, describes.
+The die, the core, the SRAM placement and every pin, with its layer, position and order, are kept from release 1.0, and the sign-off of the ECO checks them against the routed database of release 1.0.
+The tables of sections Outline and Pins therefore hold for both releases.
+The placement of the release 1.0 cells and the clock tree are kept in the same way, and the new flops hang on existing leaf nets of the ``clk`` tree.
+
+Every hand-off view of release 1.1 is written from the routed database of the ECO by the same steps as in release 1.0, and the views of the two releases must not be mixed.
+The GDS, the netlist, the timing models, the SPEF and the SDC change with the new cells and nets, and the SDC resolves its reference register pins on that layout.
+The LEF keeps the outline and the pins of release 1.0.
+The netlist of release 1.1 is checked by equivalence against the synthesis of the patched RTL.
+
+The seven new flops are scan flops on ``clk`` and join the ``clk`` chains.
+Chains 5, 6 and 7 grow to 1036, 1035 and 1039 flops, so chain 6 now returns the complement of the bit shifted in, and chains 5 and 7 keep what section Scan gives for release 1.0.
+The tester takes the order of release 1.1 from the chain order that the flow writes beside the ECO layout.
+The shift simulation of the release 1.1 netlist passed every chain (r22).
+
+The figures that release 1.1 changes, from run r22:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0 (r20)
+     - Release 1.1 (r22)
+   * - Setup slack, func SS and FF
+     - +22.9 and +231.2 ps
+     - +23.1 and +230.9 ps
+   * - Hold slack, func SS and FF
+     - +20.8 and +8.2 ps
+     - +22.0 and +8.4 ps
+   * - Shift setup slack at SS
+     - +79.0 ps
+     - +76.7 ps
+   * - Clock insertion and skew at SS, registers and SRAM clock pins
+     - 232.5 and 25.3 ps
+     - 232.8 and 25.3 ps
+   * - Power on the workload (TT)
+     - 44.29 mW
+     - 44.37 mW
+   * - IR drop from the M9 pins, VDD and VSS
+     - 0.757% and 0.627%
+     - 0.758% and 0.629%
+   * - Placed cells, cell area
+     - 54,407 and 8,101.6 um2
+     - 54,659 and 8,126.7 um2
+
+The models of release 1.1 were compared with flat timing of its netlist in both modes and corners, as for release 1.0.
+With setup at SS and hold at FF, as in the table above, every port group is again within 1.0 ps optimistic and 4.5 ps pessimistic, and no group moved by more than 0.1 ps.
+Power and IR drop rest on the typical-only SRAM views and are estimates in both releases.
+
 
 Caveats
 -------

@@ -5,6 +5,10 @@ The PIM canceller has three AXI4-Stream ports on ``clk`` (transmit in, receive i
 This document gives what can be seen at these ports and in the registers, fully enough to verify the block from it.
 The function behind them is given in the PIM canceller specification.
 
+This document describes release 1.1.
+Release 1.1 adds the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
+The ports, their timing, the ID value and every other register and behaviour are those of release 1.0, in which these three bits read as zero and ignore writes.
+
 
 Ports
 -----
@@ -393,6 +397,8 @@ Each command queued ahead of a transfer adds the time to execute it in the ``clk
      - 7 to 9 wait states
    * - status event to ``irq``
      - two ``clk`` cycles, then three or four ``hclk`` edges
+   * - receive beat whose first clipped sample is in branch *b*, to ``rx_clipped`` set, pipeline idle
+     - rising ``clk`` edge 22+4b after the edge that transferred the beat
 
 The datapath settings take effect at a symbol boundary, as the PIM canceller specification, section Register writes at a symbol boundary, states.
 Seen from the port, and with the command FIFO empty, a write whose data phase ends at least six ``clk`` cycles before the start beat of a symbol is transferred at the RX port takes effect at that symbol.
@@ -428,7 +434,7 @@ The registers reset to zero, except where the table gives another value.
    * - 0x004
      - CTRL
      - RW
-     - [0] ``cancel_en``, [1] ``adapt_dmrs_en``, [2] ``adapt_empty_en``, [3] ``coef_clear``, [4] ``resync``
+     - [0] ``cancel_en``, [1] ``adapt_dmrs_en``, [2] ``adapt_empty_en``, [3] ``coef_clear``, [4] ``resync``, [5] ``clip_hold`` (release 1.1)
    * - 0x008
      - DELAY
      - RW
@@ -444,11 +450,11 @@ The registers reset to zero, except where the table gives another value.
    * - 0x014
      - STATUS
      - W1C
-     - [0] ``tx_overrun``, [1] ``tx_underrun``, [2] ``ref_missing``, [3] ``ref_stale``, [4] ``active_write``, [5] ``ecc_corrected``, [6] ``ecc_uncorrectable``, [7] ``rx_framing``, [8] ``align_lost``
+     - [0] ``tx_overrun``, [1] ``tx_underrun``, [2] ``ref_missing``, [3] ``ref_stale``, [4] ``active_write``, [5] ``ecc_corrected``, [6] ``ecc_uncorrectable``, [7] ``rx_framing``, [8] ``align_lost``, [9] ``rx_clipped`` (release 1.1)
    * - 0x018
      - IRQ_EN
      - RW
-     - [8:0] one enable for each STATUS bit
+     - [9:0] one enable for each STATUS bit ([8:0] in release 1.0)
    * - 0x01C
      - ECC_MASK
      - RW
@@ -482,7 +488,7 @@ The registers reset to zero, except where the table gives another value.
      - WO
      - the same for buffer 1
 
-The settings in CTRL[2:0], DELAY, STEP and GAIN act through the shadow copies, from the next symbol start.
+The settings in CTRL[2:0], CTRL[5], DELAY, STEP and GAIN act through the shadow copies, from the next symbol start.
 ECC_MASK, IRQ_EN and the REF registers act at once.
 
 CTRL
@@ -494,12 +500,17 @@ A new request in the cycle in which a pending clear completes wins, so the bit s
 Writing 1 to ``resync`` resynchronizes the transmit and receive numbering in the cycle after the register update, and the bit reads 0.
 The host may request it while both streams carry beats, and the beats in flight are treated as section Requests that meet states.
 
+``clip_hold`` stops the adaptation of a branch on each receive sample that is clipped, as the PIM canceller specification, section Receive clipping hold, describes.
+It changes no output sample.
+Like CTRL[2:0] it reaches the datapath at the next symbol start, and every branch of every beat of a symbol uses the value of that symbol.
+
 STATUS
 ~~~~~~
 
 The bits are sticky and are cleared by writing 1 to them.
 An event in the same cycle as the clear wins, so the bit stays set.
-The events are described in the PIM canceller specification: the alignment events in section Transmit alignment, the reference and ECC events in section Symbols and the reference.
+The events are described in the PIM canceller specification: the alignment events in section Transmit alignment, the reference and ECC events in section Symbols and the reference, and ``rx_clipped`` in section Receive clipping hold.
+``rx_clipped`` is raised whether ``clip_hold`` is set or not, so the host can watch for clipping before it enables the hold.
 
 REF0 and REF1
 ~~~~~~~~~~~~~
@@ -588,12 +599,19 @@ Status clear and an event
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A STATUS write and an event of the same bit in one cycle leave the bit set.
+This holds for ``rx_clipped`` as for the other bits.
+Its event comes once for each clipped branch-sample, in the cycle after the output sample of that branch is formed, so the clipped branches of one beat raise it in cycles a multiple of 4 apart.
+A clear that lands between two of them leaves the bit set again by the later one.
 
 Register write near a symbol boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write near a symbol boundary takes effect at one of the two symbols, by the rule of section Latencies.
 The datapath does not see a setting change inside a beat or inside a symbol.
+
+``clip_hold`` follows the same rule as CTRL[2:0].
+The first beat that uses a new value is the start beat of the symbol at which the write takes effect.
+The last beats of the symbol before it keep the old value for all four branches, although their errors are formed after the new symbol has started.
 
 
 Resets

@@ -5,6 +5,8 @@ The PIM canceller (``pim_canceller``) removes uplink passive intermodulation fro
 It sits between the receive DFE and the FFT.
 For each receive sample it forms an estimate of the PIM from the delayed transmit samples of the same branch and subtracts it.
 During DMRS symbols the block also removes the known pilot, filtered by a channel estimate of the branch, from the error, and adapts the PIM and channel coefficients together, so that adaptation runs during live traffic.
+From release 1.1 the host can also hold the adaptation of a branch on receive samples at full scale, as section Receive clipping hold describes.
+Release 1.1 was made as a functional ECO of the signed-off layout of release 1.0 (section Release 1.1 ECO), and every behaviour that names no release is the same in both.
 
 The block is a flat ASAP7 hard macro of about 49,000 cells and four SRAMs, built for 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C).
 The level, the top module and the sign-off configuration share the name ``pim_canceller``.
@@ -55,7 +57,7 @@ The host writes the reference of each DMRS symbol into the pilot buffer over AHB
      - COLUMNS complex multiply-accumulate columns, 18x16 into 40-bit accumulators, shared by the branches.
    * - canceller output
      - ``pim_output``
-     - Narrows the PIM estimate, subtracts it from the receive sample, forms the error and assembles the output beat in a two-entry output buffer.
+     - Narrows the PIM estimate, subtracts it from the receive sample, forms the error and assembles the output beat in a two-entry output buffer. From release 1.1 it also flags clipped receive samples.
    * - update columns
      - ``pim_update_column``
      - COLUMNS columns that form e·conj(x), shift by the step of the term, narrow and add into the coefficient.
@@ -113,7 +115,9 @@ The cycles below count from the first cycle of the slot of a branch, for the coe
      - 7
    * - PIM estimate narrowed, subtracted from the receive sample, output narrowed
      - 8
-   * - error formed and narrowed
+   * - receive sample tested for clipping, clip flag registered (release 1.1)
+     - 8
+   * - error formed and narrowed, or cleared by the clip hold (release 1.1)
      - 9
    * - update operand select (tap and error read)
      - 10+k
@@ -149,6 +153,8 @@ An update must take effect on the next sample of the same branch.
 The next MAC read of a coefficient is 16 cycles after the previous one, so the read of a coefficient by the MAC and its write-back must lie within 16 cycles.
 In the schedule above the write-back ends with cycle 13+k, 14 cycles after the MAC read at *k*, which leaves two spare cycles before the read at 16+k.
 No stage may be added to this loop unless another is removed.
+The clip hold of release 1.1 therefore acts through the synchronous clear of the error flops in cycle 9, beside the reset.
+It adds no gate between the error adder and the error flops, and the loop keeps its 16-cycle bound and its two spare cycles.
 
 When beats are not back to back the next read comes later and the loop has more margin.
 The result of the pipelined loop is identical to a sequential model that, for each beat and each branch in turn, forms the estimate, the output and the error, and then updates all coefficients of that branch.
@@ -170,6 +176,8 @@ The table gives the later steps of that beat, counted from S.
      - S+1
    * - transmit beat returned (two-cycle read), basis generator started
      - S+3
+   * - ``clip_hold`` copied from the shadow into the beat descriptor of the sequencer (release 1.1)
+     - end of S+3
    * - reference sample read from the pilot SRAM
      - S+10
    * - DMRS history shifted (at the end of the cycle)
@@ -178,8 +186,12 @@ The table gives the later steps of that beat, counted from S.
      - S+11+4b
    * - slot of branch *b* starts (MAC read of slot 0)
      - S+12+4b
+   * - beat loaded into the canceller output, with its ``clip_hold`` (release 1.1)
+     - end of S+18
    * - output sample of branch *b* formed
      - S+20+4b
+   * - clip flag of branch *b* applied to its error and, if set, to STATUS[9] at the end of the cycle (release 1.1)
+     - S+21+4b
    * - last update write-back of branch *b*
      - end of S+28+4b
    * - output beat valid at the port
@@ -187,6 +199,9 @@ The table gives the later steps of that beat, counted from S.
 
 With the pipeline idle, S is the cycle after the receive beat is transferred, and the output beat is valid 34 cycles after the receive beat was transferred.
 Three beats in flight cover the 34 cycles at one start each 16 cycles, and the two-entry output buffer takes the beats that the FFT holds back.
+
+Each copy of ``clip_hold`` holds for all four branches of its beat.
+With back-to-back beats the sequencer loads the descriptor of the next beat at the end of S+19, after this beat has left it at S+18, and the canceller output loads the next beat at the end of S+34, after the last error of this beat at S+33.
 
 
 Coefficient placement
@@ -292,14 +307,20 @@ Error and update
 
 ::
 
-   d   = canc * 2^15 - (pilot_on ? acc_pilot : 0)
-   err = sat_8(rs(d, 23))
-   g   = err * conj(x) = (ei*xi + eq*xq, eq*xi - ei*xq)     with err = (ei, eq)
-   u   = sat_18(rs(g, 7 + s))
-   c'  = sat_18(c + u)
+   d    = canc * 2^15 - (pilot_on ? acc_pilot : 0)
+   hold = clip_hold and clipped(y)
+   err  = hold ? 0 : sat_8(rs(d, 23))
+   g    = err * conj(x) = (ei*xi + eq*xq, eq*xi - ei*xq)     with err = (ei, eq)
+   u    = sat_18(rs(g, 7 + s))
+   c'   = sat_18(c + u)
 
 Here ``x`` is the tap that the MAC multiplied by the coefficient ``c`` in this beat, and ``s`` is the step of its slot (0 to 15).
 The error is formed from ``canc`` whether or not cancellation is enabled.
+
+``hold`` belongs to release 1.1 and is always false in release 1.0.
+``clip_hold`` is the value that the beat carries, and ``clipped(y)`` is true when ``y`` is clipped by the rule of section Receive clipping hold.
+With ``hold`` true both halves of ``err`` are zero, so ``u`` is zero and every coefficient of the branch, PIM and channel, keeps its value on that sample.
+``canc`` and ``out`` do not depend on ``hold``.
 
 Binary points
 ~~~~~~~~~~~~~
@@ -393,7 +414,7 @@ Within a symbol the cyclic-prefix beats are numbered c = 0, 1, 2 and so on, and 
 At a symbol start, before its first beat is processed, the following happens in this order:
 
 #. If a coefficient clear is pending, all coefficients of all branches become zero and the pending bit clears.
-#. The shadow configuration is loaded from the registers (``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5`` and ``tx_delay``).
+#. The shadow configuration is loaded from the registers (``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5`` and ``tx_delay``, and from release 1.1 ``clip_hold``).
 #. If the symbol is a DMRS symbol, it gets the number N = ``dmrs_count``, the count increments (16 bits, wrapping), and the ping-pong decision below is taken.
 
 The shadow values travel with each beat through the MAC and update pipelines, so a register write cannot change the datapath inside a beat.
@@ -536,11 +557,47 @@ The host then requests a resynchronization, after which the block works as after
 A resynchronization also blocks the transmit write in the cycle in which it acts.
 
 
+Receive clipping hold
+---------------------
+
+The clipping hold and its status flag belong to release 1.1.
+A receive sample at a full-scale code shows that the receive chain saturated, for example on a blocker or a gain step.
+Its error then measures the clipping and not the PIM residue, and an LMS step from it moves every coefficient of the branch away from the solution.
+With ``clip_hold`` (CTRL[5]) set, the block therefore leaves the coefficients of a branch unchanged on each of its clipped samples.
+
+A branch-sample is clipped when the I or the Q half of its receive sample, as transferred at the RX port and before cancellation, is 0x8000 (-32768) or 0x7FFF (+32767).
+0x8001 and 0x7FFE are not clipped.
+With the ``clip_hold`` of the beat set, the error of a clipped branch-sample is zero in both halves, as section Error and update gives, so no PIM or channel coefficient of that branch changes on that sample.
+The output sample, the other branches of the beat and all other samples are exactly as in release 1.0.
+``clip_hold`` acts through the shadow configuration like ``cancel_en``, from the next symbol start, and every branch of every beat of a symbol uses the value of that symbol.
+
+``rx_clipped`` (STATUS[9]) is set whenever a processed receive beat has a clipped sample in any branch.
+It is set in any symbol, in cyclic-prefix and body beats, aligned or not, and whether ``clip_hold`` is set or not.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The clip test sits in the canceller output.
+In cycle 8 of the slot of a branch it tests the receive sample that is being subtracted, before that sample is replaced by the output sample, and its flag (``narrow_clipped``) is registered beside the narrowed output sample.
+In cycle 9 the flag and the beat's ``clip_hold`` form the hold term, which joins the reset in the synchronous clear of the 16 error flops, as section Update loop requires.
+
+``clip_hold`` travels like ``cancel_en``.
+The shadow sits in the sequencer with the other shadow settings and is loaded at the symbol start.
+The sequencer copies it into the beat descriptor at the end of S+3, and the canceller output takes that copy with the beat at the end of S+18 (section Pipeline).
+Both copies are needed because the errors of a beat are formed well after the beat starts.
+With back-to-back beats and a symbol start at S_B, the last beat of the previous symbol forms its errors at S_B+5 to S_B+17 and the beat before it forms the error of branch 3 at S_B+1, while the shadow changes at the end of S_B.
+
+The clip flag is also the ``rx_clipped`` event.
+It runs from the canceller output to the register file as a one-cycle path, and sets STATUS[9] at the end of S+21+4b, the cycle in which it clears the error.
+The control flops of the canceller output and the register file both sit at the north end of the datapath, so in the layout of release 1.1 the clip flag lies 9.5 um from STATUS[9] (run record r22).
+From there the event reaches ``irq`` as the other status events do.
+
+
 Register writes at a symbol boundary
 ------------------------------------
 
 The datapath settings act through the shadow copies loaded at a symbol start, so a register write reaches the datapath at a symbol boundary and not inside a symbol.
-This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay`` and a pending coefficient clear.
+This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay``, a pending coefficient clear and, from release 1.1, ``clip_hold``.
 A resynchronization acts in the cycle after the CTRL update and is not shadowed.
 
 The shadow is loaded in the cycle in which the start beat of a symbol enters the sequencer, that is, the cycle in which the sequencer starts the schedule of that beat.
@@ -1025,6 +1082,10 @@ It therefore stands outside ``design.json``, so continuous integration and the s
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
+Release 1.1 is verified with the model, the test cases and the testbench of release 1.0 after the patches of section Release 1.1 ECO.
+Its directed cases sit in the existing runs, so the bench keeps its eleven runs in the sign-off: each full-scale code on I and on Q alone and the near misses 0x8001 and 0x7FFE (saturation), the hold on and off in DMRS and empty symbols with the coefficients read back, and ``clip_hold`` written in the middle of a DMRS symbol whose last body beats are clipped (modes), ``rx_clipped`` from a cyclic-prefix beat and from a non-DMRS symbol, with ``irq``, and a STATUS clear one cycle before, in and after the event (ahb), and a reset of each clock domain alone with ``clip_hold`` set in traffic, with an access in the first cycle after it (reset_clk, reset_hclk).
+The clipping hold is not tested together with cancellation off, stalls, back-pressure or a resynchronization, and the clear race only with an idle pipeline.
+The race depends on two fixed latencies of the testbench (22 ``clk`` edges from a beat to the clip event of branch 0, and the register update at the fifth ``clk`` edge after a write), so a change of the pipeline makes it fail rather than pass unseen.
 
 Some cases of these rules are specified but not tested.
 The framing check of a symbol start that falls in the resynchronization cycle itself is not expressed in the model, and no case reaches it.
@@ -1061,3 +1122,133 @@ RTL freeze
 The RTL was frozen at commit bdb2f2e, after the first whole sign-off run passed on it.
 The outline is frozen with it: a die of 154.818 x 214.920 um and a core of 150.498 x 210.600 um at (2.16, 2.16), which the placed cells, taps and SRAMs fill to 55.8% after routing.
 After the freeze, each change of the RTL needs a reason from a report, a review or a failing test, stated with the change.
+Release 1.1 leaves the frozen sources as they are and changes the RTL through a patch, as section Release 1.1 ECO describes.
+
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the receive clipping hold to the signed-off layout of release 1.0 as a functional ECO.
+The release 1.0 RTL, flow scripts and routed database stay as they are, and release 1.0 can still be built from its own sign-off configuration.
+Release 1.1 is the routed database of the ECO, and its hand-off views are written from it with the pins, the pin order and the outline of release 1.0.
+
+Change
+~~~~~~
+
+The RTL change adds seven flops, all on ``clk`` and none behind a clock gate, with their small decode cones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Flop
+     - Function
+   * - ``u_registers.cfg_clip_hold``
+     - CTRL[5], written with the other CTRL bits and read back
+   * - ``u_sequencer.shadow_clip_hold``
+     - shadow of ``clip_hold``, loaded at the symbol start
+   * - ``u_sequencer.beat_clip_hold``
+     - copy in the beat descriptor, loaded at the end of S+3
+   * - ``u_output.beat_clip_hold``
+     - copy in the canceller output, loaded with the beat at the end of S+18
+   * - ``u_output.narrow_clipped``
+     - clip flag of the branch-sample, also the ``rx_clipped`` event
+   * - ``u_registers.status[9]``
+     - STATUS[9] ``rx_clipped``, sticky, write-one-to-clear
+   * - ``u_registers.irq_en[9]``
+     - IRQ_EN[9]
+
+The other changed logic is the full-scale test of the receive sample in the canceller output, the write, clear and read decode of the three register bits, the new term of ``irq``, and the hold term in the synchronous clear of the 16 error flops.
+
+Sources
+~~~~~~~
+
+The RTL, model, test-case and testbench changes are patches in the folder ``eco/``.
+``make`` first rebuilds the routed database of release 1.0 and then applies the patches to a copy of the sources, so the release 1.0 sources are never edited.
+The patched RTL is synthesized with the frozen synthesis script, and that netlist is the reference of the equivalence checks of the ECO.
+Its registers must be those of release 1.0 and the seven above, with no other change of name, because the netlist patch is matched to the layout register by register.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The netlist patch is made at the register boundary.
+It adds the new flops with their decode cones and brings the hold term into the clear of the error flops, and every release 1.0 gate of the error adder and of the other unchanged paths stays.
+Copying the whole fan-in cones of the changed registers from the new synthesis is avoided.
+The error flops change function, so their cones would bring in the error adders, their range checks and saturation selects again, well over the estimate and without the repair that the release 1.0 layout gave those paths.
+Equivalence checking proves the patched netlist against the reference netlist.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells are placed next to the cells that they connect to, with every unchanged cell locked.
+Each new flop joins the clock leaf net of its neighbours, with the same gating, so the clock tree keeps its buffers and its balance.
+Each new flop enters a scan chain in a hop whose two ends share its leaf net, because a hop within one leaf net needed no hold cell in release 1.0 (run record r19).
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Design and timing repair (slew, capacitance, setup and hold) run on the new nets only.
+The net of the clip flag to STATUS[9] was expected to be the longest of them.
+In the layout the clip test reads the 128 beat data flops of the canceller output, which the bit-slice placement spreads over a column about 150 um tall, so the longest nets are those that gather the test along that column, and the taps load flops that drive the cancellation loop.
+Global routing then runs incrementally, and only the nets whose pins changed or moved are routed again.
+Fill and the supply connections follow.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own sign-off configuration (``pim_canceller_eco``), which includes the locked limits of release 1.0 and names the patched sources and the ECO build.
+Its ``[frozen]`` table refers to the routed database of release 1.0 and keeps the pins, the pin order, the outline, the placement and the clock tree, with the seven added flops listed as the exceptions of the clock tree.
+The ECO removes no cell of release 1.0, so the placement needs no exception.
+The ECO has goals of its own:
+
+* No unchanged cell has moved.
+* The cells added stay within twice the estimate made from the patch.
+* The nets routed again are recorded.
+
+The estimate from the patch is 135 cells: the seven flops, 16 cells copied from the next-state cones of registers of the same enable and reset (the cone of ``cfg_cancel_en`` for ``cfg_clip_hold``, for example), and the 112 cells of the patch logic, which synthesis maps from the RTL of the patch onto the cells of the frozen script.
+The patch logic holds the clip test with its branch select, the read and interrupt terms of the new register bits, and the hold term of the error clear.
+The goal on the cells added is therefore at most 270.
+
+Results
+~~~~~~~
+
+The ECO and its sign-off ran in run r22, recorded under ``pim_canceller_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Goal or release 1.0
+     - Release 1.1 (r22)
+   * - Cells added
+     - at most 270 (estimate 135)
+     - 252
+   * - Cells of release 1.0 removed, resized, moved
+     - none
+     - none
+   * - Nets routed again
+     - recorded
+     - 478
+   * - Hold cells added
+     - 
+     - none
+   * - Setup slack, func SS
+     - +22.9 ps
+     - +23.1 ps
+   * - Hold slack, func FF
+     - +8.2 ps
+     - +8.4 ps
+   * - Setup slack at the error flops, func SS
+     - +103.5 ps
+     - +103.4 ps
+   * - Worst setup slack of a new flop, func SS
+     - 
+     - +90.3 ps
+   * - Power on the workload (TT)
+     - 44.29 mW
+     - 44.37 mW
+
+Repair added 117 of the 252 cells: 86 buffers and inverters that keep the new loads off the beat data flops of the cancellation loop, 20 slew buffers, and 24 cells that it rebuilt in place of 13 cells of the patch logic.
+No hold cell was needed, because every new scan hop lies within one leaf net.
+The pictures, the touched paths and the other figures are in run record r22.
