@@ -80,7 +80,8 @@ check-slices: $(LAYOUT)/place.def
 ECO_SIGNOFF_CONFIG := signoff/pim_canceller_eco.toml
 
 .PHONY: signoff signoff-1.0
-signoff: eco eco-views eco-equivalence
+# The frozen check compares the ECO with the routed DEF of release 1.0, which the ECO itself does not need.
+signoff: $(LAYOUT)/final.def eco eco-views eco-equivalence
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller_eco; \
 	status=$$?; \
 	$(MAKE) eco-scan-shift eco-final-checks eco-model-compare eco-xcheck eco-sim || status=1; \

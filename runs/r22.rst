@@ -4,7 +4,7 @@ r22: release 1.1 ECO on the release 1.0 routed database, signed off and recorded
 ``make signoff SIGNOFF_FLAGS=--record`` was run on the build of release 1.0, at 8 cores, in the working tree that
 became commit 1cc6dbf. The ECO script of that tree differed from the committed one only by a list of new nets that
 nothing read and by the report lines of the error clear inputs, so the layout is that of 1cc6dbf, and the release
-run r23 rebuilt it from a clean checkout. The run made the ECO (``make eco``, 76 seconds), its views and its
+run r24 rebuilt it from a clean checkout. The run made the ECO (``make eco``, 76 seconds), its views and its
 equivalence proof, ran the ECO's sign-off configuration and then the project's own checks on the ECO database and
 the patched sources. It took 29 minutes 55 seconds.
 
