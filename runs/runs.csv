@@ -22,3 +22,4 @@ r20,2026-12-20,ea1e92c,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,release 1.0: m
 r21,2026-12-20,1cc6dbf+,eco signoff,23.1,0.0,8.4,0,0,54659,8126.7,55.9,release 1.1 ECO first round: sign-off passes all but record (no row yet); own floorplan check finds the SRAMs PLACED not FIXED (status restored as PLACED after locking); fixed in the ECO script
 r22,2026-12-20,1cc6dbf,eco signoff,23.1,0.0,8.4,0,0,54659,8126.7,55.9,release 1.1 ECO: make signoff with --record; SIGNOFF PASS 30 passed; 252 cells added (estimate 135; goal at most 270) and none removed resized or moved; 478 nets rerouted; faults 7 of 7; own checks pass
 r23,2026-12-20,b7e019a,eco signoff,,,,,,,,,release 1.1 release run from a clean checkout: ECO rebuilt byte for byte as r22; frozen check could not read the release 1.0 DEF, which make signoff did not build; stopped; make signoff now builds it
+r24,2026-12-21,d8b7699,eco signoff,23.1,0.0,8.4,0,0,54659,8126.7,55.9,release 1.1: make signoff with --release and make handoff from a clean checkout; SIGNOFF PASS 31 passed with nothing open; record 16 of 16; faults 7 of 7; own checks pass; ECO DEF and netlist equal to r22
