@@ -134,6 +134,17 @@ eco-sources:
 	cd $(ECO_SOURCES) && find . -type f | while read -r file; do test -e $(ECO_DIR)/patching/$$file || rm $$file; done
 	rm -rf $(ECO_DIR)/patching
 
+# editing the patches: make eco-edit copies the patched sources to build/eco/edit once, and
+# make eco-patches writes eco/*.patch back from that copy
+ECO_EDIT ?= $(ECO_DIR)/edit
+
+.PHONY: eco-edit eco-patches
+eco-edit: eco-sources
+	test -d $(ECO_EDIT) || cp -r $(ECO_SOURCES) $(ECO_EDIT)
+
+eco-patches:
+	scripts/eco_patches.sh $(ECO_EDIT)
+
 # release 1.1 cases: the patched model's unit tests, then the patched generator run in a copy of the patched sources,
 # whose cases must equal the patched ones, like cases-check for release 1.0
 ECO_CASES_CHECK := $(ECO_DIR)/cases-check
