@@ -84,13 +84,13 @@ ECO_SIGNOFF_CONFIG := signoff/pim_canceller_eco.toml
 signoff: $(LAYOUT)/final.def eco eco-views eco-equivalence
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller_eco; \
 	status=$$?; \
-	$(MAKE) eco-scan-shift eco-final-checks eco-model-compare eco-xcheck eco-sim || status=1; \
+	$(MAKE) -k eco-scan-shift eco-final-checks eco-model-compare eco-xcheck eco-sim eco-taps-sweep || status=1; \
 	exit $$status
 
 signoff-1.0: final views equivalence-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller; \
 	status=$$?; \
-	$(MAKE) scan-shift final-checks model-compare sim || status=1; \
+	$(MAKE) -k scan-shift final-checks model-compare sim || status=1; \
 	exit $$status
 
 # hand-off of the signed-off build
