@@ -343,10 +343,10 @@ Hand-off views
      - It holds the logic cells and the four SRAMs, without supply pins and without tap, fill or decap cells. The scan chains are stitched.
    * - timing models, SS and FF, for ``func`` and ``shift``
      - ``write_timing_model`` in the abstract step of OpenROAD-flow-scripts, one corner a session, from the routed database with its extracted parasitics and the constraints of the mode without ``set_driving_cell``
-     - Each model holds one corner and one mode. The exceptions with ``-through`` or ``-to`` are left out, so a model can be tighter than flat timing.
+     - Each model holds one corner and one mode, timed on the parasitics of the SPEF view. The exceptions with ``-through`` or ``-to`` are left out, so a model can be tighter than flat timing.
    * - SPEF
      - the flow's extraction of the final database
-     - The kit has one set of extraction rules, so the same parasitics serve both corners. On this file the mean ``clk`` register arrival reads 215.8 ps at SS and 124.7 ps at FF, against 213.3 and 121.6 ps on the clock script's own extraction (r19).
+     - The kit has one set of extraction rules, so the same parasitics serve both corners. On this file the mean ``clk`` register arrival reads 215.8 ps at SS and 124.7 ps at FF, against 213.3 and 121.6 ps on the clock script's own extraction (r19) and 218.4 and 126.5 ps on the sign-off's (r25). The PIM canceller specification, section Clock tree, gives the cause.
    * - SDC, ``func`` and ``shift``
      - the constraints of each mode, written out from the final database with the reference pins resolved and without ``set_driving_cell``
      - Each budget names its reference register pin, so the files fit this layout only.
@@ -385,6 +385,66 @@ The differences that remain, at most 1.0 ps optimistic and 4.5 ps pessimistic fo
 Single ports differ more: ``rx_tdata[56]`` hold at SS is 4.2 ps optimistic in the model, and ``rx_tuser[0]`` setup 18 ps pessimistic.
 The comparison counts the port budgets from the clock ports on both sides, because a model has no registers to take a mean arrival from, so its absolute slacks sit about one insertion delay below the sign-off's and only the differences are meaningful.
 The check fails when a group's model is more than 2 ps optimistic, or when a port has an arc on one side only.
+
+Least periods
+~~~~~~~~~~~~~
+
+Each model gives ``clk`` and ``hclk`` a ``minimum_period``, which is the clock's period less the worst setup slack over the paths between registers of the same clock, the SRAMs included.
+Paths from or to ports, paths between ``clk`` and ``hclk`` and the reset bounds are not counted, so no exception that the models leave out enters the figure.
+The shift models carry the figures of the ``func`` models to within 0.01 ps, because shift timing keeps the same register paths and the figure does not depend on the 10 ns shift period.
+
+.. list-table:: ``minimum_period`` of the models, and the least period of the models' timing session on the SPEF view and on the sign-off's extraction
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Corner and clock
+     - Model, release 1.0 (r24)
+     - Model, release 1.1 (r22)
+     - Session, SPEF view (r22)
+     - Session, sign-off's extraction (r22)
+     - Flat sign-off, release 1.0 / 1.1
+   * - SS, ``clk``
+     - 928.9 ps
+     - 928.7 ps
+     - 928.6 ps
+     - 918.2 ps
+     - 918.1 / 917.9 ps
+   * - SS, ``hclk``
+     - 859.4 ps
+     - 859.5 ps
+     - 859.1 ps
+     - 843.4 ps
+     -
+   * - FF, ``clk``
+     - 601.5 ps
+     - 601.6 ps
+     - 601.3 ps
+     - 601.1 ps
+     -
+   * - FF, ``hclk``
+     - 434.8 ps
+     - 434.6 ps
+     - 434.4 ps
+     - 429.1 ps
+     -
+
+The flat figures are 941 ps less the worst setup slack of the sign-off at SS, +22.9 ps (r25) and +23.1 ps (r22).
+At SS the ``clk`` figure of release 1.1 comes from the path from ``column[0].u_mac_column.sel_cq[11]`` to ``column[0].u_mac_column.mul_cq_xq_high[24]``, which also sets the sign-off's worst slack.
+The model is tighter by 10.8 ps because it is timed on the parasitics of the SPEF view, the router's own extraction, while the sign-off extracts the layout afresh with the kit's rules.
+The SPEF view carries 7% more net capacitance than the sign-off's extraction (77.9 against 72.5 pF over the block, r22), which makes the data part of that path 8.4 ps longer, and the clock paths and the smaller common-path credit account for the other 2.4 ps.
+The model's timing session gives 928.6 ps on the SPEF view and 918.2 ps on the sign-off's extraction (``make eco-least-period``), and the driving cell of ``clk``, which the model's constraints leave out, moves the figure by less than 0.1 ps.
+The model of release 1.0 is tighter than its sign-off by 10.8 ps in the same way.
+
+At FF the ``clk`` figure comes from the pilot read from ``u_pilot_buffer.u_ram1`` to ``u_tap_history.ref_age[0].ref_q[14]``, whose SRAM delay is that of the typical view with its 10% derate at every corner.
+The sign-off's worst setup slack at FF, +230.9 ps (r22), lies on the input path from ``fft_tready``, which the figure does not count, so 941 ps less that slack is no least period.
+The ``hclk`` figures come from the AHB slave's state registers into the command FIFO (``u_ahb_slave.state[2]`` to ``u_command_fifo.storage[5][17]`` at SS), and they lie far below 2.5 ns because the host ports with their 1.25 ns budgets are not counted.
+
+The block is signed off at 941 ps and 2.5 ns only.
+The least periods give no room to run either clock faster, because the port budgets and the SRAM views are judged at these periods alone.
+A chip timer that reads a model checks ``clk`` against the model's figure, and release 1.1 meets it with 12.3 ps to spare at SS.
+That margin is the one to use in chip-level timing with the models, and 917.9 ps (r22) is the sign-off's least period for the block's own paths.
+The models are left as they are written, so that they and the SPEF view describe the same parasitics.
+The clean rebuild r24 gave the same views and figures as r22.
 
 
 Release 1.1

@@ -965,6 +965,42 @@ With the sign-off parasitics of run r19 and no derate, the SRAM clocks arrive 17
      - 135.6 ps
      - 19.7 ps
 
+The clock script, the SPEF view and the sign-off each extract the routed layout in their own way, and their ``clk`` arrivals differ by a few picoseconds.
+The clock script extracts the layout with the kit's rules and the technology LEF, which gives the vias no resistance.
+The SPEF view is the router's own extraction in the final stage, on a database to which the platform's RC settings have given the via resistances, and it carries 7% more net capacitance than the kit's rules give.
+The sign-off extracts the layout afresh with the kit's rules and the platform's via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4 and V5), 8.2 ohm (V6 and V7) and 6.3 ohm (V8 and V9).
+Its capacitances equal those of the clock script, and the resistance of the tree's nets, summed over their segments, rises from 185 to 413 kohm.
+The via resistance therefore puts the sign-off's arrivals 5 to 6 ps after the clock script's, and the SPEF view lies between the two.
+
+.. list-table:: ``clk`` arrivals at the registers and SRAM clock pins by the clock script's method on each extraction, release 1.1 (r22)
+   :header-rows: 1
+
+   * - Parasitics
+     - Insertion, SS / FF
+     - Skew, SS / FF
+     - Mean arrival, SS / FF
+   * - clock script
+     - 232.8 / 135.8 ps
+     - 25.3 / 19.9 ps
+     - 213.5 / 121.7 ps
+   * - SPEF view
+     - 235.5 / 138.5 ps
+     - 25.6 / 19.6 ps
+     - 216.1 / 124.8 ps
+   * - sign-off
+     - 238.8 / 141.5 ps
+     - 26.3 / 21.4 ps
+     - 218.6 / 126.6 ps
+
+On the release 1.0 layout (r24, which is that of r19) the three give insertions of 232.5, 235.3 and 238.5 ps at SS.
+The clock script's extraction with the sign-off's via resistances gives the sign-off's figures exactly.
+
+The sign-off times every path on its own extraction and reads neither the SPEF view nor the clock script's file.
+Its clock figures are the mean and the spread of the register latencies at SS, each taken midway between the early and the late arrival with the derates in place and without the SRAM clock pins.
+They are 213.0 ps and 27.7 ps for release 1.1 (r22) and 212.9 ps and 27.6 ps for release 1.0 (r25), and the port budgets count from that mean.
+The limits of 350 ps and 80 ps are judged by the clock script.
+On the sign-off's parasitics the insertion is 6.0 ps later and the skew 1.0 ps larger, which leaves 111 ps and 54 ps of the limits (r22).
+
 Pilot read path
 ~~~~~~~~~~~~~~~
 
