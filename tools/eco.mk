@@ -99,3 +99,21 @@ $(ECO_BUILD)/eqcheck_final/report.json: private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_BUILD)/eqcheck_final/report.json: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_BUILD)/eqcheck_final/report.json: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST) $(PROJECT_DIR)/tools/eqcheck_job.tcl $(PROJECT_DIR)/tools/write_views.tcl
 	$(eqcheck_recipe)
+
+# least periods of the ECO models' timing session, on the flow's SPEF and on the sign-off's extraction
+ECO_LEAST_PERIOD_DIR := $(ECO_BUILD)/checks/least_period
+ECO_SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/pim_canceller_eco/parasitics
+
+.PHONY: eco-least-period
+eco-least-period:
+	mkdir -p $(ECO_LEAST_PERIOD_DIR)
+	for corner in slow:SS fast:FF; do \
+	  views=$(ECO_BUILD)/results/asap7/$(DESIGN_NAME)/views_$${corner%:*}; \
+	  for spef in $$views/6_final.spef $(ECO_SIGNOFF_PARASITICS)/$${corner#*:}.spef; do \
+	    log=$(ECO_LEAST_PERIOD_DIR)/$${corner#*:}_$$(basename $$(dirname $$spef)).log; \
+	    ODB_FILE=$$views/6_final.odb SDC_FILE=$$views/6_final.sdc SPEF_FILE=$$spef LIBRARY_CORNER=$${corner#*:} \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/least_period.tcl > $$log 2>&1 || \
+	      { tail -5 $$log; exit 1; }; \
+	    grep -e '^least_period:' -e 'period_min' $$log || exit 1; \
+	  done; \
+	done
