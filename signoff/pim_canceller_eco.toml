@@ -171,3 +171,71 @@ says = "fft_tready has no setup arc in the model"
 needs = ["$build/layout/final.v", "$build/layout/pim_canceller.spef",
          "$build/layout/pim_canceller_ss.lib", "$build/layout/pim_canceller_ff.lib",
          "$build/layout/pim_canceller_shift_ss.lib", "$build/layout/pim_canceller_shift_ff.lib"]
+
+# faults in the receive clipping hold
+# These patch the release 1.1 sources in build/eco/src, which the bench reads, and have no build step,
+# because make eco-sources would write the unpatched sources back over them.
+
+[[fault]]
+patch = "tests/faults/eco_clip_i_positive.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_clip_q_negative.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_clip_flag_unqualified.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_near_miss_i.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_near_miss_q.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_shadow_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_beat_copy_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_output_copy_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_hold_ignores_clip_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_hold_not_clearing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_status_clip_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_status_clip_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_status_clip_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_irq_ignores_clip.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_irq_enable_unwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_ctrl_clip_hold_unread.patch"
+fails = "bench"
