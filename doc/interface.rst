@@ -312,6 +312,8 @@ Receive and output
 
 Each receive beat gives one output beat, in the same order, with ``fft_tuser`` and ``fft_tlast`` equal to ``rx_tuser`` and ``rx_tlast`` of that beat.
 Nothing is dropped, duplicated or inserted, except that the beats in flight are lost in a reset of ``clk``.
+After ``align_lost`` and before the next resynchronization or reset of ``clk``, the data of an output beat can be undefined while the transmit stream runs, as the PIM canceller specification, section Lead, states.
+Its ``fft_tuser`` and ``fft_tlast``, the order and timing of the output beats and STATUS stay as given here.
 With the pipeline idle and ``fft_tready`` high, ``fft_tvalid`` of the output beat rises at the 34th rising edge of ``clk`` after the edge that transferred the receive beat.
 The block starts one receive beat each 16 cycles at most.
 With ``fft_tready`` high it sustains 66.4 Mbeat/s at 1062.5 MHz, and the receive buffer takes short bursts faster.

@@ -546,14 +546,22 @@ Lead
 ~~~~
 
 The lead W-R is kept in a signed 16-bit counter, which a reset or a resynchronization clears.
-A transmit write raises it and an aligned receive read lowers it, and a write and a read in the same cycle leave it as it is.
+A transmit write raises it and an aligned receive read lowers it, and a write and a read in the same cycle leave it as it is, also at a limit.
 A step that would take it past +32767 or -32768 leaves it at the limit and flags ``align_lost``, in each cycle in which that happens.
 The overwrite rule keeps the lead at 512 or less, so only the lower limit can be reached.
 That happens when the receive stream runs 32,769 aligned beats more than the transmit stream, for example with the transmit stream stopped, which takes about 524,000 ``clk`` cycles at one receive beat each 16 cycles.
 At 32,768 beats the lead stands at -32768 and nothing is flagged yet.
 The receive beats that flag ``align_lost`` are processed like the ones before them, as underruns with zero transmit samples, and nothing is dropped.
-After the flag the counter no longer holds W-R, so the availability decisions that use it can be wrong, and each further receive read without a transmit write flags ``align_lost`` again.
-The host then requests a resynchronization, after which the block works as after a reset of the numbering.
+
+After the flag the counter exceeds W-R by the number of steps that it could not take, and each further receive read without a transmit write flags ``align_lost`` again.
+Until the next resynchronization or reset the availability and overwrite rules use the counter in place of W-R, and ``tx_underrun`` and ``tx_overrun`` follow from it.
+A receive beat that the counter takes as unavailable reads a zero sample.
+A beat that it takes as available reads the slot of its transmit beat q, which holds beat q only if q is one of the last 512 beats written.
+Otherwise the slot holds an older beat, and the transmit sample of the receive beat is undefined.
+The output data of that beat and of the next TAPS-1 beats, whose basis histories hold the undefined terms, are then undefined where cancellation is on.
+An update from such a beat leaves the coefficients of the branch undefined until a coefficient clear.
+All else stays defined, so each receive beat still gives its output beat in order with its TUSER and TLAST, and the STATUS events follow the rules above.
+The host therefore requests a resynchronization, after which the block works as after a reset of the numbering, and clears the coefficients if it adapted in between.
 A resynchronization also blocks the transmit write in the cycle in which it acts.
 
 
@@ -1114,21 +1122,61 @@ The alignment run requests a resynchronization while the FFT holds the output, w
 The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the earliest edge of its register update, and checks that both writes are lost.
 The align_lost run takes the lead to -32768 with the receive stream alone, checks that ``align_lost`` is still clear there and set one beat later, then resynchronizes and runs normal traffic.
 It lasts 535,927 ``clk`` cycles, which took 0.8 to 1.4 s in the simulator and 2.9 to 4.9 s in Verilator on the shared build machine, against at most 0.55 s for any other run.
-It therefore stands outside ``design.json``, so continuous integration and the sign-off's bench, gate simulation, coverage and mutant checks do not run it, and ``make sim`` runs it with the other eleven.
+It therefore stands outside the design file of release 1.0, so the sign-off of release 1.0 does not run it in its bench, gate simulation, coverage and mutant checks, and ``make sim`` runs it with the other eleven.
+The ECO configuration runs it in all of them, as given below.
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
 Release 1.1 is verified with the model, the test cases and the testbench of release 1.0 after the patches of section Release 1.1 ECO.
-Its directed cases sit in the existing runs, so the bench keeps its eleven runs in the sign-off: each full-scale code on I and on Q alone and the near misses 0x8001 and 0x7FFE (saturation), the hold on and off in DMRS and empty symbols with the coefficients read back, and ``clip_hold`` written in the middle of a DMRS symbol whose last body beats are clipped (modes), ``rx_clipped`` from a cyclic-prefix beat and from a non-DMRS symbol, with ``irq``, and a STATUS clear one cycle before, in and after the event (ahb), and a reset of each clock domain alone with ``clip_hold`` set in traffic, with an access in the first cycle after it (reset_clk, reset_hclk).
-The clipping hold is not tested together with cancellation off, stalls, back-pressure or a resynchronization, and the clear race only with an idle pipeline.
-The race depends on two fixed latencies of the testbench (22 ``clk`` edges from a beat to the clip event of branch 0, and the register update at the fifth ``clk`` edge after a write), so a change of the pipeline makes it fail rather than pass unseen.
+Its directed cases sit in the existing runs: each full-scale code on I and on Q alone and the near misses 0x8001 and 0x7FFE (saturation), the hold on and off in DMRS and empty symbols with the coefficients read back, and ``clip_hold`` written in the middle of a DMRS symbol whose last body beats are clipped (modes), ``rx_clipped`` from a cyclic-prefix beat and from a non-DMRS symbol, with ``irq``, and the STATUS clear race below (ahb), and a reset of each clock domain alone with ``clip_hold`` set in traffic, with an access in the first cycle after it (reset_clk, reset_hclk).
 
-Some cases of these rules are specified but not tested.
-The framing check of a symbol start that falls in the resynchronization cycle itself is not expressed in the model, and no case reaches it.
-The model steps the lead up and then down when a transmit write and a receive read meet in one cycle, while the RTL leaves it unchanged; the two differ only with the lead at a limit, which no case reaches.
-Operation after ``align_lost`` without a resynchronization, with the transmit stream running, is not tested, and the model stops with an error where the RTL would read old SRAM contents.
-A sample write whose reset acts at the fifth ``clk`` edge is kept or lost depending on the synchronizer, and is not tested.
-A resynchronization that lands while the sequencer is still starting beats is not tested directly, because its cycle depends on the clock crossing.
+The cases of the clipping hold in traffic sit in the same runs.
+The modes run sets ``clip_hold`` with ``cancel_en`` clear in DMRS and empty symbols that adapt, checks that the output equals the receive stream and reads the coefficients back.
+The stalls run takes clipped samples under the hold with stalls on all three streams.
+It also lets the FFT take one beat each 40 cycles across two symbol starts at which ``clip_hold`` changes, and checks at each of those beats that the RX input buffer is full, so that each beat starts and is loaded into the canceller output while ``fft_tready`` is low.
+The alignment run requests a resynchronization under ``clip_hold`` with clipped beats in the output buffer and in the RX input buffer, then clears ``clip_hold`` in the first symbol after it and sets it again in the second.
+The ahb run races a clear of ``rx_clipped`` against the last clip event of a beat in a back-to-back train.
+The testbench assumes neither the latency of the event nor that of the write.
+Calibration trains place both against port edges (the output transfer of the clipped beat and the end of the write's data phase) from the rise and fall of ``irq``, until one edge remains for each.
+Each race then lands the clear one cycle before, in or after the event and expects the bit from the order that it measured, and the run fails unless all three orders are reached.
+The calibration assumes that ``irq`` passes one ``clk`` flop and three ``hclk`` flops, so a change of that path makes the run fail rather than pass unseen.
+
+Two cases of the hold are not reached.
+The beats in flight when a resynchronization acts have finished their updates, so a resynchronization between the start of a clipped beat and its updates is not tested, because its cycle depends on the clock crossing.
+Input stalls reach no logic of the hold of their own, because the schedule of a beat is fixed from its start.
+
+Each decision of the release 1.1 logic has a planted fault in the ECO sign-off configuration that the bench must catch: the full-scale compare of I and of Q, the near misses on I and on Q, the valid qualifier of the clip flag, the shadow, the copies in the sequencer and in the output unit, the hold term and its ``clip_hold`` term in the error clear, the sticky bit, its clear and its race, IRQ_EN[9] and its term of ``irq``, and the read-back of CTRL[5].
+Every one of them fails the bench.
+The mutants of the sign-off's draw fall outside the release 1.1 logic, so the mutant scores say nothing about these tests.
+
+The cases of the alignment and reset rules that release 1.0 left untested are in the patched cases and run in the ECO configuration, whose bench holds the align_lost run as its twelfth run.
+The align_lost run holds the lead at -32768 and lets a transmit write meet the alignment read of a receive beat in one cycle.
+The testbench presents the transmit beat after the receive beat is transferred, so with the pipeline idle it is written, into the other alignment SRAM, in the cycle in which that beat reads.
+The model takes such a write together with the read, as section Lead states, so the lead stays at -32768 with ``align_lost`` clear, and the next read alone flags it.
+The model of release 1.0 applied the read and then the write, and flagged ``align_lost`` in that cycle where the RTL does not, which the case showed and the patched model corrects.
+
+The alignment run places a CTRL write with ``resync`` so that a symbol start falls in the resynchronization cycle.
+The beat follows the new numbering and is checked for TLAST against the symbol before it, which the model now expresses.
+The next symbol start, which also follows a beat without TLAST, is not checked.
+
+The align_lost run then lets 32,865 transmit beats follow ``align_lost`` without a resynchronization, with adaptation off, which brings the counter back into the window.
+The next 20 receive beats read their own transmit beats and are checked.
+The next 80 read older slots, so their data is undefined, as is that of the three beats after them, and the last beats read zero and flag ``tx_underrun``.
+The testbench checks TUSER, TLAST, order and STATUS for every beat and skips only the data that the case marks undefined.
+The model of release 1.0 stopped with an error there, because it judged availability by W-R and not by the counter.
+
+The reset_clk run rewrites a pilot sample with one check bit flipped and lets the reset act at the fifth ``clk`` edge after the data phase.
+A later DMRS symbol reads that word, and the case accepts ``ecc_corrected`` set or clear and checks every output, coefficient and register.
+In the simulator the write was kept.
+
+The alignment run places the resynchronization cycle on the alignment read of a beat that started in the cycle before it, while the next two beats wait in the RX input buffer.
+That beat is cancelled with the old alignment, and the beats after it pass uncancelled until the next symbol start.
+No port shows the crossing of the CTRL write before the resynchronization acts (``tx_tready`` falls one cycle after it), so the testbench cannot wait on the observed crossing.
+It places the write by the register update at the fifth ``clk`` edge after the data phase, and the case is built so that an update at the sixth edge moves the read out of the resynchronization cycle with the same outcome, so it holds for both latencies that the interface gives.
+The symbol-start case above depends on that latency, and an update one edge earlier or later makes it fail rather than pass unseen.
+
+The align_lost run lasts 571,631 ``clk`` cycles.
+The twelve runs together took 4.3 s of simulation in the sign-off's bench, of which align_lost took 2.8 s, against the limit of 40 s, and the gate-level check took 45 to 48 s for each start of that run on the synthesized netlist and 61 to 65 s on the final one.
 
 The sign-off draws 50 mutants of the RTL and requires the testbench to catch most of them.
 Six survive, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:

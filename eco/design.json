@@ -68,7 +68,8 @@
       "+test=ecc",
       "+test=modes",
       "+test=ahb",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=align_lost"
     ]
   },
   "spec": "doc/specification.rst",

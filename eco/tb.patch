@@ -1,15 +1,29 @@
 --- a/tb/pim_canceller_tb.sv
 +++ b/tb/pim_canceller_tb.sv
-@@ -27,6 +27,8 @@
+@@ -2,7 +2,7 @@
+ 
+ module pim_canceller_tb;
+ 
+-  localparam int TX_MAX = 32768;
++  localparam int TX_MAX = 65536;
+   localparam int RX_MAX = 65536;
+   localparam int HOST_MAX = 32768;
+   localparam int EVENT_MAX = 1024;
+@@ -27,6 +27,13 @@
    localparam int EVENT_RESET_CLK = 4;
    localparam int EVENT_HELD_WRITE = 5;
    localparam int EVENT_RESET_WRITE = 6;
 +  localparam int EVENT_SLOW_OUTPUT = 8;
 +  localparam int EVENT_CLIP_RACE = 9;
++  localparam int EVENT_START_RACE = 10;
++
++  // release 1.1: a write placed against the start of a receive beat reaches the register file at the 5th rising
++  // clk edge after its data phase
++  localparam int WRITE_EDGES = 5;
  
    localparam int EXPECT_OKAY = 0;
    localparam int EXPECT_ERROR = 1;
-@@ -225,6 +227,7 @@
+@@ -225,6 +232,7 @@
    logic [31:0] event_mask [EVENT_MAX];
    int event_count [EVENT_MAX];
    int event_offset [EVENT_MAX];
@@ -17,7 +31,7 @@
    int event_line [EVENT_MAX];
    string phase_label [PHASE_MAX];
    int phase_ready [PHASE_MAX];
-@@ -253,6 +256,9 @@
+@@ -253,6 +261,9 @@
    int rx_pause_at = FOREVER;
    logic rx_pause_reset = 1'b0;
    int out_hold_at = FOREVER;
@@ -27,23 +41,51 @@
    int ready_hold_until = 0;
    logic [31:0] seed = 32'd1;
  
-@@ -460,7 +466,8 @@
+@@ -417,6 +428,18 @@
+           out_cycle_mem[rx_total] = -1;
+           rx_total = rx_total + 1;
+         end
++      end else if (word == "V") begin
++        // counted transmit beats of the same data as Y, presented from the phase start, with the marker on the first
++        if (phase_host_split[phase] < 0)
++          phase_host_split[phase] = host_total;
++        count = $sscanf(line, "%s %d %d", word, number1, number2);
++        if (count != 3 || number1 < 1 || tx_total + number1 > TX_MAX) break;
++        for (index = 0; index < number1; index = index + 1) begin
++          tx_data_mem[tx_total] = repeat_beat(index);
++          tx_marker_mem[tx_total] = index == 0 && number2 != 0;
++          tx_after_mem[tx_total] = -1;
++          tx_total = tx_total + 1;
++        end
+       end else if (word == "W" || word == "R" || word == "E" || word == "I" || word == "N") begin
+         if (host_total >= HOST_MAX) break;
+         host_line[host_total] = line_number;
+@@ -460,7 +483,8 @@
            host_count[host_total] = number1;
          end
          host_total = host_total + 1;
 -      end else if (word == "@" || word == "~" || word == "rsthclk" || word == "rstclk" || word == "rstwrite" || word == "B") begin
 +      end else if (word == "@" || word == "~" || word == "rsthclk" || word == "rstclk" || word == "rstwrite" || word == "B"
-+                   || word == "H" || word == "K") begin
++                   || word == "H" || word == "K" || word == "S") begin
          if (event_total >= EVENT_MAX) break;
          event_line[event_total] = line_number;
          event_addr[event_total] = '0;
-@@ -468,7 +475,26 @@
+@@ -468,7 +492,35 @@
          event_mask[event_total] = '1;
          event_count[event_total] = 0;
          event_offset[event_total] = 0;
 -        if (word == "rstwrite") begin
 +        event_mode[event_total] = 0;
-+        if (word == "H") begin
++        if (word == "S") begin
++          // S rx offset addr data: a write that lands so that receive beat rx starts offset clk cycles after the
++          // cycle that follows the register update
++          count = $sscanf(line, "%s %d %d %h %h", word, relative, number1, value1, value2);
++          if (count != 5) break;
++          event_kind[event_total] = EVENT_START_RACE;
++          event_offset[event_total] = number1;
++          event_addr[event_total] = value1[15:0];
++          event_data[event_total] = value2[31:0];
++        end else if (word == "H") begin
 +          // H rx count period: from output beat rx on, the fft takes one beat each period cycles, count beats in all
 +          count = $sscanf(line, "%s %d %d %d", word, relative, number1, number2);
 +          if (count != 4 || number1 < 1 || number2 < 2) break;
@@ -65,7 +107,7 @@
            count = $sscanf(line, "%s %d %d %d %h %h", word, relative, number1, number2, value1, value2);
            if (count != 6) break;
            event_kind[event_total] = EVENT_RESET_WRITE;
-@@ -622,6 +648,7 @@
+@@ -622,6 +674,7 @@
    int rx_tx_now;
    int rx_gap_left;
    logic rx_halt;
@@ -73,7 +115,7 @@
  
    always @(posedge clk) begin
      rx_saw_tx = tx_tvalid && tx_tready;
-@@ -637,8 +664,10 @@
+@@ -637,8 +690,10 @@
      end else if (phase_id >= 0) begin
        rx_next = rx_done + (rx_take ? 1 : 0);
        rx_tx_now = tx_done + (rx_saw_tx ? 1 : 0);
@@ -85,7 +127,7 @@
        rx_halt = rx_stopped || (rx_take && rx_pause_reset && rx_done == rx_pause_at);
        if (rx_halt)
          rx_stopped <= 1'b1;
-@@ -671,15 +700,22 @@
+@@ -671,15 +726,22 @@
    logic [31:0] ready_random = 32'd0;
    int ready_low = 0;
    int ready_phase = -1;
@@ -108,7 +150,7 @@
      end else if (clk_cycle < ready_hold_until) begin
        fft_tready_next <= 1'b0;
      end else begin
-@@ -711,6 +747,10 @@
+@@ -711,6 +773,10 @@
                                 fft_tdata, fft_tuser, fft_tlast));
        end else begin
          out_cycle_mem[out_index] <= clk_cycle;
@@ -119,7 +161,7 @@
          if (fft_tuser !== rx_user_mem[out_index] || fft_tlast !== rx_last_mem[out_index]
              || !(expect_any_mem[out_index] || fft_tdata === expect_mem[out_index]
                   || (alt_valid_mem[out_index] && fft_tdata === alt_mem[out_index])))
-@@ -847,6 +887,7 @@
+@@ -847,6 +913,7 @@
    logic last_error = 1'b0;
    logic [31:0] last_rdata = '0;
    logic write_unsettled = 1'b0;
@@ -127,7 +169,7 @@
    int data_wait = 0;
    logic bus_request;
    int head_slot;
-@@ -899,6 +940,7 @@
+@@ -899,6 +966,7 @@
        if (data_phase) begin
          if (ahb_hreadyout === 1'b1) begin
            complete_transfer(data_slot, ahb_hresp, ahb_hrdata);
@@ -135,17 +177,17 @@
            last_error <= ahb_hresp;
            last_rdata <= ahb_hrdata;
            if (!queue_write[data_slot] && ahb_hresp === 1'b0 && queue_push == queue_done + 1)
-@@ -1113,7 +1155,8 @@
+@@ -1113,7 +1181,8 @@
    function automatic int next_pause(input int from, input int last);
      for (int index = from; index < last; index = index + 1)
        if (event_kind[index] == EVENT_PAUSE_WRITE || event_kind[index] == EVENT_PAUSE_READ
 -          || event_kind[index] == EVENT_RESET_CLK || event_kind[index] == EVENT_RESET_WRITE)
 +          || event_kind[index] == EVENT_RESET_CLK || event_kind[index] == EVENT_RESET_WRITE
-+          || event_kind[index] == EVENT_CLIP_RACE)
++          || event_kind[index] == EVENT_CLIP_RACE || event_kind[index] == EVENT_START_RACE)
          return index;
      return -1;
    endfunction
-@@ -1125,17 +1168,29 @@
+@@ -1125,17 +1194,32 @@
      return -1;
    endfunction
  
@@ -167,7 +209,10 @@
 +    slow = next_slow(from, last);
      @(negedge clk);
 -    rx_pause_at = (index < 0) ? FOREVER : event_rx[index];
-+    rx_pause_at = (index < 0) ? FOREVER : (event_kind[index] == EVENT_CLIP_RACE) ? event_count[index] - 1 : event_rx[index];
++    rx_pause_at = (index < 0) ? FOREVER
++                  : (event_kind[index] == EVENT_CLIP_RACE) ? event_count[index] - 1
++                  : (event_kind[index] == EVENT_START_RACE) ? event_rx[index] - 1
++                  : event_rx[index];
      rx_pause_reset = (index >= 0) && (event_kind[index] == EVENT_RESET_CLK || event_kind[index] == EVENT_RESET_WRITE);
      out_hold_at = (hold < 0) ? FOREVER : event_rx[hold] - 2;
 +    slow_from = (slow < 0) ? FOREVER : event_rx[slow];
@@ -176,7 +221,7 @@
    endtask
  
    // a write still queued in the command fifo would be lost by either reset
-@@ -1201,6 +1256,255 @@
+@@ -1201,6 +1285,307 @@
      main_waiting = 1'b0;
    endtask
  
@@ -429,10 +474,62 @@
 +    bus_drain();
 +  endtask
 +
++  // an S event: the write of event index lands at the 5th rising clk edge after its data phase, l, and receive beat r
++  // waits until the pipeline is idle and is then transferred at edge l + offset, so that it starts offset cycles after
++  // the cycle that follows l (the resync cycle of a CTRL write with resync set)
++  task automatic start_race(input int index);
++    int r;
++    longint clk_ps;
++    longint hclk_ps;
++    longint clk_at;
++    longint now;
++    longint t0;
++    longint h;
++    longint l;
++    longint t;
++    r = event_rx[index];
++    wait (out_index >= r);
++    bus_drain();
++    main_waiting = 1'b1;
++    repeat (SETTLE_CYCLES) @(posedge clk);
++    @(negedge clk);
++    clk_ps = clk_low_ps + clk_high_ps;
++    hclk_ps = hclk_low_ps + hclk_high_ps;
++    clk_at = to_ps(clk_edge_at);
++    now = to_ps($realtime);
++    t0 = to_ps(hclk_edge_at) + hclk_high_ps;
++    forever begin
++      h = t0 + hclk_low_ps + hclk_ps;
++      l = clk_at + ((h - clk_at) / clk_ps + WRITE_EDGES) * clk_ps;
++      t = l + event_offset[index] * clk_ps;
++      if ((h - clk_at) % clk_ps != 0 && t0 > now && t - clk_ps - clk_low_ps > t0)
++        break;
++      t0 = t0 + hclk_ps;
++    end
++    while (to_ps($realtime) < t0)
++      @(negedge hclk);
++    if (queue_push != queue_done || bus_gap != 0 || cancel_next)
++      report_error($sformatf("start race (case line %0d): the bus is not idle", event_line[index]));
++    bus_put(event_addr[index], 1'b1, 2, event_data[index], '1, EXPECT_OKAY, 1'b0, event_line[index]);
++    // the receive driver decides at the rising edge before t and drives at the falling edge after it
++    while (to_ps($realtime) + clk_low_ps < t - clk_ps)
++      @(negedge clk);
++    rx_pause_at = r;
++    wait (rx_done > r);
++    bus_drain();
++    main_waiting = 1'b0;
++    if (to_ps(rx_take_at) != t || to_ps(transfer_done_at) != h)
++      report_error($sformatf("start race (case line %0d): beat transferred at %0d ps, not %0d; write ended at %0d ps, not %0d",
++                             event_line[index], to_ps(rx_take_at), t, to_ps(transfer_done_at), h));
++    else
++      $display("start race (case line %0d): receive beat starts %0d cycles after the cycle that follows the update",
++               event_line[index], event_offset[index]);
++  endtask
++
    // sustained throughput
    int measure_first = -1;
    int measure_last = -1;
-@@ -1219,7 +1523,7 @@
+@@ -1219,7 +1604,7 @@
        for (index = phase_event_first[phase]; index <= phase_event_end[phase]; index = index + 1) begin
          if (index < phase_event_end[phase] && event_kind[index] != EVENT_PAUSE_WRITE
              && event_kind[index] != EVENT_PAUSE_READ && event_kind[index] != EVENT_RESET_CLK
@@ -441,7 +538,7 @@
            continue;
          stop = (index < phase_event_end[phase]) ? event_rx[index] + 1 : phase_rx_end[phase];
          if (stop - start > best) begin
-@@ -1267,6 +1571,7 @@
+@@ -1267,6 +1652,7 @@
      int taps;
      logic after_reset;
      string path;
@@ -449,7 +546,7 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "";
-@@ -1276,6 +1581,9 @@
+@@ -1276,6 +1662,9 @@
        error_limit = 8;
      if (!$value$plusargs("period_ns=%f", clk_period_ns))
        clk_period_ns = 0.941;
@@ -459,7 +556,7 @@
      $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns);
      if (test_name == "")
        finish_fail("no +test given");
-@@ -1293,11 +1601,11 @@
+@@ -1293,11 +1682,11 @@
        finish_fail($sformatf("ID register reads %h", last_rdata));
  
      if (test_name == "taps")
@@ -474,19 +571,21 @@
      load_case(path, ok);
      if (ok == 0)
        finish_fail($sformatf("case %s not read", path));
-@@ -1324,7 +1632,10 @@
+@@ -1324,7 +1713,12 @@
        streams_on = 1'b1;
  
        for (index = phase_event_first[phase]; index < phase_event_end[phase] && !after_reset; index = index + 1) begin
 -        wait (rx_done > event_rx[index]);
 +        if (event_kind[index] == EVENT_CLIP_RACE)
 +          wait (rx_done >= event_count[index]);
++        else if (event_kind[index] == EVENT_START_RACE)
++          wait (rx_done >= event_rx[index]);
 +        else
 +          wait (rx_done > event_rx[index]);
          case (event_kind[index])
            EVENT_PAUSE_WRITE: begin
              bus_push(event_addr[index], 1'b1, 2, event_data[index], '1, EXPECT_OKAY, 1'b0, event_line[index]);
-@@ -1354,6 +1665,14 @@
+@@ -1354,6 +1748,18 @@
              bus_drain();
              set_pause(index + 1, phase_event_end[phase]);
            end
@@ -498,10 +597,14 @@
 +            clip_race(index);
 +            set_pause(index + 1, phase_event_end[phase]);
 +          end
++          EVENT_START_RACE: begin
++            start_race(index);
++            set_pause(index + 1, phase_event_end[phase]);
++          end
            EVENT_RESET_HCLK:
              reset_hclk(event_count[index]);
            EVENT_RESET_WRITE: begin
-@@ -1392,6 +1711,9 @@
+@@ -1392,6 +1798,9 @@
        main_waiting = 1'b0;
      end
  
