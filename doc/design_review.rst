@@ -174,7 +174,7 @@ Results
 
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
-The align_lost run is not part of the sign-off's bench, and ``make signoff`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way.
+The align_lost run is not part of the release 1.0 sign-off's bench, and ``make signoff-1.0`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of release 1.2's verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +213,12 @@ The align_lost run is not part of the sign-off's bench, and ``make signoff`` run
    * - 15
      - The delay run matches the model after an underrun and a delay increase (r19, bench).
    * - 16
-     - The alignment run matches the model on every output beat across a resynchronization with both streams active (r20, bench).
+     - The alignment run matches the model on every output beat across a resynchronization with both streams active (r20, bench). With the patched cases it also matches across a resynchronization with clipped beats in flight under ``clip_hold`` (case ``clip_resync``), with a symbol start in the resynchronization cycle (case ``framing_at_resync``), and with the resynchronization cycle on the alignment read of a beat that the sequencer has just started (case ``resync_while_starting``) (r27, bench and gatesim).
    * - 17
-     - The reset_clk run reads the reset value of a register whose write completed at the boundary cycle, and the old SRAM word for a sample write lost the same way (r20, bench).
+     - The reset_clk run reads the reset value of a register whose write completed at the boundary cycle, and the old SRAM word for a sample write lost the same way (r20, bench). With the patched cases a sample write whose reset acts at the fifth ``clk`` edge may be kept or lost, and every output, coefficient and register is checked with either outcome (case ``sample_write_fifth_edge``, r27, bench and gatesim).
    * - 18
-     - The align_lost run sees ``align_lost`` clear at a lead of -32768 and set one beat later, with ``irq``, and normal traffic after the resynchronization (r20, ``make sim`` within ``make signoff``).
+     - The align_lost run sees ``align_lost`` clear at a lead of -32768 and set one beat later, with ``irq``, and normal traffic after the resynchronization (r20, ``make sim`` within ``make signoff``). In the ECO configuration it also holds the lead at -32768 through a cycle with a transmit write and a receive read (case ``meet_at_limit``) and runs the transmit stream after ``align_lost`` without a resynchronization, with undefined output data skipped and every flag checked (cases ``lost_transmit`` and ``lost_read``), in the sign-off's bench and gate-level checks (r27).
    * - 19
-     - The modes run matches the model with ``clip_hold`` set in the middle of a DMRS symbol whose last eight body beats are clipped on all four branches and cleared in the middle of the next symbol: the beats before each symbol start keep the old setting on every branch, and the coefficients read back equal the model's (r22, bench and gatesim). Scratch copies of the patched RTL that took the hold straight from CTRL, or from the sequencer rather than from the output unit's copy, failed the bench. These copies are not among the committed checks.
+     - The modes run matches the model with ``clip_hold`` set in the middle of a DMRS symbol whose last eight body beats are clipped on all four branches and cleared in the middle of the next symbol: the beats before each symbol start keep the old setting on every branch, and the coefficients read back equal the model's (r22, bench and gatesim). The stalls run changes ``clip_hold`` at two symbol starts while the FFT holds ``fft_tready`` low, so that each beat starts and is loaded into the canceller output under back-pressure (case ``clip_back_pressure``), and the alignment run changes it in the two symbols after a resynchronization (case ``clip_resync``) (r27, bench and gatesim). The faults that take the hold straight from CTRL, from the sequencer's shadow rather than its beat copy, or from the sequencer rather than from the output unit's copy (``eco_shadow_bypassed``, ``eco_beat_copy_bypassed``, ``eco_output_copy_bypassed``) fail the bench in the sign-off's faults check (r27).
    * - 20
      - The netlist patch added 135 cells and repair 117 more, 252 in all against the goal of 270, and no cell of release 1.0 was removed, resized or moved. The hold term entered the error flops' clear at three inputs and no gate of the error adder changed, and the frozen, equiv and rtl checks passed. The error flops keep 103.4 ps of setup slack at SS (103.5 ps before), and the new status net is 9.5 um long, because the output unit's control and the register file sit together at the north end of the datapath (r22).
