@@ -1146,7 +1146,7 @@ The beats in flight when a resynchronization acts have finished their updates, s
 Input stalls reach no logic of the hold of their own, because the schedule of a beat is fixed from its start.
 
 Each decision of the release 1.1 logic has a planted fault in the ECO sign-off configuration that the bench must catch: the full-scale compare of I and of Q, the near misses on I and on Q, the valid qualifier of the clip flag, the shadow, the copies in the sequencer and in the output unit, the hold term and its ``clip_hold`` term in the error clear, the sticky bit, its clear and its race, IRQ_EN[9] and its term of ``irq``, and the read-back of CTRL[5].
-Every one of them fails the bench.
+Every one of them failed the bench in the faults check of the release run r27.
 The mutants of the sign-off's draw fall outside the release 1.1 logic, so the mutant scores say nothing about these tests.
 
 The cases of the alignment and reset rules that release 1.0 left untested are in the patched cases and run in the ECO configuration, whose bench holds the align_lost run as its twelfth run.
@@ -1176,7 +1176,7 @@ It places the write by the register update at the fifth ``clk`` edge after the d
 The symbol-start case above depends on that latency, and an update one edge earlier or later makes it fail rather than pass unseen.
 
 The align_lost run lasts 571,631 ``clk`` cycles.
-The twelve runs together took 4.3 s of simulation in the sign-off's bench, of which align_lost took 2.8 s, against the limit of 40 s, and the gate-level check took 45 to 48 s for each start of that run on the synthesized netlist and 61 to 65 s on the final one.
+In the release run r27 the twelve runs took 5.4 s of simulation in the sign-off's bench, of which align_lost took 3.2 s, against the limit of 40 s, and each start of align_lost took 49 to 60 s in the gate-level check on the synthesized netlist and 62 to 66 s on the ECO netlist.
 
 The sign-off draws 50 mutants of the RTL and requires the testbench to catch most of them.
 Six survive, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:
