@@ -174,7 +174,7 @@ Results
 
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
-The align_lost run is not part of the release 1.0 sign-off's bench, and ``make signoff-1.0`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of release 1.2's verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
+The align_lost run is not part of the release 1.0 sign-off's bench, and ``make signoff-1.0`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-r27: release 1.1 signed off again with the verification closure of release 1.2
-==============================================================================
+r27: release 1.1 signed off again with its verification closure
+===============================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff RUN=r27`` were run in a fresh clone of commit
 0c4d479 with an empty build folder at 8 cores, and took 29 minutes 51 seconds together. The commit holds the cases,

@@ -27,3 +27,4 @@ r25,2026-12-21,d8b7699,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,release 1.0 si
 r26,2026-12-21,51b3add,analysis,,,,,,,,,models' least period 928.7 ps from the SPEF view's parasitics (session 928.6; 918.2 on the sign-off's extraction; flat 917.9); clk arrivals of clock script / SPEF view / sign-off 232.8 / 235.5 / 238.8 ps at SS from via resistance and extraction; no view changed
 r27,2026-12-21,0c4d479,eco signoff,23.1,0.0,8.4,0,0,54659,8126.7,55.9,release 1.1 with the verification closure: make signoff with --release and make handoff from a clean checkout; SIGNOFF PASS 31 passed; twelve bench runs with align_lost; gatesim 24 of 24; faults 23 of 23; coverage 98.5/97.2%; mutants 26/30 18/20; ECO DEF and netlist equal to r22
 r28,2026-12-21,0c4d479,verification,,,,,,,,,cases of the clipping hold in traffic and of the alignment and reset rules; meet_at_limit and lost_transmit failed on the release 1.1 model and the model was corrected; no RTL change
+r29,2026-12-21,0c4d479,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,release 1.0 signed off again with make signoff-1.0 on the clean build of r27; SIGNOFF PASS 30 passed; record 16 of 16; faults 8 of 8; own checks pass; release 1.0 DEF equal to r20
