@@ -48,7 +48,8 @@
       "+test=ecc",
       "+test=modes",
       "+test=ahb",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=align_lost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,8 +15,8 @@ CYCLES_PER_BEAT = 16
 CYCLES_PER_HOST_ACCESS = 24
 
 
-def ctrl(cancel=0, adapt_dmrs=0, adapt_empty=0, clear=0, resync=0):
-    return cancel | (adapt_dmrs << 1) | (adapt_empty << 2) | (clear << 3) | (resync << 4)
+def ctrl(cancel=0, adapt_dmrs=0, adapt_empty=0, clear=0, resync=0, clip_hold=0):
+    return cancel | (adapt_dmrs << 1) | (adapt_empty << 2) | (clear << 3) | (resync << 4) | (clip_hold << 5)
 
 
 def step(step3, step5, step_ch):
@@ -119,6 +119,8 @@ class Case:
     def read(self, address, mask=0xFFFF_FFFF):
         response, data = self.model.host_read(address)
         assert response == OKAY, hex(address)
+        if data is None:
+            data, mask = 0, 0
         if address == ADDRESS_STATUS:
             mask &= ~(self.unknown & ~data)
         self.lines.append("R %04X %08X %08X" % (address, data, mask))
@@ -195,7 +197,8 @@ class Case:
             beats.append((data, marker))
         return beats
 
-    def receive_beats(self, symbols, air, level=300, values=None, lead_in=0, state=None):
+    # clips = {beat index: {branch: (I or None, Q or None)}} replaces halves of chosen branch-samples
+    def receive_beats(self, symbols, air, level=300, values=None, lead_in=0, state=None, clips=None):
         started = self.model.rx_started
         number = self.model.rx_read
         previous_cp = self.model.previous_cp
@@ -235,6 +238,8 @@ class Case:
                         si += ci
                         sq += cq
                 samples.append((sat(si, 16), sat(sq, 16)))
+            for branch, (ci, cq) in (clips or {}).get(index, {}).items():
+                samples[branch] = (samples[branch][0] if ci is None else ci, samples[branch][1] if cq is None else cq)
             if started:
                 number += 1
             user = cp | (dmrs << 1)
@@ -314,8 +319,8 @@ class Case:
             resync_rx, split_tx, resync_ctrl = resync
             split = (split_tx, resync_rx + 1)
             assert 2 <= resync_rx < len(rx) - 3 and 0 < split_tx <= len(tx), "%s: resync out of the stream" % self.name
-            assert model.tx_started and all(event[1] <= resync_rx for event in events), \
-                "%s: the held transmit count needs a started stream and the events first" % self.name
+            assert model.tx_started and all(event[1] <= resync_rx or event[0] in ("@W", "@R") for event in events), \
+                "%s: the held transmit count needs a started stream, and only pause events follow it" % self.name
         beat_of, number_of = self.beat_numbers(tx, rx, split)
         after_rx = self.transmit_gates(beat_of, number_of, lead + 4 if tx_lead is None else tx_lead)
         if split is not None:
@@ -409,6 +414,8 @@ class Case:
                             "%s: racy write at %d diverges" % (self.name, r)
                     models = [model, copy.deepcopy(model)]
                     model.host_write(event[2], event[3])
+                elif event[0] == "K":
+                    self.clear_race_model(rx, r, event)
                 elif event[0] in ("rstclk", "rstwrite"):
                     aborted = r
             if split is not None and r == resync_rx:
@@ -444,18 +451,29 @@ class Case:
         for r in range(len(outputs)):
             data, user, last = rx[r]
             alternative = "-" if alternatives[r] is None else "%032X" % alternatives[r]
-            self.lines.append("X %032X %X %d %d %032X %s" % (data, user, last, after_tx[r], outputs[r], alternative))
+            output = "*" if outputs[r] is None else "%032X" % outputs[r]
+            self.lines.append("X %032X %X %d %d %s %s" % (data, user, last, after_tx[r], output, alternative))
+        held_line = None
+        if split is not None:
+            held_line = "B %d %d %04X %08X" % (resync_rx, held, ADDRESS_CTRL, resync_ctrl)
         for event in events:
+            if held_line is not None and event[1] > resync_rx:
+                self.lines.append(held_line)
+                held_line = None
             if event[0] == "@R":
                 self.lines.append("@ %d R %04X %08X %08X" % (event[1], event[2], event_reads[id(event)], event[3]))
             elif event[0] in ("@W", "~W"):
                 self.lines.append("%s %d W %04X %08X" % (event[0][0], event[1], event[2], event[3]))
             elif event[0] == "rstwrite":
                 self.lines.append("rstwrite %d %d %d %04X %08X" % event[1:])
+            elif event[0] == "K":
+                self.lines.append("K %d %d %d %04X %08X" % (event[1], event[2], event[3], ADDRESS_STATUS, event[4]))
+            elif event[0] == "H":
+                self.lines.append("H %d %d %d" % event[1:])
             else:
                 self.lines.append("%s %d %d" % event)
-        if split is not None:
-            self.lines.append("B %d %d %04X %08X" % (resync_rx, held, ADDRESS_CTRL, resync_ctrl))
+        if held_line is not None:
+            self.lines.append(held_line)
 
         self.cycles += CYCLES_PER_BEAT * len(rx) * (3 if self.gaps else 1)
         self.tx_planned = None
@@ -472,6 +490,22 @@ class Case:
             assert output == data, "%s: repeated beat %d is not passed through" % (self.name, index)
         self.lines.append("Y %d %d %d" % (count, cp, body))
         self.cycles += CYCLES_PER_BEAT * count * (cp + body)
+
+    # K: a STATUS clear of rx_clipped against the last clip event of beat r, alone in its train.
+    # Calibration trains (mode 0) clear the bit after the event. For a race (mode 1) the bench decides the
+    # outcome from the order it observes, so the model leaves the bit unknown until the next clear.
+    def clear_race_model(self, rx, r, event):
+        model = self.model
+        later = [split_beat(data) for data, user, last in rx[r + 1:]]
+        assert any(model.last_clipped) and not any(clipped(sample) for beat in later for sample in beat), \
+            "%s: the race beat must be the last clipped beat of its train" % self.name
+        assert model.irq_en == STATUS_RX_CLIPPED, "%s: the race watches irq for rx_clipped alone" % self.name
+        if event[2] == 0:
+            assert sum(model.last_clipped) == 1, "%s: a calibration beat has one clipped branch" % self.name
+        model.host_write(ADDRESS_STATUS, event[4])
+        if event[2] != 0:
+            model.status &= ~STATUS_RX_CLIPPED
+            self.unknown |= STATUS_RX_CLIPPED
 
     def check_quiet(self, rx, r):
         for index in range(max(0, r - 3), r + 1):
@@ -513,10 +547,10 @@ def symbol_beats(symbols):
 
 
 def traffic(case, symbols, air, lead=4, events=(), level=12000, tx_lead=None, values=None, rx_values=None,
-            lead_in=0, extra=None):
+            lead_in=0, extra=None, clips=None):
     count = symbol_beats(symbols) + lead_in + (lead + 2 if extra is None else extra)
     tx = case.transmit_beats(count, level=level, values=values)
-    rx = case.receive_beats(symbols, air, values=rx_values, lead_in=lead_in)
+    rx = case.receive_beats(symbols, air, values=rx_values, lead_in=lead_in, clips=clips)
     return case.stream(tx, rx, events, lead=lead, tx_lead=tx_lead)
 
 
@@ -525,6 +559,339 @@ def check(case, coefficients=True):
         case.read_coefficients()
     case.read(ADDRESS_STATUS)
     case.read(ADDRESS_REF_STATE)
+
+
+# the receive clipping hold (CTRL[5], STATUS[9], IRQ_EN[9])
+
+# halves that clip, alone on I or on Q, and both at once
+CLIP_HALVES = [(-32768, None), (None, -32768), (32767, None), (None, 32767)]
+CLIP_BOTH = [(-32768, 32767), (32767, -32768), (-32768, -32768), (32767, 32767)]
+# the near misses 0x8001 and 0x7FFE, which do not clip
+NEAR_HALVES = [(-32767, None), (None, -32767), (32766, None), (None, 32766), (-32767, 32766)]
+
+
+def clip_plan(rng, beats, rate=0.08, near=0.04, first=0):
+    plan = {}
+    for index in range(first, beats):
+        for branch in range(BRANCHES):
+            draw = rng.random()
+            if draw < rate:
+                plan.setdefault(index, {})[branch] = rng.choice(CLIP_HALVES + CLIP_HALVES + CLIP_BOTH)
+            elif draw < rate + near:
+                plan.setdefault(index, {})[branch] = rng.choice(NEAR_HALVES)
+    return plan
+
+
+def clip_all(plan, indices, offset=0):
+    for index in indices:
+        plan[index] = {branch: (CLIP_HALVES + CLIP_BOTH)[(index + branch + offset) % 8] for branch in range(BRANCHES)}
+    return plan
+
+
+def symbol_starts(symbols):
+    starts = []
+    position = 0
+    for symbol in symbols:
+        starts.append(position)
+        position += symbol.cp + symbol.body
+    return starts
+
+
+def saturation_clip(case):
+    case.comment("release 1.1: near misses do not clip, and each full-scale code on I or on Q alone clips")
+    air = Air(case.rng, gain3=2, gain5=4, delay=1, pim_level=8000)
+    case.phase("clip_near_miss")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clear=1, clip_hold=1))
+    case.write(ADDRESS_STEP, step(3, 3, 4))
+    case.write(ADDRESS_GAIN, gain(2, 4))
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    symbols = [Symbol(8, 32), Symbol(8, 32)]
+    near = {}
+    for index in range(symbol_beats(symbols)):
+        near[index] = {branch: NEAR_HALVES[(index + branch) % len(NEAR_HALVES)] for branch in range(BRANCHES)
+                       if (index + 3 * branch) % 4 != 0}
+    traffic(case, symbols, air, clips=near)
+    check(case)
+    case.irq()
+
+    for number, (branch, half) in enumerate(zip((0, 1, 2, 3), CLIP_HALVES)):
+        case.phase("clip_code_%d" % number)
+        traffic(case, [Symbol(8, 16)], air, clips={8 + 5: {branch: half}})
+        case.read(ADDRESS_STATUS)
+        case.irq()
+        case.write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+        case.read(ADDRESS_STATUS)
+        case.irq()
+    case.read_coefficients()
+
+    case.comment("every code and half on every branch under the hold, between near misses")
+    case.phase("clip_codes_mixed")
+    symbols = [Symbol(8, 40), Symbol(8, 40)]
+    plan = clip_plan(case.rng, symbol_beats(symbols), rate=0.0, near=0.3)
+    for number in range(16):
+        branch, half = number % 4, CLIP_HALVES[number // 4]
+        plan.setdefault(8 + 2 * number + (number // 8) * 16, {})[branch] = half
+    traffic(case, symbols, air, clips=plan)
+    check(case)
+
+
+def modes_clip(case, air):
+    case.comment("release 1.1: clipped samples in dmrs and empty symbols that adapt, clip_hold on and off")
+    references = [case.reference() for _ in range(3)]
+    case.phase("clip_hold_on")
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=6)
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.load_reference(1, 1, references[0], 40)
+    symbols = [Symbol(8, 32), Symbol(8, 40, 1, references[0]), Symbol(8, 32)]
+    traffic(case, symbols, air, clips=clip_plan(case.rng, symbol_beats(symbols)))
+    case.read(ADDRESS_CTRL)
+    check(case)
+
+    case.phase("clip_hold_off")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1))
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.load_reference(0, 2, references[1], 40)
+    symbols = [Symbol(8, 32), Symbol(8, 40, 1, references[1]), Symbol(8, 32)]
+    traffic(case, symbols, air, clips=clip_plan(case.rng, symbol_beats(symbols)))
+    case.read(ADDRESS_CTRL)
+    check(case)
+
+    case.comment("clip_hold written inside a dmrs symbol and inside the empty symbol after it acts from the next")
+    case.comment("symbol start, on all branches of a beat alike")
+    case.phase("clip_hold_switch")
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.load_reference(1, 3, references[2], 40)
+    symbols = [Symbol(8, 40, 1, references[2]), Symbol(8, 32), Symbol(8, 32)]
+    starts = symbol_starts(symbols)
+    plan = clip_all({}, range(starts[0] + 8 + 32, starts[1]))
+    clip_all(plan, range(starts[1] + 8, starts[1] + 8 + 6), 1)
+    clip_all(plan, range(starts[1] + 8 + 26, starts[2]), 2)
+    clip_all(plan, range(starts[2] + 8, starts[2] + 8 + 6), 3)
+    events = [("@W", starts[0] + 8 + 24, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1)),
+              ("@W", starts[1] + 8 + 20, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1))]
+    traffic(case, symbols, air, events=events, clips=plan, extra=8)
+    case.read(ADDRESS_CTRL)
+    check(case)
+
+
+def ahb_clip(case, air):
+    case.comment("release 1.1: rx_clipped from a cyclic-prefix beat and from a body beat of an empty symbol, and irq")
+    case.phase("clip_cp")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1))
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    traffic(case, [Symbol(8, 24)], air, clips={3: {2: (None, 32767)}})
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.phase("clip_body")
+    traffic(case, [Symbol(8, 24)], air, clips={8 + 11: {0: (-32768, None)}})
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_FRAMING)
+    case.irq()
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+
+
+
+def reset_clk_clip(case, air):
+    case.comment("release 1.1: a reset of clk alone with clip_hold set, in traffic with clipped samples")
+    case.phase("clip_hold_reset")
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=4)
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.read(ADDRESS_CTRL)
+    symbols = [Symbol(8, 32), Symbol(8, 40)]
+    traffic(case, symbols, air, level=16000, events=[("rstclk", 8 + 32 + 8 + 14, 24)],
+            clips=clip_plan(case.rng, symbol_beats(symbols), rate=0.15))
+    case.phase("after_clip_hold_reset")
+    case.comment("first access after the reset: clip_hold is clear")
+    case.read(ADDRESS_CTRL)
+    case.read(ADDRESS_STATUS)
+    case.read(ADDRESS_IRQ_EN)
+    case.irq()
+    case.read_coefficients(branches=(1,))
+    case.comment("a clipped sample in a beat before the first symbol start, unaligned and outside any symbol")
+    case.phase("clip_unaligned")
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.stream([], case.receive_beats([], air, lead_in=3, clips={1: {3: (None, -32768)}}))
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    case.phase("clip_after_reset")
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=4)
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    symbols = [Symbol(8, 32), Symbol(8, 32)]
+    tx = case.transmit_beats(symbol_beats(symbols) + 6, level=16000, junk=3)
+    rx = case.receive_beats(symbols, air, lead_in=2, clips=clip_plan(case.rng, symbol_beats(symbols) + 2, rate=0.1))
+    case.stream(tx, rx)
+    check(case)
+    case.irq()
+
+
+def sample_write_fifth_edge(case, air, index=9):
+    case.comment("a sample write whose reset acts at the fifth clk edge may be kept or lost, and it rewrites the same")
+    case.comment("data with check bit c0 flipped, so that only ecc_corrected tells the two apart")
+    model = case.model
+    assert model.active == 1 and model.pilot_written[0][index]
+    word = ecc_decode(model.pilot_memory[0][index])[0]
+    reference = [unpack_sample(ecc_decode(model.pilot_memory[0][n])[0]) for n in range(REFERENCE_LENGTH)]
+    case.phase("sample_write_fifth_edge")
+    case.write(ADDRESS_ECC_MASK, 0x01)
+    traffic(case, [Symbol(8, 24)], air, level=16000,
+            events=[("rstwrite", 20, 16, 4, ADDRESS_REFBUF0 + 4 * index, word)])
+    case.phase("after_fifth_edge")
+    case.read(ADDRESS_ECC_MASK)
+    case.read(ADDRESS_CTRL)
+    case.phase("read_fifth_edge_sample")
+    case.configure(cancel=1, adapt_dmrs=1, adapt_empty=1, steps=(3, 3, 4), gains=(2, 4), delay=4)
+    case.write(ADDRESS_REF0, ref_word(0))
+    traffic(case, [Symbol(8, 24), Symbol(8, 40, 1, reference)], air, level=16000)
+    case.unknown |= STATUS_ECC_CORRECTED
+    check(case)
+    case.read(ADDRESS_REF0)
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.read(ADDRESS_STATUS)
+
+
+def reset_hclk_clip(case, air):
+    case.comment("release 1.1: a reset of hclk alone with clip_hold set, in traffic with clipped samples")
+    case.phase("clip_hold_hclk")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.write(ADDRESS_STATUS, 0x3FF)
+    symbols = [Symbol(8, 32), Symbol(8, 40)]
+    reset_at = 8 + 32 + 8 + 12
+    events = [("rsthclk", reset_at, 12), ("@R", reset_at, ADDRESS_CTRL, 0xFFFF_FFFF),
+              ("@R", reset_at, ADDRESS_IRQ_EN, 0xFFFF_FFFF)]
+    traffic(case, symbols, air, level=16000, events=events,
+            clips=clip_plan(case.rng, symbol_beats(symbols), rate=0.12))
+    case.read(ADDRESS_CTRL)
+    check(case)
+    case.irq()
+    case.write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+    case.irq()
+
+
+def clipped_samples(beats, first, last):
+    return sum(clipped(sample) for data, user, _ in beats[first:last] if not user & 1 for sample in split_beat(data))
+
+
+def modes_clip_cancel_off(case, air):
+    case.comment("release 1.1: clip_hold with cancellation off, where the output is the receive stream and clipped")
+    case.comment("samples in the adapting symbols leave the coefficients of their branch as they are")
+    reference = case.reference()
+    case.phase("clip_hold_cancel_off")
+    case.write(ADDRESS_CTRL, ctrl(adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.load_reference(0, case.model.dmrs_count, reference, 40)
+    symbols = [Symbol(8, 32), Symbol(8, 40, 1, reference), Symbol(8, 32)]
+    tx = case.transmit_beats(symbol_beats(symbols) + 6)
+    rx = case.receive_beats(symbols, air, clips=clip_plan(case.rng, symbol_beats(symbols), rate=0.12))
+    outputs = case.stream(tx, rx)
+    assert outputs == [data for data, user, last in rx], "%s: cancellation off changed the output" % case.name
+    assert clipped_samples(rx, 0, len(rx)) >= 16 and not case.model.status & STATUS_REF_MISSING
+    case.read(ADDRESS_CTRL)
+    check(case)
+
+
+def stalls_clip(case, air):
+    case.comment("release 1.1: clipped samples under the hold with stalls on all three streams")
+    reference = case.reference()
+    case.phase("clip_setup")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.load_reference(0, case.model.dmrs_count, reference, 64)
+    case.phase("clip_stalls", ready=70, gaps=1)
+    symbols = [Symbol(8, 32), Symbol(8, 56, 1, reference), Symbol(8, 40)]
+    traffic(case, symbols, air, level=16000, clips=clip_plan(case.rng, symbol_beats(symbols), rate=0.12))
+    assert not case.model.status & STATUS_REF_MISSING
+    check(case)
+
+    case.comment("the fft takes one beat each 40 cycles across the symbol starts at which clip_hold changes, so")
+    case.comment("each beat there starts and enters the canceller output while fft_tready is low")
+    case.phase("clip_back_pressure")
+    symbols = [Symbol(8, 32), Symbol(2, 30), Symbol(2, 30)]
+    starts = symbol_starts(symbols)
+    plan = clip_plan(case.rng, symbol_beats(symbols), rate=0.1)
+    for symbol in (1, 2):
+        clip_all(plan, range(starts[symbol] - 2, starts[symbol] + 8), symbol)
+    events = [("@W", starts[0] + 8 + 12, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1)),
+              ("H", starts[1] - 2, 10, 40),
+              ("@W", starts[1] + 2 + 16, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1)),
+              ("H", starts[2] - 2, 10, 40)]
+    traffic(case, symbols, air, level=16000, events=events, clips=plan, extra=8)
+    case.read(ADDRESS_CTRL)
+    check(case)
+
+
+def ahb_clip_race(case, air):
+    case.comment("release 1.1: a clear of rx_clipped against the last clip event of a beat in a back-to-back train.")
+    case.comment("The bench times the clip event of each branch and the clear on irq in the calibration trains, then")
+    case.comment("lands the clear one cycle before, in and after the event, and the event wins in the same cycle")
+    case.phase("clip_race_setup")
+    case.write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+    case.write(ADDRESS_STATUS, 0x3FF)
+    case.read(ADDRESS_STATUS)
+    case.irq()
+    for trial in range(3):
+        for branch in range(BRANCHES):
+            case.phase("clip_calibrate_%d_%d" % (branch, trial))
+            rx = case.receive_beats([Symbol(2, 6)], air, clips={5: {branch: CLIP_HALVES[(branch + trial) % 4]}})
+            case.stream([], rx, events=[("K", 5, 0, 0, STATUS_RX_CLIPPED)])
+            case.read(ADDRESS_STATUS)
+
+    races = (("clip_race_before", -1, (2,)), ("clip_race_same", 0, (3,)), ("clip_race_after", 1, (0,)),
+             ("clip_race_same_two", 0, (0, 1)), ("clip_race_after_two", 1, (1, 2)),
+             ("clip_race_before_two", -1, (0, 3)))
+    for label, offset, branches in races:
+        case.phase(label)
+        halves = {branch: CLIP_HALVES[(branch + offset) % 4] for branch in branches}
+        rx = case.receive_beats([Symbol(2, 6)], air, clips={5: halves})
+        case.stream([], rx, events=[("K", 5, 1, offset, STATUS_RX_CLIPPED)])
+        case.write(ADDRESS_STATUS, 0x3FF)
+        case.irq()
+
+
+def alignment_clip(case, air):
+    case.comment("release 1.1: resync with clipped beats in the pipeline and in the RX input buffer under clip_hold,")
+    case.comment("then clip_hold cleared in the first symbol after it and set again in the second")
+    case.phase("clip_resync")
+    case.write(ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))
+    case.write(ADDRESS_STATUS, 0x3FF)
+    before = [Symbol(8, 32), Symbol(8, 32)]
+    resync_rx = symbol_beats(before) - 7
+    reads = case.model.rx_read + resync_rx + 1
+    held = reads - case.model.delay + ALIGN_DEPTH - case.model.tx_written + 2
+    tx = case.transmit_beats(held + 1)
+    plan = clip_plan(case.rng, symbol_beats(before), rate=0.1)
+    clip_all(plan, range(resync_rx - 6, resync_rx + 3))
+    rx = case.receive_beats(before, air, clips=plan)
+    after = [Symbol(8, 32), Symbol(8, 40), Symbol(8, 32)]
+    starts = [len(rx) + start for start in symbol_starts(after)]
+    tx_after = case.transmit_beats(symbol_beats(after) + 6, junk=5, fresh=True)
+    plan = clip_plan(case.rng, symbol_beats(after), rate=0.12)
+    rx_after = case.receive_beats(after, air, state=(0, 0, 0), clips=plan)
+    events = [("@W", starts[0] + 8 + 20, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1)),
+              ("@W", starts[1] + 8 + 24, ADDRESS_CTRL, ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, clip_hold=1))]
+    case.stream(tx + tx_after, rx + rx_after, events=events, tx_lead=2 * ALIGN_DEPTH,
+                resync=(resync_rx, len(tx), ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, resync=1, clip_hold=1)))
+    assert clipped_samples(rx + rx_after, starts[0], len(rx + rx_after)) >= 24
+    case.read(ADDRESS_CTRL)
+    check(case)
 
 
 def workload():
@@ -569,6 +936,7 @@ def stalls():
     symbols = [Symbol(8, 24), Symbol(16, 128, 1, reference), Symbol(8, 32)]
     traffic(case, symbols, air, level=16000)
     check(case)
+    stalls_clip(case, air)
     return case
 
 
@@ -642,6 +1010,8 @@ def reset_clk():
     case.write(ADDRESS_REF0, ref_word(0))
     traffic(case, [Symbol(8, 24), Symbol(8, 40, 1, reference)], air, level=16000)
     check(case)
+    reset_clk_clip(case, air)
+    sample_write_fifth_edge(case, air)
     return case
 
 
@@ -671,6 +1041,7 @@ def reset_hclk():
         case.read(address)
     check(case)
     case.irq()
+    reset_hclk_clip(case, air)
     return case
 
 
@@ -835,6 +1206,7 @@ def saturation():
     case.write(ADDRESS_STEP, step(2, 2, 2))
     traffic(case, [Symbol(8, 32)] * 2, None, values=transmit, rx_values=receive)
     check(case)
+    saturation_clip(case)
     return case
 
 
@@ -982,6 +1354,8 @@ def modes():
     case.write(ADDRESS_CTRL, ctrl(cancel=0, adapt_empty=1))
     traffic(case, [Symbol(8, 32)], air)
     check(case)
+    modes_clip(case, air)
+    modes_clip_cancel_off(case, air)
     return case
 
 
@@ -1063,6 +1437,8 @@ def ahb():
     case.read(ADDRESS_STATUS)
     case.irq()
     case.read_coefficients(branches=(2,))
+    ahb_clip(case, air)
+    ahb_clip_race(case, air)
     return case
 
 
@@ -1130,7 +1506,64 @@ def alignment():
     case.stream(tx + tx_after, rx + rx_after, tx_lead=2 * ALIGN_DEPTH,
                 resync=(resync_rx, len(tx), ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, resync=1)))
     check(case)
+    alignment_clip(case, air)
+    resync_at_start(case, air)
     return case
+
+
+# race = (receive index r, offset, CTRL value): the write lands so that beat r starts offset cycles after the
+# resync cycle, with the pipeline idle before it and the beats after it queued behind it
+def race_stream(case, rx, race):
+    assert not case.streamed, "%s: one stream per phase" % case.name
+    case.streamed = True
+    model = case.model
+    r, offset, value = race
+    assert value & 16 and offset <= 0
+    lines = []
+    for index, (data, user, last) in enumerate(rx):
+        if index == r and offset == 0:
+            model.host_write(ADDRESS_CTRL, value)
+        output = model.rx_beat(data, user, last, resync_cycle=index == r and offset == 0)
+        if index == r and offset < 0:
+            model.host_write(ADDRESS_CTRL, value)
+        lines.append("X %032X %X %d -1 %032X -" % (data, user, last, output))
+    case.lines += lines
+    case.lines.append("S %d %d %04X %08X" % (r, offset, ADDRESS_CTRL, value))
+    case.transmit = {}
+    case.cycles += CYCLES_PER_BEAT * len(rx) + 200
+
+
+def transmit_ahead(case, label, beats=30):
+    case.phase(label)
+    model = case.model
+    count = model.rx_read - model.delay + beats - (model.tx_written if model.tx_started else 0)
+    case.stream(case.transmit_beats(count), [])
+
+
+def resync_at_start(case, air):
+    value = ctrl(cancel=1, adapt_dmrs=1, adapt_empty=1, resync=1)
+    case.comment("a symbol start in the resync cycle follows the new numbering and is checked for TLAST, and the")
+    case.comment("symbol start after it is not")
+    transmit_ahead(case, "framing_transmit")
+    case.phase("framing_at_resync")
+    case.write(ADDRESS_STATUS, 0x1FF)
+    race_stream(case, case.receive_beats([Symbol(8, 8, last=0), Symbol(8, 4, last=0)], air), (16, 0, value))
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, 0x1FF)
+    case.phase("framing_after_resync")
+    case.stream([], case.receive_beats([Symbol(0, 12, offset=4, last=0), Symbol(8, 16), Symbol(8, 16)], air))
+    check(case)
+
+    case.comment("a resync whose cycle holds the alignment read of a beat that started in the cycle before it, while")
+    case.comment("the next beats wait in the RX input buffer. An update at the sixth edge gives the same outcome")
+    transmit_ahead(case, "starting_transmit")
+    case.phase("resync_while_starting")
+    case.write(ADDRESS_STATUS, 0x1FF)
+    race_stream(case, case.receive_beats([Symbol(8, 24)], air), (12, -1, value))
+    check(case)
+    case.phase("starting_recover")
+    traffic(case, [Symbol(8, 32)], air)
+    check(case)
 
 
 def align_lost():
@@ -1159,6 +1592,7 @@ def align_lost():
     assert case.model.lead == LEAD_MIN
     case.read(ADDRESS_STATUS)
     case.irq()
+    lead_meets_read(case, air)
 
     case.comment("the next receive beat would pass it")
     case.phase("past_limit")
@@ -1175,6 +1609,8 @@ def align_lost():
     case.read(ADDRESS_STATUS)
     case.irq()
 
+    lost_transmit(case, air)
+
     case.comment("resync and normal operation")
     case.phase("recover")
     case.write(ADDRESS_STATUS, 0x1FF)
@@ -1184,6 +1620,47 @@ def align_lost():
     check(case)
     case.irq()
     return case
+
+
+def lead_meets_read(case, air):
+    case.comment("a transmit write in the cycle of a receive read leaves the lead at -32768 and flags nothing")
+    case.phase("meet_at_limit")
+    model = case.model
+    assert model.lead == LEAD_MIN and not model.tx_started
+    assert (model.rx_read - model.delay) % 2 != model.tx_written % 2, "the write needs the other alignment SRAM"
+    case.streamed = True
+
+    # the transmit beat is presented after the receive beat is transferred, so that with the pipeline idle it is
+    # written in the cycle in which that beat reads the alignment buffer
+    data, marker = case.transmit_beats(1)[0]
+    received, user, last = case.receive_beats([Symbol(0, 1)], air)[0]
+    output = model.rx_beat(received, user, last, write=(data, marker))
+    case.lines.append("T %032X %d 0" % (data, marker))
+    case.lines.append("X %032X %X %d -1 %032X -" % (received, user, last, output))
+    case.cycles += CYCLES_PER_BEAT
+    case.tx_planned = None
+    case.read(ADDRESS_STATUS)
+    case.irq()
+
+
+def lost_transmit(case, air, window=100):
+    case.comment("after align_lost, transmit runs on without a resync until the lead takes the receive beats as")
+    case.comment("available again: the first read its own beat, later ones a slot that holds an older one")
+    case.phase("lost_adapt_off")
+    model = case.model
+    case.write(ADDRESS_CTRL, ctrl(cancel=1))
+    case.write(ADDRESS_STATUS, 0x1FF)
+    case.phase("lost_transmit")
+    count = window - model.delay - model.lead
+    assert model.lead == LEAD_MIN and window <= 511, "%s: the overwrite rule must not act" % case.name
+    for index in range(count):
+        model.tx_beat(repeat_beat(index), 0)
+    case.lines.append("V %d 0" % count)
+    case.cycles += count
+    case.phase("lost_read")
+    case.stream([], case.receive_beats([Symbol(8, window + 12)], air))
+    case.read(ADDRESS_STATUS)
+    case.irq()
 
 
 def taps(count):

@@ -15,6 +15,14 @@ STATUS_ECC_CORRECTED = 1 << 5
 STATUS_ECC_UNCORRECTABLE = 1 << 6
 STATUS_RX_FRAMING = 1 << 7
 STATUS_ALIGN_LOST = 1 << 8
+STATUS_RX_CLIPPED = 1 << 9
+STATUS_BITS = 0x3FF
+
+CTRL_CLIP_HOLD = 1 << 5
+CTRL_SETTINGS = 0x27
+
+# the two full-scale codes of a receive half, as transferred at the RX port
+CLIP_CODES = (-32768, 32767)
 
 ADDRESS_ID = 0x000
 ADDRESS_CTRL = 0x004
@@ -129,7 +137,21 @@ def update(coefficient, err, tap, step):
     return sat(coefficient[0] + ui, 18), sat(coefficient[1] + uq, 18)
 
 
+def defined_update(coefficient, err, tap, step):
+    if None in (coefficient, err, tap):
+        return None
+    return update(coefficient, err, tap, step)
+
+
+# a branch-sample is clipped when its I or its Q half is at full scale, before cancellation
+def clipped(sample):
+    return sample[0] in CLIP_CODES or sample[1] in CLIP_CODES
+
+
+# an undefined coefficient or tap (None) leaves the sum undefined
 def multiply_accumulate(coefficients, taps):
+    if None in coefficients or None in taps:
+        return None
     acc_i = 0
     acc_q = 0
     for (ci, cq), (xi, xq) in zip(coefficients, taps):
@@ -185,6 +207,7 @@ def ecc_decode(word):
 class Shadow:
     def __init__(self):
         self.cancel_en = 0
+        self.clip_hold = 0
         self.adapt_dmrs_en = 0
         self.adapt_empty_en = 0
         self.step3 = 0
@@ -222,6 +245,7 @@ class PimCanceller:
         self.irq_en = 0
         self.ecc_mask = 0
         self.coef_clear_pending = 0
+        self.last_clipped = [False] * BRANCHES
         self.ref_ready = [0, 0]
         self.ref_number = [0, 0]
         self.active = 1
@@ -240,10 +264,13 @@ class PimCanceller:
         self.cp_index = 0
         self.body_index = 0
         self.framing_checked = False
+        self.first_symbol = True
         self.resync()
 
     # a resynchronization falls between two receive beats, and the symbol state carries on across it
     def resync(self):
+        self.first_symbol_before = self.first_symbol
+        self.first_symbol = True
         self.written_max = 0
         self.tx_started = 0
         self.rx_started = 0
@@ -271,7 +298,7 @@ class PimCanceller:
         return ADDRESS_REFBUF0 <= address < ADDRESS_REFBUF1 + 4 * REFERENCE_LENGTH
 
     def ctrl_value(self):
-        return (self.ctrl & 7) | (self.coef_clear_pending << 3)
+        return (self.ctrl & CTRL_SETTINGS) | (self.coef_clear_pending << 3)
 
     def irq(self):
         return 1 if self.status & self.irq_en else 0
@@ -281,7 +308,7 @@ class PimCanceller:
             return ERROR
         data &= 0xFFFF_FFFF
         if address == ADDRESS_CTRL:
-            self.ctrl = data & 7
+            self.ctrl = data & CTRL_SETTINGS
             if data & 8:
                 self.coef_clear_pending = 1
             if data & 16:
@@ -293,9 +320,9 @@ class PimCanceller:
         elif address == ADDRESS_GAIN:
             self.gain = data & 0xFF
         elif address == ADDRESS_STATUS:
-            self.status &= ~data & 0x1FF
+            self.status &= ~data & STATUS_BITS
         elif address == ADDRESS_IRQ_EN:
-            self.irq_en = data & 0x1FF
+            self.irq_en = data & STATUS_BITS
         elif address == ADDRESS_ECC_MASK:
             self.ecc_mask = data & 0x7F
         elif address in (ADDRESS_REF0, ADDRESS_REF1):
@@ -349,10 +376,14 @@ class PimCanceller:
         if address == ADDRESS_REF_STATE:
             return OKAY, self.active | (self.dmrs_count << 16)
         if address == ADDRESS_COEF_Q:
-            return OKAY, self.coef_q & 0xFFFF_FFFF
+            return OKAY, None if self.coef_q is None else self.coef_q & 0xFFFF_FFFF
         if ADDRESS_COEF <= address < ADDRESS_REFBUF0:
             index = (address - ADDRESS_COEF) // 4
-            ci, cq = self.coefficients[index // 16][index % 16]
+            coefficient = self.coefficients[index // 16][index % 16]
+            if coefficient is None:
+                self.coef_q = None
+                return OKAY, None
+            ci, cq = coefficient
             self.coef_q = cq
             return OKAY, ci & 0xFFFF_FFFF
         return OKAY, 0
@@ -360,18 +391,28 @@ class PimCanceller:
     # transmit side
 
     def tx_beat(self, data, marker):
+        written = self.tx_write(data, marker)
+        if written:
+            self.step_lead(1)
+        return written
+
+    def tx_write(self, data, marker):
         if not self.tx_started:
             if not marker:
                 return False
             self.tx_started = 1
         self.align_slots[self.tx_written % ALIGN_DEPTH] = data
         self.tx_written += 1
-        self.step_lead(1)
         return True
 
-    # availability follows the saturating lead, which equals W-R until align_lost
+    # the receive count that the lead implies, W minus the lead, which differs from R after align_lost
+    def counted_read(self):
+        return self.tx_written - self.lead
+
+    # availability follows the saturating lead, which equals W-R until align_lost, and a transmit beat
+    # that may also have been written raises it by one
     def transmit_available(self, needed, written=None):
-        lead = self.lead if written is None else written - self.rx_read
+        lead = self.lead if written is None else self.lead + written - self.tx_written
         return needed >= 0 and 0 < lead + self.rx_read - needed <= ALIGN_DEPTH
 
     # receive side
@@ -385,6 +426,7 @@ class PimCanceller:
         shadow.cancel_en = self.ctrl & 1
         shadow.adapt_dmrs_en = (self.ctrl >> 1) & 1
         shadow.adapt_empty_en = (self.ctrl >> 2) & 1
+        shadow.clip_hold = (self.ctrl >> 5) & 1
         shadow.step3 = self.step & 0xF
         shadow.step5 = (self.step >> 4) & 0xF
         shadow.step_ch = (self.step >> 8) & 0xF
@@ -416,8 +458,9 @@ class PimCanceller:
         if not self.rx_started:
             self.rx_started = 1
             self.rx_read = 0
-        elif not last_before:
+        if not self.first_symbol and not last_before:
             self.status |= STATUS_RX_FRAMING
+        self.first_symbol = False
 
     def reference_sample(self, index):
         if not self.pilot_written[self.active][index]:
@@ -430,13 +473,21 @@ class PimCanceller:
             self.status |= STATUS_ECC_UNCORRECTABLE
         return unpack_sample(data)
 
-    def rx_beat(self, data, user, last, written_max=None, written_floor=0):
+    # write: a transmit beat (data, marker) written in the cycle of this read
+    # resync_cycle: the resynchronization of the latest CTRL write acts in the cycle in which this beat starts.
+    # The beat follows the new numbering, but a symbol start in that cycle is checked for TLAST as before the
+    # resynchronization, and the symbol start after it is not.
+    def rx_beat(self, data, user, last, written_max=None, written_floor=0, write=None, resync_cycle=False):
         cp = user & 1
         dmrs = (user >> 1) & 1
         old_delay = self.shadow.tx_delay
         self.written_max = self.tx_written
         if cp and not self.previous_cp:
+            if resync_cycle:
+                self.first_symbol = self.first_symbol_before
             self.symbol_start(dmrs, self.previous_last)
+            if resync_cycle:
+                self.first_symbol = True
         self.previous_cp = cp
         self.previous_last = last
         shadow = self.shadow
@@ -448,26 +499,33 @@ class PimCanceller:
             needed = self.rx_read - shadow.tx_delay
             if written_max is not None:
                 # the overwrite rule stops transmit from running further ahead
-                bound = self.rx_read - min(old_delay, shadow.tx_delay) + ALIGN_DEPTH
+                bound = self.counted_read() - min(old_delay, shadow.tx_delay) + ALIGN_DEPTH
                 written_max = max(self.tx_written, written_floor, min(written_max, bound))
                 self.written_max = written_max
                 if self.transmit_available(needed) != self.transmit_available(needed, written_max):
                     raise AmbiguousTransmit("receive beat %d needs %d, written %d..%d"
                                             % (self.rx_read, needed, self.tx_written, written_max))
             if self.transmit_available(needed):
-                slot = self.align_slots[needed % ALIGN_DEPTH]
-                if slot is None:
+                if not needed < self.tx_written or self.written_max - needed > ALIGN_DEPTH:
+                    # after align_lost the lead can take a slot that does not hold this beat
+                    transmit = [None] * BRANCHES
+                elif self.align_slots[needed % ALIGN_DEPTH] is None:
                     raise AmbiguousTransmit("receive beat %d reads slot %d, not written since the numbering restarted"
                                             % (self.rx_read, needed % ALIGN_DEPTH))
-                transmit = split_beat(slot)
+                else:
+                    transmit = split_beat(self.align_slots[needed % ALIGN_DEPTH])
             elif needed >= 0:
                 self.status |= STATUS_TX_UNDERRUN
             self.rx_read += 1
-            self.step_lead(-1)
+
+        # a write and a read in one cycle leave the lead as it is
+        written = write is not None and self.tx_write(*write)
+        self.step_lead(int(written) - int(aligned))
 
         # basis histories
         for branch in range(BRANCHES):
-            b3, b5 = basis(transmit[branch][0], transmit[branch][1], shadow.gain3, shadow.gain5)
+            b3, b5 = (None, None) if transmit[branch] is None else \
+                basis(transmit[branch][0], transmit[branch][1], shadow.gain3, shadow.gain5)
             self.history3[branch] = [b3] + self.history3[branch][:-1]
             self.history5[branch] = [b5] + self.history5[branch][:-1]
 
@@ -499,28 +557,37 @@ class PimCanceller:
             update_pim = aligned and body and self.in_symbol and shadow.adapt_empty_en
         update_channel = aligned and body and dmrs_symbol and self.ref_ok and shadow.adapt_dmrs_en
 
-        # branches
+        # branches; every processed beat is checked for full-scale samples, whatever its kind and alignment
         received = split_beat(data)
+        self.last_clipped = [clipped(sample) for sample in received]
+        if any(self.last_clipped):
+            self.status |= STATUS_RX_CLIPPED
         output = []
         for branch in range(BRANCHES):
             taps = self.history3[branch] + self.history5[branch]
             coefficients = self.coefficients[branch]
             acc_pim = multiply_accumulate(coefficients[:2 * self.taps], taps)
             acc_pilot = multiply_accumulate(coefficients[2 * self.taps:], self.dmrs_history)
-            e16 = estimate(acc_pim)
-            canc = cancel(received[branch], e16)
+            canc = None if acc_pim is None else cancel(received[branch], estimate(acc_pim))
             output.append(canc if shadow.cancel_en and aligned else received[branch])
-            err = error(canc, acc_pilot if pilot_on else (0, 0))
+            if pilot_on:
+                err = None if canc is None or acc_pilot is None else error(canc, acc_pilot)
+            else:
+                err = None if canc is None else error(canc, (0, 0))
+            if shadow.clip_hold and self.last_clipped[branch]:
+                # no coefficient of the branch, PIM or channel, moves on this sample
+                err = (0, 0)
 
             updated = list(coefficients)
             if update_pim:
                 for j in range(2 * self.taps):
                     step = shadow.step3 if j < self.taps else shadow.step5
-                    updated[j] = update(coefficients[j], err, taps[j], step)
+                    updated[j] = defined_update(coefficients[j], err, taps[j], step)
             if update_channel:
                 for k in range(CHANNEL_TAPS):
                     j = 2 * self.taps + k
-                    updated[j] = update(coefficients[j], err, self.dmrs_history[k], shadow.step_ch)
+                    updated[j] = defined_update(coefficients[j], err, self.dmrs_history[k], shadow.step_ch)
             self.coefficients[branch] = updated
 
-        return join_beat(output)
+        # an output beat with an undefined branch is undefined as a whole (None)
+        return None if None in output else join_beat(output)

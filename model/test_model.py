@@ -110,6 +110,9 @@ class Registers(unittest.TestCase):
         model.status = 0x1FF
         model.host_write(ADDRESS_STATUS, 0x005)
         self.assertEqual(model.host_read(ADDRESS_STATUS), (OKAY, 0x1FA))
+        model.status = 0x3FF
+        model.host_write(ADDRESS_STATUS, 0x200)
+        self.assertEqual(model.host_read(ADDRESS_STATUS), (OKAY, 0x1FF))
 
 
 class Beat(unittest.TestCase):
@@ -161,12 +164,198 @@ class Alignment(unittest.TestCase):
         model.host_write(ADDRESS_CTRL, 0x11)
         self.assertEqual(model.lead, 0)
 
+    def test_write_and_read_in_one_cycle(self):
+        model = self.model
+        model.rx_beat(self.receive, 1, 0)
+        model.lead = LEAD_MIN
+        model.rx_beat(self.receive, 0, 0, write=(self.transmit, 1))
+        self.assertEqual((model.lead, model.tx_written, model.status & STATUS_ALIGN_LOST), (LEAD_MIN, 1, 0))
+        model.rx_beat(self.receive, 0, 0)
+        self.assertEqual((model.lead, model.status & STATUS_ALIGN_LOST), (LEAD_MIN, STATUS_ALIGN_LOST))
+
+    def test_slot_after_align_lost(self):
+        model = self.model
+        model.host_write(ADDRESS_CTRL, 5)
+        model.rx_beat(self.receive, 1, 0)
+        model.lead, model.rx_read = LEAD_MIN, -LEAD_MIN
+        model.rx_beat(self.receive, 0, 0)
+        self.assertEqual(model.lead - (model.tx_written - model.rx_read), 1)
+        for _ in range(-LEAD_MIN + 1):
+            model.tx_beat(self.transmit, 1)
+        # the lead takes the beat as written one beat before it is
+        self.assertEqual(model.tx_written, model.rx_read)
+        self.assertIsNone(model.rx_beat(self.receive, 0, 0))
+        self.assertIsNone(model.coefficients[0][0])
+        model.host_write(ADDRESS_CTRL, 0x1D)
+        model.rx_beat(self.receive, 1, 0)
+        self.assertEqual(model.coefficients[0][0], (0, 0))
+
+    def test_symbol_start_in_resync_cycle(self):
+        model = self.model
+        model.rx_beat(self.receive, 1, 0)
+        model.rx_beat(self.receive, 0, 0)
+        model.host_write(ADDRESS_CTRL, 0x11)
+        model.rx_beat(self.receive, 1, 0, resync_cycle=True)
+        self.assertEqual((model.status & STATUS_RX_FRAMING, model.rx_started, model.rx_read), (STATUS_RX_FRAMING, 1, 1))
+        model.status = 0
+        model.rx_beat(self.receive, 0, 0)
+        model.rx_beat(self.receive, 1, 0)
+        self.assertEqual(model.status & STATUS_RX_FRAMING, 0)
+
     def test_lead_limit_high(self):
         model = self.model
         model.tx_beat(self.transmit, 1)
         model.lead = LEAD_MAX
         model.tx_beat(self.transmit, 0)
         self.assertEqual((model.lead, model.status), (LEAD_MAX, STATUS_ALIGN_LOST))
+
+
+class ClipHold(unittest.TestCase):
+    """The receive clipping hold, CTRL[5], STATUS[9] and IRQ_EN[9]."""
+
+    def setUp(self):
+        self.model = PimCanceller(4)
+        self.transmit = join_beat([(16384, -8192), (-12000, 9000), (7000, 7000), (-16384, 0)])
+
+    def body(self, samples, user=0, last=0):
+        return split_beat(self.model.rx_beat(join_beat(samples), user, last))
+
+    def start_symbol(self, ctrl_value, dmrs=0, cp=1):
+        model = self.model
+        model.host_write(ADDRESS_CTRL, ctrl_value)
+        model.tx_beat(self.transmit, 1)
+        for _ in range(cp):
+            model.tx_beat(self.transmit, 0)
+            model.rx_beat(join_beat([(100, -100)] * 4), 1 | (dmrs << 1), 0)
+        for _ in range(8):
+            model.tx_beat(self.transmit, 0)
+
+    def test_codes(self):
+        for code in (-32768, 32767):
+            self.assertTrue(clipped((code, 0)))
+            self.assertTrue(clipped((0, code)))
+            self.assertTrue(clipped((code, code)))
+        for near in (-32767, 32766, 0, 1, -1):
+            self.assertFalse(clipped((near, near)))
+        self.assertFalse(clipped((-32767, 32766)))
+
+    def test_registers(self):
+        model = self.model
+        model.host_write(ADDRESS_CTRL, 0xFFFF_FFE7)
+        self.assertEqual(model.host_read(ADDRESS_CTRL), (OKAY, 0x27))
+        model.host_write(ADDRESS_CTRL, CTRL_CLIP_HOLD)
+        self.assertEqual(model.host_read(ADDRESS_CTRL), (OKAY, 0x20))
+        model.host_write(ADDRESS_IRQ_EN, 0xFFFF_FFFF)
+        self.assertEqual(model.host_read(ADDRESS_IRQ_EN), (OKAY, 0x3FF))
+        model.status = 0x3FF
+        model.host_write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+        self.assertEqual(model.host_read(ADDRESS_STATUS), (OKAY, 0x1FF))
+        model.reset_clk()
+        self.assertEqual([model.host_read(address)[1] for address in (ADDRESS_CTRL, ADDRESS_IRQ_EN, ADDRESS_STATUS)],
+                         [0, 0, 0])
+        self.assertEqual(model.shadow.clip_hold, 0)
+
+    def test_status_and_irq(self):
+        model = self.model
+        model.host_write(ADDRESS_IRQ_EN, STATUS_RX_CLIPPED)
+        # before any symbol start: unaligned, not in a symbol, no hold, still flagged
+        self.body([(0, 0), (0, 0), (0, 0), (0, 0x7FFE)])
+        self.assertEqual((model.status, model.irq()), (0, 0))
+        self.body([(0, 0), (0, 0), (0, 0), (0, 32767)])
+        self.assertEqual((model.status, model.irq()), (STATUS_RX_CLIPPED, 1))
+        model.host_write(ADDRESS_STATUS, STATUS_RX_CLIPPED)
+        self.assertEqual((model.status, model.irq()), (0, 0))
+        # a cyclic-prefix beat of a DMRS symbol without a reference
+        self.body([(-32768, 5), (0, 0), (0, 0), (0, 0)], user=3)
+        self.assertEqual(model.status & STATUS_RX_CLIPPED, STATUS_RX_CLIPPED)
+        model.host_write(ADDRESS_IRQ_EN, 0)
+        self.assertEqual(model.irq(), 0)
+
+    def coefficients_after(self, ctrl_value, dmrs=0):
+        model = self.model
+        if dmrs:
+            reference = [((7000 * (n % 3 - 1)), (5000 * (n % 2) - 2500)) for n in range(REFERENCE_LENGTH)]
+            for index in list(range(REFERENCE_LENGTH - 4, REFERENCE_LENGTH)) + list(range(8)):
+                model.host_write(ADDRESS_REFBUF0 + 4 * index, pack_sample(*reference[index]))
+            model.host_write(ADDRESS_REF0, (1 << 31) | 0)
+        model.host_write(ADDRESS_STEP, 0x222)
+        self.start_symbol(ctrl_value, dmrs=dmrs, cp=4)
+        outputs = []
+        samples = [(1200, -800), (-32768, 40), (300, 32767), (32766, -32767)]
+        for n in range(4):
+            outputs.append(self.body(samples))
+        return outputs, model.coefficients
+
+    def test_hold_freezes_clipped_branches(self):
+        outputs_off, coefficients_off = self.coefficients_after(ctrl(1, 0, 1))
+        self.setUp()
+        outputs_on, coefficients_on = self.coefficients_after(ctrl(1, 0, 1) | CTRL_CLIP_HOLD)
+        zero = [(0, 0)] * 12
+        # branches 1 and 2 are clipped and keep their coefficients, 0 and 3 (near misses) adapt as before
+        self.assertEqual(coefficients_on[1], zero)
+        self.assertEqual(coefficients_on[2], zero)
+        self.assertNotEqual(coefficients_off[1], zero)
+        self.assertNotEqual(coefficients_off[2], zero)
+        self.assertEqual(coefficients_on[0], coefficients_off[0])
+        self.assertEqual(coefficients_on[3], coefficients_off[3])
+        self.assertNotEqual(coefficients_on[3], zero)
+        # the output of the clipped branches is that of release 1.0: zero coefficients give the sample back
+        for beat in outputs_on:
+            self.assertEqual(beat[1], (-32768, 40))
+            self.assertEqual(beat[2], (300, 32767))
+        self.assertEqual(outputs_on[0], outputs_off[0])
+
+    def test_hold_in_dmrs_symbol(self):
+        outputs_off, coefficients_off = self.coefficients_after(ctrl(1, 1, 0), dmrs=1)
+        self.setUp()
+        outputs_on, coefficients_on = self.coefficients_after(ctrl(1, 1, 0) | CTRL_CLIP_HOLD, dmrs=1)
+        self.assertEqual(self.model.status & STATUS_REF_MISSING, 0)
+        zero = [(0, 0)] * 12
+        for branch in (1, 2):
+            self.assertEqual(coefficients_on[branch], zero)
+            self.assertNotEqual(coefficients_off[branch][8:], [(0, 0)] * 4)
+        for branch in (0, 3):
+            self.assertEqual(coefficients_on[branch], coefficients_off[branch])
+            self.assertNotEqual(coefficients_on[branch][8:], [(0, 0)] * 4)
+
+    def test_hold_through_shadow(self):
+        model = self.model
+        self.start_symbol(ctrl(1, 0, 1))
+        model.host_write(ADDRESS_CTRL, ctrl(1, 0, 1) | CTRL_CLIP_HOLD)
+        self.assertEqual((model.ctrl_value(), model.shadow.clip_hold), (0x25, 0))
+        # the symbol of the write still adapts on clipped samples
+        before = [list(row) for row in model.coefficients]
+        self.body([(-32768, 0)] * 4, last=1)
+        self.assertTrue(all(model.coefficients[branch] != before[branch] for branch in range(4)))
+        # from the next symbol start the hold acts, on every branch alike
+        model.rx_beat(join_beat([(5, 5)] * 4), 1, 0)
+        self.assertEqual(model.shadow.clip_hold, 1)
+        before = [list(row) for row in model.coefficients]
+        self.body([(-32768, 0)] * 4)
+        self.assertEqual([list(row) for row in model.coefficients], before)
+        self.body([(20000, -20000)] * 4)
+        self.assertTrue(all(model.coefficients[branch] != before[branch] for branch in range(4)))
+        # resync keeps the shadow, a reset clears it
+        model.host_write(ADDRESS_CTRL, ctrl(1, 0, 1) | CTRL_CLIP_HOLD | 16)
+        self.assertEqual(model.shadow.clip_hold, 1)
+        model.reset_clk()
+        self.assertEqual(model.shadow.clip_hold, 0)
+
+    def test_release_10_unchanged_without_hold(self):
+        # with CTRL[5] clear the coefficients follow release 1.0 arithmetic exactly
+        model = self.model
+        self.start_symbol(ctrl(1, 0, 1))
+        taps = model.history3[0] + model.history5[0]
+        before = list(model.coefficients[0])
+        self.body([(-32768, 32767)] * 4)
+        taps = model.history3[0] + model.history5[0]
+        canc = cancel((-32768, 32767), estimate(multiply_accumulate(before[:8], taps)))
+        err = error(canc, (0, 0))
+        self.assertEqual(model.coefficients[0][:8], [update(before[j], err, taps[j], 0) for j in range(8)])
+
+
+def ctrl(cancel, adapt_dmrs, adapt_empty):
+    return cancel | (adapt_dmrs << 1) | (adapt_empty << 2)
 
 
 class Reset(unittest.TestCase):

@@ -168,6 +168,7 @@ module pim_canceller #(
 
     // register file
     wire        cfg_cancel_en;
+    wire        cfg_clip_hold;
     wire        cfg_adapt_dmrs_en;
     wire        cfg_adapt_empty_en;
     wire [3:0]  cfg_step3;
@@ -183,6 +184,7 @@ module pim_canceller #(
     wire        ev_tx_underrun;
     wire        ev_rx_framing;
     wire        ev_align_lost;
+    wire        ev_rx_clipped;
     wire        coef_rd_req;
     wire [1:0]  coef_rd_branch;
     wire [3:0]  coef_rd_index;
@@ -222,6 +224,7 @@ module pim_canceller #(
         .resp_push            (resp_push),
         .resp_data            (resp_write_data),
         .cfg_cancel_en        (cfg_cancel_en),
+        .cfg_clip_hold        (cfg_clip_hold),
         .cfg_adapt_dmrs_en    (cfg_adapt_dmrs_en),
         .cfg_adapt_empty_en   (cfg_adapt_empty_en),
         .cfg_step3            (cfg_step3),
@@ -237,6 +240,7 @@ module pim_canceller #(
         .ev_tx_underrun       (ev_tx_underrun),
         .ev_rx_framing        (ev_rx_framing),
         .ev_align_lost        (ev_align_lost),
+        .ev_rx_clipped        (ev_rx_clipped),
         .coef_rd_req          (coef_rd_req),
         .coef_rd_branch       (coef_rd_branch),
         .coef_rd_index        (coef_rd_index),
@@ -386,6 +390,7 @@ module pim_canceller #(
     wire [1:0]   out_tuser;
     wire         out_tlast;
     wire         out_cancel;
+    wire         out_clip_hold;
     wire         out_pilot;
     wire         sum_valid;
     wire [1:0]   sum_branch;
@@ -409,6 +414,7 @@ module pim_canceller #(
         .rx_beat_last       (rx_beat_last),
         .rx_beat_pop        (rx_beat_pop),
         .cfg_cancel_en      (cfg_cancel_en),
+        .cfg_clip_hold      (cfg_clip_hold),
         .cfg_adapt_dmrs_en  (cfg_adapt_dmrs_en),
         .cfg_adapt_empty_en (cfg_adapt_empty_en),
         .cfg_step3          (cfg_step3),
@@ -444,6 +450,7 @@ module pim_canceller #(
         .out_tuser          (out_tuser),
         .out_tlast          (out_tlast),
         .out_cancel         (out_cancel),
+        .out_clip_hold      (out_clip_hold),
         .out_pilot          (out_pilot),
         .sum_valid          (sum_valid),
         .sum_branch         (sum_branch),
@@ -664,6 +671,7 @@ module pim_canceller #(
         .out_tuser  (out_tuser),
         .out_tlast  (out_tlast),
         .out_cancel (out_cancel),
+        .out_clip_hold (out_clip_hold),
         .out_pilot  (out_pilot),
         .sum_valid  (sum_valid),
         .sum_branch (sum_branch),
@@ -676,7 +684,8 @@ module pim_canceller #(
         .fft_tlast  (fft_tlast),
         .fft_tvalid (fft_tvalid),
         .fft_tready (fft_tready),
-        .beat_done  (beat_done)
+        .beat_done  (beat_done),
+        .rx_clipped (ev_rx_clipped)
     );
 
 endmodule

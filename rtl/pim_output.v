@@ -9,6 +9,7 @@ module pim_output #(
     input  wire [1:0]             out_tuser,
     input  wire                   out_tlast,
     input  wire                   out_cancel,
+    input  wire                   out_clip_hold,
     input  wire                   out_pilot,
 
     input  wire                   sum_valid,
@@ -24,7 +25,8 @@ module pim_output #(
     output reg                    fft_tlast,
     output reg                    fft_tvalid,
     input  wire                   fft_tready,
-    output reg                    beat_done
+    output reg                    beat_done,
+    output wire                   rx_clipped
 );
 
     localparam [41:0] HALF_ESTIMATE = 42'h000_0000_4000;
@@ -35,6 +37,7 @@ module pim_output #(
     reg [1:0]   beat_tuser;
     reg         beat_tlast;
     reg         beat_cancel;
+    reg         beat_clip_hold;
     reg         beat_pilot;
     reg         beat_full;
 
@@ -115,7 +118,12 @@ module pim_output #(
     wire [15:0] sample_i = beat_cancel ? cancelled_i : y_i;
     wire [15:0] sample_q = beat_cancel ? cancelled_q : y_q;
 
+    // full-scale receive sample, before cancellation
+    wire clipped_i = (y_i == 16'h8000) | (y_i == 16'h7fff);
+    wire clipped_q = (y_q == 16'h8000) | (y_q == 16'h7fff);
+
     reg        narrow_valid;
+    reg        narrow_clipped;
     reg [15:0] narrow_cancelled_i;
     reg [15:0] narrow_cancelled_q;
     reg [41:0] narrow_pilot_i;
@@ -128,14 +136,20 @@ module pim_output #(
         narrow_pilot_q <= sum_pilot_q;
     end
 
+    assign rx_clipped = narrow_clipped;
+
     // error for the update
+    // A clipped sample under the beat's hold gives a zero error, so no coefficient of the branch moves.
+    // The hold joins the synchronous clear to keep every gate off the adder's path.
+    wire error_hold = narrow_clipped & beat_clip_hold;
+
     // verilator lint_off UNUSEDSIGNAL
     wire [41:0] error_i_wide = {{11{narrow_cancelled_i[15]}}, narrow_cancelled_i, 15'd0} + narrow_pilot_i;
     wire [41:0] error_q_wide = {{11{narrow_cancelled_q[15]}}, narrow_cancelled_q, 15'd0} + narrow_pilot_q;
     // verilator lint_on UNUSEDSIGNAL
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | error_hold) begin
             err_i <= 8'd0;
             err_q <= 8'd0;
         end else if (narrow_valid) begin
@@ -150,6 +164,7 @@ module pim_output #(
             beat_tuser <= out_tuser;
             beat_tlast <= out_tlast;
             beat_cancel <= out_cancel;
+            beat_clip_hold <= out_clip_hold;
             beat_pilot <= out_pilot;
         end
     end
@@ -185,9 +200,11 @@ module pim_output #(
             beat_done <= 1'b0;
             sum_stage_valid <= 1'b0;
             narrow_valid <= 1'b0;
+            narrow_clipped <= 1'b0;
         end else begin
             sum_stage_valid <= sum_valid;
             narrow_valid <= sum_stage_valid;
+            narrow_clipped <= sum_stage_valid & (clipped_i | clipped_q);
             beat_done <= pop;
             if (sum_stage_valid & (sum_stage_branch == 2'd3)) begin
                 beat_full <= 1'b1;

@@ -13,6 +13,7 @@ module pim_registers #(
     output wire [31:0] resp_data,
 
     output reg         cfg_cancel_en,
+    output reg         cfg_clip_hold,
     output reg         cfg_adapt_dmrs_en,
     output reg         cfg_adapt_empty_en,
     output reg  [3:0]  cfg_step3,
@@ -29,6 +30,7 @@ module pim_registers #(
     input  wire        ev_tx_underrun,
     input  wire        ev_rx_framing,
     input  wire        ev_align_lost,
+    input  wire        ev_rx_clipped,
 
     output reg         coef_rd_req,
     output wire [1:0]  coef_rd_branch,
@@ -86,8 +88,8 @@ module pim_registers #(
     reg        coef_wait;
     reg        response_valid;
     reg [31:0] response_value;
-    reg [8:0]  status;
-    reg [8:0]  irq_en;
+    reg [9:0]  status;
+    reg [9:0]  irq_en;
     reg [17:0] coef_q;
     reg [31:0] read_value;
 
@@ -171,6 +173,7 @@ module pim_registers #(
     always @(posedge clk) begin
         if (rst) begin
             cfg_cancel_en <= 1'b0;
+            cfg_clip_hold <= 1'b0;
             cfg_adapt_dmrs_en <= 1'b0;
             cfg_adapt_empty_en <= 1'b0;
             cfg_delay <= 9'd0;
@@ -179,13 +182,14 @@ module pim_registers #(
             cfg_step_ch <= 4'd0;
             cfg_gain3 <= 4'd0;
             cfg_gain5 <= 4'd0;
-            irq_en <= 9'd0;
+            irq_en <= 10'd0;
             ecc_mask <= 7'd0;
         end else begin
             if (write_ctrl) begin
                 cfg_cancel_en <= command_data[0];
                 cfg_adapt_dmrs_en <= command_data[1];
                 cfg_adapt_empty_en <= command_data[2];
+                cfg_clip_hold <= command_data[5];
             end
             if (write_delay) begin
                 cfg_delay <= command_data[8:0];
@@ -200,7 +204,7 @@ module pim_registers #(
                 cfg_gain5 <= command_data[7:4];
             end
             if (write_irq_en) begin
-                irq_en <= command_data[8:0];
+                irq_en <= command_data[9:0];
             end
             if (write_ecc_mask) begin
                 ecc_mask <= command_data[6:0];
@@ -224,7 +228,8 @@ module pim_registers #(
     end
 
     // sticky status, an event wins over its clear
-    wire [8:0] status_events = {
+    wire [9:0] status_events = {
+        ev_rx_clipped,
         ev_align_lost,
         ev_rx_framing,
         ev_ecc_uncorrectable,
@@ -235,11 +240,11 @@ module pim_registers #(
         ev_tx_underrun,
         ev_tx_overrun
     };
-    wire [8:0] status_clear = write_status ? command_data[8:0] : 9'd0;
+    wire [9:0] status_clear = write_status ? command_data[9:0] : 10'd0;
 
     always @(posedge clk) begin
         if (rst) begin
-            status <= 9'd0;
+            status <= 10'd0;
             irq <= 1'b0;
         end else begin
             status <= (status & ~status_clear) | status_events;
@@ -253,12 +258,12 @@ module pim_registers #(
         if (in_registers) begin
             case (command_addr[3:0])
                 ADDR_ID: read_value = ID_VALUE;
-                ADDR_CTRL: read_value = {27'd0, 1'b0, coef_clear_pending, cfg_adapt_empty_en, cfg_adapt_dmrs_en, cfg_cancel_en};
+                ADDR_CTRL: read_value = {26'd0, cfg_clip_hold, 1'b0, coef_clear_pending, cfg_adapt_empty_en, cfg_adapt_dmrs_en, cfg_cancel_en};
                 ADDR_DELAY: read_value = {23'd0, cfg_delay};
                 ADDR_STEP: read_value = {20'd0, cfg_step_ch, cfg_step5, cfg_step3};
                 ADDR_GAIN: read_value = {24'd0, cfg_gain5, cfg_gain3};
-                ADDR_STATUS: read_value = {23'd0, status};
-                ADDR_IRQ_EN: read_value = {23'd0, irq_en};
+                ADDR_STATUS: read_value = {22'd0, status};
+                ADDR_IRQ_EN: read_value = {22'd0, irq_en};
                 ADDR_ECC_MASK: read_value = {25'd0, ecc_mask};
                 ADDR_REF0: read_value = {ref_ready[0], 15'd0, ref_number0};
                 ADDR_REF1: read_value = {ref_ready[1], 15'd0, ref_number1};

@@ -10,6 +10,7 @@ module pim_sequencer (
     output wire         rx_beat_pop,
 
     input  wire         cfg_cancel_en,
+    input  wire         cfg_clip_hold,
     input  wire         cfg_adapt_dmrs_en,
     input  wire         cfg_adapt_empty_en,
     input  wire [3:0]   cfg_step3,
@@ -51,6 +52,7 @@ module pim_sequencer (
     output wire [1:0]   out_tuser,
     output wire         out_tlast,
     output wire         out_cancel,
+    output wire         out_clip_hold,
     output wire         out_pilot,
     output wire         sum_valid,
     output wire [1:0]   sum_branch,
@@ -75,6 +77,7 @@ module pim_sequencer (
 
     // shadow configuration
     reg       shadow_cancel_en;
+    reg       shadow_clip_hold;
     reg       shadow_adapt_dmrs_en;
     reg       shadow_adapt_empty_en;
     reg [3:0] shadow_step3;
@@ -107,6 +110,7 @@ module pim_sequencer (
 
     // beat descriptor from c0
     reg         beat_cancel;
+    reg         beat_clip_hold;
     reg         beat_pilot;
     reg         beat_upd_pim;
     reg         beat_upd_ch;
@@ -178,6 +182,7 @@ module pim_sequencer (
     always @(posedge clk) begin
         if (rst) begin
             shadow_cancel_en <= 1'b0;
+            shadow_clip_hold <= 1'b0;
             shadow_adapt_dmrs_en <= 1'b0;
             shadow_adapt_empty_en <= 1'b0;
             shadow_step3 <= 4'd0;
@@ -188,6 +193,7 @@ module pim_sequencer (
             shadow_delay <= 9'd0;
         end else if (start & symbol_start) begin
             shadow_cancel_en <= cfg_cancel_en;
+            shadow_clip_hold <= cfg_clip_hold;
             shadow_adapt_dmrs_en <= cfg_adapt_dmrs_en;
             shadow_adapt_empty_en <= cfg_adapt_empty_en;
             shadow_step3 <= cfg_step3;
@@ -270,6 +276,7 @@ module pim_sequencer (
     always @(posedge clk) begin
         if (rd_valid) begin
             beat_cancel <= shadow_cancel_en & rd_aligned;
+            beat_clip_hold <= shadow_clip_hold;
             beat_pilot <= body_dmrs;
             beat_upd_pim <= rd_aligned & ~pend_cp & ((pend_dmrs & ref_good & shadow_adapt_dmrs_en) | (~pend_dmrs & shadow_adapt_empty_en));
             beat_upd_ch <= rd_aligned & body_dmrs & shadow_adapt_dmrs_en;
@@ -364,6 +371,7 @@ module pim_sequencer (
     assign out_tuser = beat_tuser;
     assign out_tlast = beat_tlast;
     assign out_cancel = beat_cancel;
+    assign out_clip_hold = beat_clip_hold;
     assign out_pilot = beat_pilot;
 
     always @(posedge clk) begin
