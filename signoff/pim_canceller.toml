@@ -99,6 +99,13 @@ says = "chain 3: scan_out[3] holds x"
 needs = ["$build/layout/final.v", "$build/layout/scan_chains.txt"]
 
 [[fault]]
+name = "flop_unchained"
+build = "python3 tests/faults/unchain_flop.py"
+command = "make scan-shift"
+says = "scan flops are in no chain"
+needs = ["$build/layout/final.v", "$build/layout/scan_chains.txt"]
+
+[[fault]]
 name = "slice_flop_moved"
 build = "python3 tests/faults/move_slice_flop.py"
 command = "make final-slices"
@@ -147,3 +154,69 @@ says = "fft_tready has no setup arc in the model"
 needs = ["$build/layout/final.v", "$build/layout/pim_canceller.spef",
          "$build/layout/pim_canceller_ss.lib", "$build/layout/pim_canceller_ff.lib",
          "$build/layout/pim_canceller_shift_ss.lib", "$build/layout/pim_canceller_shift_ff.lib"]
+
+# faults in the receive clipping hold
+
+[[fault]]
+patch = "tests/faults/clip_i_positive.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_q_negative.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_flag_unqualified.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/near_miss_i.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/near_miss_q.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/beat_copy_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_copy_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_ignores_clip_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_not_clearing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_clip_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_clip_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_clip_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_ignores_clip.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_unwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ctrl_clip_hold_unread.patch"
+fails = "bench"

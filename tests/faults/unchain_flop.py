@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# deliberate test bug: the clip flag that the ECO put into chain 7 is left out of the chain list, as if
-# the ECO had not recorded its scan hop.
+# deliberate test bug: the clip flag of the output unit is left out of the chain list, as if the stitch had
+# not recorded its scan hop.
 import sys
 from pathlib import Path
 
-chains = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco/layout") / "scan_chains.txt"
+chains = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pim_canceller/layout") / "scan_chains.txt"
 name = "u_output.narrow_clipped$_SDFF_PP0_"
 
 lines = chains.read_text().splitlines()
@@ -22,5 +22,5 @@ for line in lines:
         continue
     kept.append(line)
 if not removed:
-    sys.exit(f"unchain_eco_flop: {name} is not in {chains}")
+    sys.exit(f"unchain_flop: {name} is not in {chains}")
 chains.write_text("\n".join(kept) + "\n")
