@@ -215,3 +215,45 @@ endef
 
 $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)_final/report.json:
 	$(eqcheck_recipe)
+
+# equivalence of the synthesized netlist with another netlist of the same RTL, such as the reference netlist
+# of an earlier release (make equivalence-reference REFERENCE_NETLIST=path); the RTL gives only the macros'
+# boxes and its findings
+REFERENCE_NETLIST ?=
+EQCHECK_REFERENCE_DIR := $(BUILD_DIR)/eqcheck_reference
+
+.PHONY: equivalence-reference
+equivalence-reference: $(NETLIST)
+	test -f "$(REFERENCE_NETLIST)" || { echo "equivalence-reference: REFERENCE_NETLIST '$(REFERENCE_NETLIST)' is not a file"; exit 1; }
+	rm -rf $(EQCHECK_REFERENCE_DIR)
+	mkdir -p $(EQCHECK_REFERENCE_DIR)/in $(EQCHECK_REFERENCE_DIR)/rtl
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+		--findings $(EQCHECK_REFERENCE_DIR)/in/reference.v.found -o $(EQCHECK_REFERENCE_DIR)/rtl/reference.v $(RTL_FILES) \
+		> $(EQCHECK_REFERENCE_DIR)/reference.log 2>&1
+	cp $(EQCHECK_REFERENCE_DIR)/rtl/reference.v.boxes $(EQCHECK_REFERENCE_DIR)/in/reference.v.boxes
+	cp $(REFERENCE_NETLIST) $(EQCHECK_REFERENCE_DIR)/in/reference.v
+	cp $(NETLIST) $(EQCHECK_REFERENCE_DIR)/in/layout_raw.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_REFERENCE_DIR)/in/stages
+	md5sum $(REFERENCE_NETLIST) $(NETLIST)
+	tclsh $(PROJECT_DIR)/tools/eqcheck_job.tcl $(DESIGN_NAME) $(EQCHECK_REFERENCE_DIR) $(EQCHECK_LIBS)
+	cd $$(realpath $(EQCHECK_REFERENCE_DIR)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 || \
+		{ tail -3 eqcheck.log; rm -f report.json; exit 1; }
+	tail -1 $(EQCHECK_REFERENCE_DIR)/eqcheck.log
+
+# least periods of the timing models' session, on the flow's SPEF and on the sign-off's extraction
+LEAST_PERIOD_DIR := $(BUILD_DIR)/checks/least_period
+SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/pim_canceller/parasitics
+
+.PHONY: least-period
+least-period:
+	mkdir -p $(LEAST_PERIOD_DIR)
+	for corner in slow:SS fast:FF; do \
+	  views=$(call VIEW_RESULTS,$${corner%:*}); \
+	  for spef in $$views/6_final.spef $(SIGNOFF_PARASITICS)/$${corner#*:}.spef; do \
+	    log=$(LEAST_PERIOD_DIR)/$${corner#*:}_$$(basename $$(dirname $$spef)).log; \
+	    ODB_FILE=$$views/6_final.odb SDC_FILE=$$views/6_final.sdc SPEF_FILE=$$spef LIBRARY_CORNER=$${corner#*:} \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/least_period.tcl > $$log 2>&1 || \
+	      { tail -5 $$log; exit 1; }; \
+	    grep -e '^least_period:' -e 'period_min' $$log || exit 1; \
+	  done; \
+	done
