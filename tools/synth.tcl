@@ -44,6 +44,11 @@ set_design_rules -same_polarity
 # unit names
 set_keep_hierarchy -all -across
 
+# The reset synchronizers keep their borders, so that the scan_mode select of the reset stays one gate
+# that case analysis can close. Optimised across the border, the clk side was built with rst_n reaching
+# every reset through a gate that only the second stage's output masks, which timing sees as a path.
+set_keep_hierarchy pim_reset_sync
+
 read_rtl -top $top {*}$::env(VERILOG_FILES)
 link_design $top
 
