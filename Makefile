@@ -13,6 +13,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 include tools/sim.mk
 include tools/flow.mk
 include tools/scan.mk
+include tools/power.mk
 include scripts/checks.mk
 
 .PHONY: help
@@ -20,6 +21,7 @@ help:
 	@echo "model-test cases cases-check sim xcheck taps-sweep bench"
 	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
 	@echo "route final views equivalence-final equivalence-reference scan-shift final-checks model-compare least-period"
+	@echo "power-counts power-report"
 	@echo "ci signoff handoff [RUN=rNN]"
 
 # model and cases
@@ -72,6 +74,16 @@ signoff: final views equivalence-final
 	status=$$?; \
 	$(MAKE) -k scan-shift final-checks model-compare xcheck sim taps-sweep || status=1; \
 	exit $$status
+
+# power by unit and kind from the sign-off's power report, with the workload's load counts and the hold cells
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/pim_canceller
+
+.PHONY: power-report
+power-report: power-counts hold-cells
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt \
+	  --counts build/power/counts.log --hold-fast build/reports/hold_cells_fast.tsv --hold-slow build/reports/hold_cells_slow.tsv \
+	  > build/power/breakdown.txt || { cat build/power/breakdown.txt; exit 1; }
+	cat build/power/breakdown.txt
 
 # hand-off of the signed-off build
 HANDOFF := $(ROOT)/build/handoff

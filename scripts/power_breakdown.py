@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import fnmatch
+import json
+import re
+import sys
+import tomllib
+
+MACRO_PREFIX = ("fakeram",)
+FILL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+FLOP_CELL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+BUFFER_CELL = re.compile(r"^(BUF|HB)")
+HOLD_NAME = re.compile(r"^hold\d+$")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|load_slew|remap|wire|max_cap|max_length|clone|place)\d+$")
+PORT_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$")
+TOP_LOGIC_NAME = re.compile(r"^_\d+_$")
+CLOCK_PINS = ("CLK", "clk")
+
+
+def fail(text):
+    print(f"power_breakdown: {text}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_instances(path):
+    rows = []
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        expected = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+        if reader.fieldnames != expected:
+            fail(f"{path}: header {reader.fieldnames}, expected {expected}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                values = [float(row[key]) * 1e3 for key in expected[2:]]
+            except (TypeError, ValueError):
+                fail(f"{path}:{number}: unparsed line")
+            if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
+                fail(f"{path}:{number}: total is not the sum of its parts")
+            rows.append((row["instance"].replace("\\", ""), row["cell"], *values))
+    if not rows:
+        fail(f"{path} lists no instances")
+    return rows
+
+
+def read_netlist(path):
+    text = open(path).read()
+    body = text[text.index(");", text.index("module")) + 2:]
+    instances = {}
+    for statement in body.split(";"):
+        match = re.match(r"\s*([A-Za-z]\w*)\s+(\\\S+|[\w\[\]$.]+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match or match.group(1) in ("input", "output", "wire", "inout", "assign", "endmodule"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", match.group(3)):
+            if net.startswith("{"):
+                bits = [bit.strip().lstrip("\\") for bit in net[1:-1].split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    if bit and not bit.startswith(("1'", "0'")):
+                        pins[f"{pin}[{index}]"] = bit
+            elif net.strip():
+                pins[pin] = net.strip().lstrip("\\")
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    if not instances:
+        fail(f"{path}: no instances read")
+    return instances
+
+
+def netlist_maps(instances):
+    drivers, loads = {}, collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in ("Y", "GCLK", "QN", "Q", "CON", "SN") or pin.startswith("rd_out"):
+                drivers[net] = (name, cell, pin)
+            else:
+                loads[net].append((name, cell, pin))
+    return drivers, loads
+
+
+# the gate or port behind a clock net, through the buffers of the tree
+def clock_source(net, drivers, pins):
+    seen = 0
+    while net in drivers:
+        name, cell, _ = drivers[net]
+        if cell.startswith("ICG"):
+            return "gated", name
+        if not (BUFFER_CELL.match(cell) or cell.startswith("INV")):
+            fail(f"clock net {net} is driven by {name} ({cell}), which is no buffer or gate")
+        net = pins[name].get("A")
+        seen += 1
+        if net is None or seen > 32:
+            fail(f"clock path through {name} cannot be followed")
+    return "free", net
+
+
+def hold_class(name, loads, pins, port_nets):
+    net = pins[name]["Y"]
+    kinds = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        for load, cell, pin in loads.get(net, []):
+            if BUFFER_CELL.match(cell) and pin == "A":
+                pending.append(pins[load]["Y"])
+            elif cell.startswith(MACRO_PREFIX):
+                kinds.add("SRAM input pins")
+            elif cell.startswith("SDF") and pin == "SI":
+                kinds.add("scan-in pins")
+            elif FLOP_CELL.match(cell) or cell.startswith("ICG"):
+                kinds.add("functional D pins")
+            else:
+                kinds.add("logic")
+        if net in port_nets:
+            kinds.add("output ports")
+    if not kinds:
+        fail(f"hold cell {name} drives nothing")
+    return kinds.pop() if len(kinds) == 1 else "mixed"
+
+
+def unit_of(name, cell):
+    if cell.startswith(MACRO_PREFIX):
+        return re.sub(r"\.u_ram\d\.u_macro$", "", name)
+    if FILL_CELL.match(cell):
+        return "fill and tap cells"
+    if name.startswith("clkbuf_"):
+        return "clock tree buffers"
+    if HOLD_NAME.match(name):
+        return "hold cells"
+    if REPAIR_NAME.match(name):
+        return "repair buffers"
+    if PORT_BUFFER_NAME.match(name):
+        return "port buffers"
+    if TOP_LOGIC_NAME.match(name):
+        return "top-level logic"
+    if name.startswith("eco_"):
+        return "release 1.1 ECO cells"
+    match = re.match(r"^column\[\d+\]\.(u_\w+)\.", name)
+    if match:
+        return f"column[*].{match.group(1)}"
+    match = re.match(r"^(u_\w+)\.", name)
+    if match:
+        return match.group(1)
+    return None
+
+
+def table(title, header, rows, widths):
+    print(f"\n{title}")
+    line = "  ".join(f"{text:>{width}}" if index else f"{text:<{width}}" for index, (text, width) in enumerate(zip(header, widths)))
+    print(line)
+    print("  ".join("-" * width for width in widths))
+    for row in rows:
+        cells = []
+        for index, (value, width) in enumerate(zip(row, widths)):
+            text = f"{value:.3f}" if isinstance(value, float) else str(value)
+            cells.append(f"{text:>{width}}" if index else f"{text:<{width}}")
+        print("  ".join(cells))
+
+
+def read_counts(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("LOADS\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                fail(f"{path}: unparsed line {line.strip()}")
+            rows.append({"clock": fields[1], "unit": fields[2], "registers": fields[3], "condition": fields[4],
+                         "loads": int(fields[5]), "edges": int(fields[6])})
+    if not rows:
+        fail(f"{path} holds no LOADS lines")
+    return rows
+
+
+def register_of(flop, unit):
+    path = flop[len(unit) + 1:].split("$")[0]
+    match = re.match(r"^(.*)\[(\d+)\]$", path)
+    return (match.group(1), int(match.group(2))) if match else (path, None)
+
+
+def matches(register, bit, token):
+    range_match = re.match(r"^(.*)\[(\d+):(\d+)\]$", token)
+    if range_match:
+        high, low = int(range_match.group(2)), int(range_match.group(3))
+        return register == range_match.group(1) and bit is not None and low <= bit <= high
+    return register == token or register.startswith(token + ".") or fnmatch.fnmatchcase(register, token)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff", help="sign-off output folder with power/instances.tsv and report.json")
+    parser.add_argument("--netlist", required=True, help="final netlist that the sign-off read")
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of the same layout")
+    parser.add_argument("--limits", default="signoff/pim_canceller.limits.toml", help="stated SRAM power, [power] macro_mw")
+    parser.add_argument("--counts", help="load counts of the workload run (make -f tools/power.mk power-counts)")
+    parser.add_argument("--hold-fast", help="hold cell table at FF by scripts/hold_buffers.tcl")
+    parser.add_argument("--hold-slow", help="hold cell table at SS by scripts/hold_buffers.tcl")
+    parser.add_argument("--worth-mw", type=float, default=0.01, help="least net saving for which a gate is proposed")
+    args = parser.parse_args()
+
+    report = json.load(open(f"{args.signoff}/report.json"))
+    figures = report.get("figures", {})
+    if "power_mw" not in figures:
+        fail("report.json has no power_mw")
+    stated_mw = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw", {})
+    rows = read_instances(f"{args.signoff}/power/instances.tsv")
+
+    netlist = read_netlist(args.netlist)
+    pins = {name: connections for name, (_, connections) in netlist.items()}
+    drivers, loads = netlist_maps(netlist)
+    header = open(args.netlist).read(200000)
+    port_nets = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+);", header, re.M))
+
+    # kind and unit of every instance
+    by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    by_kind = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    flops = {}
+    srams = {}
+    hold = collections.defaultdict(lambda: [0, 0.0])
+    leaf = collections.defaultdict(lambda: [0.0, 0])
+    gate_power = {}
+    for name, cell, internal, switching, leakage, total in rows:
+        unit = unit_of(name, cell)
+        if unit is None:
+            fail(f"instance {name} ({cell}) falls in no unit")
+        entry = by_unit[unit]
+        entry[0] += 1
+        entry[1] += internal
+        entry[2] += switching
+        entry[3] += leakage
+        entry[4] += total
+
+        if cell.startswith(MACRO_PREFIX):
+            kind = "SRAMs, Liberty view"
+            srams[name] = (cell, internal, total)
+        elif FILL_CELL.match(cell):
+            kind = "fill and tap cells"
+        elif cell.startswith("ICG"):
+            kind = "clock gates"
+            gate_power[name] = internal
+        elif name.startswith("clkbuf_"):
+            kind = "clock buffers"
+            if name not in netlist:
+                fail(f"clock buffer {name} is not in {args.netlist}")
+            sinks = [load for load in loads.get(netlist[name][1]["Y"], [])
+                     if load[2] in CLOCK_PINS and (FLOP_CELL.match(load[1]) or load[1].startswith(MACRO_PREFIX))]
+            if sinks:
+                source = clock_source(netlist[name][1]["A"], drivers, pins)
+                key = source[1] if source[0] == "free" else "gated"
+                leaf[key][0] += internal + switching
+                leaf[key][1] += len(sinks)
+        elif HOLD_NAME.match(name):
+            if not BUFFER_CELL.match(cell):
+                fail(f"hold cell {name} is a {cell}, not a buffer")
+            if name not in netlist:
+                fail(f"hold cell {name} is not in {args.netlist}")
+            kind = "hold cells"
+            cls = hold_class(name, loads, pins, port_nets)
+            hold[cls][0] += 1
+            hold[cls][1] += total
+        elif FLOP_CELL.match(cell):
+            if name not in netlist:
+                fail(f"flop {name} is not in {args.netlist}")
+            clock_net = next((netlist[name][1][pin] for pin in CLOCK_PINS if pin in netlist[name][1]), None)
+            if clock_net is None:
+                fail(f"flop {name} has no clock pin")
+            state, source = clock_source(clock_net, drivers, pins)
+            flops[name] = (cell, state, source, internal, total, clock_net)
+            kind = "flops behind an RTL clock gate" if state == "gated" else f"flops on {source}, no gate"
+        else:
+            kind = "combinational logic"
+        by_kind[kind][0] += 1
+        by_kind[kind][1] += internal + switching
+        by_kind[kind][2] += leakage
+
+    # stated SRAM power for IR, on top of the Liberty figure
+    stated = 0.0
+    for name, (cell, _, _) in srams.items():
+        if cell not in stated_mw:
+            fail(f"{args.limits} states no power for {cell}")
+        stated += stated_mw[cell]
+    total_mw = sum(entry[4] for entry in by_unit.values()) + stated
+    if abs(total_mw - figures["power_mw"]) > 0.005:
+        fail(f"rows add up to {total_mw:.3f} mW, the report gives power_mw {figures['power_mw']:.3f} mW")
+
+    print(f"{report.get('name')}: power_mw {figures['power_mw']:.3f} mW at TT on the workload, "
+          f"{len(rows)} instances, {len(srams)} SRAMs")
+
+    unit_rows = sorted(by_unit.items(), key=lambda item: -item[1][4])
+    body = [(unit, count, internal, switching, leakage, total) for unit, (count, internal, switching, leakage, total) in unit_rows]
+    body.append((f"stated SRAM power ({', '.join(f'{cell} {mw:g} mW' for cell, mw in sorted(stated_mw.items()))})",
+                 "", 0.0, 0.0, 0.0, stated))
+    body.append(("total", len(rows), sum(row[2] for row in body), sum(row[3] for row in body),
+                 sum(row[4] for row in body), total_mw))
+    table("Power by unit (mW)", ["unit", "cells", "internal", "switching", "leakage", "total"], body, [44, 7, 9, 9, 9, 9])
+
+    kind_rows = [(kind, count, dynamic, leakage, dynamic + leakage) for kind, (count, dynamic, leakage) in
+                 sorted(by_kind.items(), key=lambda item: -(item[1][1] + item[1][2]))]
+    kind_rows.append(("SRAMs, stated power for IR", len(srams), stated, 0.0, stated))
+    kind_rows.append(("total", len(rows), sum(row[2] for row in kind_rows), sum(row[3] for row in kind_rows), total_mw))
+    table("Power by kind (mW)", ["kind", "cells", "dynamic", "leakage", "total"], kind_rows, [44, 7, 9, 9, 9])
+
+    sram_rows = [(name, cell, internal, total, stated_mw[cell]) for name, (cell, internal, total) in sorted(srams.items())]
+    sram_rows.append(("total", "", sum(row[2] for row in sram_rows), sum(row[3] for row in sram_rows), stated))
+    table("SRAMs (mW, estimates: the views are typical-only and abstract)",
+          ["instance", "cell", "internal", "Liberty", "stated"], sram_rows, [32, 18, 9, 9, 9])
+
+    hold_rows = [(cls, count, power) for cls, (count, power) in sorted(hold.items(), key=lambda item: -item[1][1])]
+    hold_rows.append(("total", sum(row[1] for row in hold_rows), sum(row[2] for row in hold_rows)))
+    table("Hold cells (named holdN by the repair) by the pins they protect (mW)", ["protects", "cells", "total"],
+          hold_rows, [24, 7, 9])
+
+    print("\nCross-checks against the report (not part of the totals)")
+    clock_mw = by_kind["clock buffers"][1] + by_kind["clock buffers"][2] + by_kind["clock gates"][1] + by_kind["clock gates"][2]
+    print(f"  clock buffers and gates {clock_mw:.3f} mW, report clock_power_mw {figures.get('clock_power_mw', float('nan')):.3f}")
+    flop_mw = sum(value[1] + value[2] for kind, value in by_kind.items() if kind.startswith("flops"))
+    print(f"  flops {flop_mw:.3f} mW, report sequential_power_mw {figures.get('sequential_power_mw', float('nan')):.3f}")
+    sram_mw = sum(total for _, _, total in srams.values()) + stated
+    print(f"  SRAMs with stated power {sram_mw:.3f} mW, report macro_power_mw {figures.get('macro_power_mw', float('nan')):.3f}")
+
+    # scan hops within one leaf net and across two
+    same = other = 0
+    chain_leaves = []
+    previous = None
+    for line in open(args.chains):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        if line.startswith("chain "):
+            previous = None
+            chain_leaves.append(set())
+            continue
+        flop = line.split()[0].replace("\\", "")
+        if flop not in flops:
+            fail(f"chain flop {flop} is not a flop of the power table")
+        net = flops[flop][5]
+        chain_leaves[-1].add(net)
+        if previous is not None:
+            if net == previous:
+                same += 1
+            else:
+                other += 1
+        previous = net
+    if same + other == 0:
+        fail(f"{args.chains} lists no chain hops")
+    after = sum(len(leaves) - 1 for leaves in chain_leaves)
+    scan_cells, scan_mw = hold.get("scan-in pins", [0, 0.0])
+    per_hop = scan_cells / other if other else 0.0
+    kept = min(scan_cells, round(per_hop * after))
+    print(f"\nScan chains: {same + other} hops, {same} within one leaf net, {other} across two; "
+          f"{len(chain_leaves)} chains touch {sum(len(leaves) for leaves in chain_leaves)} leaf nets")
+    print(f"  restitched by leaf net: at least {after} hops across leaf nets; at {per_hop:.2f} scan-in hold cells "
+          f"per such hop, {kept} cells kept of {scan_cells}, saving {scan_mw * (1 - kept / scan_cells) if scan_cells else 0.0:.3f} mW")
+
+    if args.counts:
+        gating(args, read_counts(args.counts), flops, srams, leaf, gate_power)
+    if args.hold_fast and args.hold_slow:
+        margins(args, rows)
+
+
+def gating(args, counts, flops, srams, leaf, gate_power):
+    # gate power against its enable rate, fitted over the gates of the layout
+    points = []
+    for row in counts:
+        if not row["registers"].endswith("clock_gate"):
+            continue
+        name = f"{row['unit']}.{row['registers']}.u_icg"
+        if name not in gate_power:
+            fail(f"clock gate {name} of the counts is not in the power table")
+        points.append((row["loads"] / row["edges"], gate_power[name]))
+    if len(points) < 2:
+        fail("the counts hold fewer than two clock gates to fit the gate power")
+    mean_x = sum(x for x, _ in points) / len(points)
+    mean_y = sum(y for _, y in points) / len(points)
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / sum((x - mean_x) ** 2 for x, _ in points)
+    offset = mean_y - slope * mean_x
+    print(f"\nClock gate internal power over {len(points)} gates: {offset * 1e3:.2f} uW + {slope * 1e3:.2f} uW x enable rate")
+
+    # clock pin power of a flop at full rate, the least of its kind among ungated flops
+    clock_part = {}
+    for cell, state, source, internal, _, _ in flops.values():
+        if state == "free":
+            key = (cell, source)
+            clock_part[key] = min(clock_part.get(key, internal), internal)
+    leaf_share = {key: power / sinks for key, (power, sinks) in leaf.items() if sinks}
+    print("Clock pin power of an ungated flop (least internal power of its cell): "
+          + ", ".join(f"{cell} on {source} {power * 1e3:.2f} uW" for (cell, source), power in sorted(clock_part.items())))
+    print("Leaf buffer power per clock sink: " + ", ".join(f"{key} {power * 1e3:.2f} uW" for key, power in sorted(leaf_share.items())))
+
+    free = collections.defaultdict(list)
+    for name, (cell, state, source, internal, total, _) in flops.items():
+        if state == "free":
+            match = re.match(r"^(column\[\d+\]\.u_\w+|u_\w+)\.", name)
+            if match:
+                free[match.group(1)].append(name)
+
+    rows = []
+    claimed = set()
+    for row in counts:
+        if row["unit"] not in free or row["registers"].endswith("clock_gate"):
+            continue
+        tokens = row["registers"].split()
+        members = [name for name in free[row["unit"]]
+                   if any(matches(*register_of(name, row["unit"]), token) for token in tokens)]
+        if not members:
+            fail(f"no ungated flop of {row['unit']} matches {row['registers']}")
+        rate = row["loads"] / row["edges"]
+        if row["condition"] == "every cycle":
+            claimed.update(members)
+            rows.append((row["unit"], row["registers"], len(members), row["condition"], rate, "", "", row["clock"]))
+            continue
+        clock = sum(clock_part[(flops[name][0], flops[name][2])] + leaf_share[flops[name][2]] for name in members)
+        saving = (1.0 - rate) * clock - (offset + slope * rate)
+        claimed.update(members)
+        verdict = "gate" if saving >= args.worth_mw else "no"
+        rows.append((row["unit"], row["registers"], len(members), row["condition"], rate, saving, verdict, row["clock"]))
+    table("Ungated register groups on the workload (rate per edge of their clock, saving of one gate in mW)",
+          ["unit", "registers", "flops", "load condition", "rate", "saving", "gate"],
+          [(unit, registers[:48], count, condition[:56], rate, saving, verdict)
+           for unit, registers, count, condition, rate, saving, verdict, _ in rows], [26, 48, 5, 56, 6, 7, 4])
+    # a row with a wildcard is one gate in place of the rows it covers
+    chosen = [row for row in rows if row[6] == "gate" and "*" not in row[1]]
+    print(f"\nproposed: {len(chosen)} gates over {sum(row[2] for row in chosen)} flops, "
+          f"saving {sum(row[5] for row in chosen):.3f} mW, of which {sum(row[5] for row in chosen if row[7] == 'hclk'):.3f} mW on hclk")
+    unclaimed = [name for names in free.values() for name in names if name not in claimed]
+    print(f"\n{len(claimed)} ungated flops in the groups above, {len(unclaimed)} outside them"
+          + (": " + ", ".join(sorted(unclaimed)[:12]) + (" ..." if len(unclaimed) > 12 else "") if unclaimed else ""))
+
+    sram_rows = []
+    for name, (cell, internal, total) in sorted(srams.items()):
+        unit = re.sub(r"\.u_macro$", "", name)
+        enabled = next((row for row in counts if row["unit"] == unit and row["registers"] == "port enabled"), None)
+        used = next((row for row in counts if row["unit"] == unit and row["registers"] == "read data used"), None)
+        if enabled is None or used is None:
+            fail(f"the counts hold no port rates of {unit}")
+        rate = enabled["loads"] / enabled["edges"]
+        saving = (1.0 - rate) * internal - (offset + slope * rate)
+        sram_rows.append((name, rate, used["loads"] / used["edges"], internal, saving))
+    sram_rows.append(("total", "", "", sum(row[3] for row in sram_rows), sum(row[4] for row in sram_rows)))
+    table("SRAM clock gate while the port is idle (mW, estimates on the abstract views)",
+          ["instance", "enabled", "data used", "internal", "saving"], sram_rows, [32, 8, 9, 9, 8])
+
+
+def margins(args, rows):
+    power = {name: total for name, _, _, _, _, total in rows}
+    tables = {}
+    for corner, path in (("fast", args.hold_fast), ("slow", args.hold_slow)):
+        cells, ends = [], {}
+        with open(path) as handle:
+            reader = csv.reader(handle, delimiter="\t")
+            next(reader, None)
+            for row in reader:
+                if len(row) != 7:
+                    fail(f"{path}: unparsed line {row}")
+                if row[0] == "cell":
+                    cells.append((row[1].replace("\\", ""), [item.split(":", 1)[1] for item in row[6].split(",") if item]))
+                elif row[0] == "endpoint":
+                    ends[row[1]] = row
+        tables[corner] = (cells, ends)
+    cells, fast = tables["fast"]
+    slow = tables["slow"][1]
+    without = []
+    for name, pins in cells:
+        if name not in power:
+            fail(f"hold cell {name} of {args.hold_fast} is not in the power table")
+        worst = None
+        for pin in pins:
+            if pin not in fast or pin not in slow:
+                fail(f"endpoint {pin} is missing from a hold table")
+            if fast[pin][3] == "untimed":
+                continue
+            slack = min(float(fast[pin][4]) - float(fast[pin][5]), float(slow[pin][4]) - float(slow[pin][5]))
+            worst = slack if worst is None else min(worst, slack)
+        without.append((name, worst))
+    judged = [(name, slack) for name, slack in without if slack is not None]
+    print(f"\nHold cells judged by the slack their endpoint would have without them: {len(judged)} of {len(without)}")
+    for margin in (10, 8, 6, 4, 2, 0):
+        spare = [name for name, slack in judged if slack >= margin]
+        print(f"  margin {margin:2d} ps: {len(spare)} cells not needed, {sum(power[name] for name in spare):.3f} mW")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,253 @@
+`timescale 1ns/1ps
+
+// The condition is read with $sampled, so each edge counts the value that the flops see at that edge.
+module pim_load_count #(
+    parameter string CLOCK = "clk",
+    parameter string UNIT = "",
+    parameter string REGISTERS = "",
+    parameter string CONDITION = ""
+) (
+    input logic clk,
+    input logic load
+);
+
+    longint loads = 0;
+    longint edges = 0;
+
+    always @(posedge clk) begin
+        edges++;
+        if ($sampled(load) === 1'b1)
+            loads++;
+    end
+
+    final $display("LOADS\t%s\t%s\t%s\t%s\t%0d\t%0d", CLOCK, UNIT, REGISTERS, CONDITION, loads, edges);
+
+endmodule
+
+`define DUT bench.dut
+`define CLK bench.dut.clk
+`define HCLK bench.dut.hclk
+`define LOADS(name, unit, registers, condition, expression) \
+    pim_load_count #(.UNIT(unit), .REGISTERS(registers), .CONDITION(condition)) name (.clk(`CLK), .load(expression));
+`define HLOADS(name, unit, registers, condition, expression) \
+    pim_load_count #(.CLOCK("hclk"), .UNIT(unit), .REGISTERS(registers), .CONDITION(condition)) name (.clk(`HCLK), .load(expression));
+
+`define MAC(c, unit) \
+    `LOADS(mac``c``_sel, unit, "sel_first sel_ci sel_cq sel_xi sel_xq", "every cycle", 1'b1) \
+    `LOADS(mac``c``_sel_valid, unit, "sel_first sel_ci sel_cq sel_xi sel_xq", "valid: mac_valid", `DUT.column[c].u_mac_column.mac_valid) \
+    `LOADS(mac``c``_mul, unit, "mul_first mul_ci_xi_high mul_ci_xi_low mul_cq_xq_high mul_cq_xq_low mul_ci_xq_high mul_ci_xq_low mul_cq_xi_high mul_cq_xi_low", "every cycle", 1'b1) \
+    `LOADS(mac``c``_mul_valid, unit, "mul_first mul_ci_xi_high mul_ci_xi_low mul_cq_xq_high mul_cq_xq_low mul_ci_xq_high mul_ci_xq_low mul_cq_xi_high mul_cq_xi_low", "valid: sel_valid", `DUT.column[c].u_mac_column.sel_valid) \
+    `LOADS(mac``c``_prod, unit, "prod_first prod_re_high prod_re_low prod_im_high prod_im_low", "every cycle", 1'b1) \
+    `LOADS(mac``c``_prod_valid, unit, "prod_first prod_re_high prod_re_low prod_im_high prod_im_low", "valid: mul_valid", `DUT.column[c].u_mac_column.mul_valid) \
+    `LOADS(mac``c``_acc, unit, "acc_i acc_q", "rst | prod_valid", `DUT.column[c].u_mac_column.rst | `DUT.column[c].u_mac_column.prod_valid) \
+    `LOADS(mac``c``_valids, unit, "sel_valid mul_valid prod_valid", "every cycle", 1'b1)
+
+module pim_power_counts;
+
+    pim_canceller_tb bench ();
+
+    // mac columns
+    `MAC(0, "column[0].u_mac_column")
+    `MAC(1, "column[1].u_mac_column")
+    `MAC(2, "column[2].u_mac_column")
+
+    // basis generator
+    `LOADS(basis_hold, "u_basis", "tx_hold hold_gain3 hold_gain5", "start", `DUT.u_basis.start)
+    `LOADS(basis_count, "u_basis", "run count", "rst | start | run", `DUT.u_basis.rst | `DUT.u_basis.start | `DUT.u_basis.run)
+    `LOADS(basis_s0, "u_basis", "s0_branch s0_gain3 s0_gain5 s0_xi s0_xq", "load", `DUT.u_basis.load)
+    `LOADS(basis_s1, "u_basis", "s1_branch s1_xi s1_xq s1_gain3 s1_gain5 s1_ii_high s1_ii_low s1_qq_high s1_qq_low", "every cycle", 1'b1)
+    `LOADS(basis_s1_valid, "u_basis", "s1_branch s1_xi s1_xq s1_gain3 s1_gain5 s1_ii_high s1_ii_low s1_qq_high s1_qq_low", "valid: s0_valid", `DUT.u_basis.s0_valid)
+    `LOADS(basis_s2, "u_basis", "s2_branch s2_xi s2_xq s2_gain3 s2_gain5 s2_p2", "every cycle", 1'b1)
+    `LOADS(basis_s2_valid, "u_basis", "s2_branch s2_xi s2_xq s2_gain3 s2_gain5 s2_p2", "valid: s1_valid", `DUT.u_basis.s1_valid)
+    `LOADS(basis_s3, "u_basis", "s3_branch s3_xi s3_xq s3_gain3 s3_gain5 s3_m4_high s3_m4_low s3_p3i_high s3_p3i_low s3_p3q_high s3_p3q_low", "every cycle", 1'b1)
+    `LOADS(basis_s3_valid, "u_basis", "s3_branch s3_xi s3_xq s3_gain3 s3_gain5 s3_m4_high s3_m4_low s3_p3i_high s3_p3i_low s3_p3q_high s3_p3q_low", "valid: s2_valid", `DUT.u_basis.s2_valid)
+    `LOADS(basis_s4, "u_basis", "s4_branch s4_xi s4_xq s4_gain3 s4_gain5 s4_p4 s4_p3i s4_p3q", "every cycle", 1'b1)
+    `LOADS(basis_s4_valid, "u_basis", "s4_branch s4_xi s4_xq s4_gain3 s4_gain5 s4_p4 s4_p3i s4_p3q", "valid: s3_valid", `DUT.u_basis.s3_valid)
+    `LOADS(basis_s5, "u_basis", "s5_branch s5_gain5 s5_b3_i s5_b3_q s5_p5i_high s5_p5i_low s5_p5q_high s5_p5q_low", "every cycle", 1'b1)
+    `LOADS(basis_s5_valid, "u_basis", "s5_branch s5_gain5 s5_b3_i s5_b3_q s5_p5i_high s5_p5i_low s5_p5q_high s5_p5q_low", "valid: s4_valid", `DUT.u_basis.s4_valid)
+    `LOADS(basis_s6, "u_basis", "s6_branch s6_gain5 s6_b3_i s6_b3_q s6_p5i s6_p5q", "every cycle", 1'b1)
+    `LOADS(basis_s6_valid, "u_basis", "s6_branch s6_gain5 s6_b3_i s6_b3_q s6_p5i s6_p5q", "valid: s5_valid", `DUT.u_basis.s5_valid)
+    `LOADS(basis_valids, "u_basis", "s0_valid s1_valid s2_valid s3_valid s4_valid s5_valid s6_valid", "every cycle", 1'b1)
+    `LOADS(basis_pipeline, "u_basis", "s1_* s2_* s3_* s4_* s5_* s6_*", "valid: s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid",
+           `DUT.u_basis.s0_valid | `DUT.u_basis.s1_valid | `DUT.u_basis.s2_valid | `DUT.u_basis.s3_valid | `DUT.u_basis.s4_valid | `DUT.u_basis.s5_valid)
+
+    // transmit and receive inputs
+    `LOADS(tx_head, "u_tx_input", "tx_beat_data tx_beat_marker", "head_load_spare | head_load_port", `DUT.u_tx_input.head_load_spare | `DUT.u_tx_input.head_load_port)
+    `LOADS(tx_spare, "u_tx_input", "spare_data spare_marker", "spare_load", `DUT.u_tx_input.spare_load)
+    `LOADS(tx_valids, "u_tx_input", "tx_beat_valid spare_valid tx_tready", "every cycle", 1'b1)
+    `LOADS(rx_head, "u_rx_input", "rx_beat_data rx_beat_cp rx_beat_dmrs rx_beat_last", "head_load_spare | head_load_port", `DUT.u_rx_input.head_load_spare | `DUT.u_rx_input.head_load_port)
+    `LOADS(rx_spare, "u_rx_input", "spare_data spare_cp spare_dmrs spare_last", "spare_load", `DUT.u_rx_input.spare_load)
+    `LOADS(rx_valids, "u_rx_input", "rx_beat_valid spare_valid rx_tready", "every cycle", 1'b1)
+
+    // alignment buffer
+    `LOADS(align_write_beat, "u_align_buffer", "tx_started write_beat", "rst | resync_req | write_go",
+           `DUT.u_align_buffer.rst | `DUT.u_align_buffer.resync_req | `DUT.u_align_buffer.write_go)
+    `LOADS(align_read_beat, "u_align_buffer", "rx_started read_beat", "rst | resync_req | read_advance",
+           `DUT.u_align_buffer.rst | `DUT.u_align_buffer.resync_req | `DUT.u_align_buffer.read_advance)
+    `LOADS(align_wrapped, "u_align_buffer", "read_wrapped", "rst | resync_req | read_advance & read_beat == 511",
+           `DUT.u_align_buffer.rst | `DUT.u_align_buffer.resync_req | (`DUT.u_align_buffer.read_advance & (`DUT.u_align_buffer.read_beat == 9'd511)))
+    `LOADS(align_lead, "u_align_buffer", "lead", "rst | resync_req | write_go & !read_advance & lead != LEAD_MAX | read_advance & !write_go & lead != LEAD_MIN",
+           `DUT.u_align_buffer.rst | `DUT.u_align_buffer.resync_req
+           | (`DUT.u_align_buffer.write_go & ~`DUT.u_align_buffer.read_advance & (`DUT.u_align_buffer.lead != 16'h7fff))
+           | (`DUT.u_align_buffer.read_advance & ~`DUT.u_align_buffer.write_go & (`DUT.u_align_buffer.lead != 16'h8000)))
+    `LOADS(align_delay, "u_align_buffer", "delay_held", "rst | rd_req", `DUT.u_align_buffer.rst | `DUT.u_align_buffer.rd_req)
+    `LOADS(align_request, "u_align_buffer", "read_bank read_available read_aligned", "rd_req", `DUT.u_align_buffer.rd_req)
+    `LOADS(align_read_data, "u_align_buffer", "rd_data rd_aligned", "read_stage[0]", `DUT.u_align_buffer.read_stage[0])
+    `LOADS(align_control, "u_align_buffer", "ev_align_lost write_room ev_tx_overrun ev_tx_underrun read_stage", "every cycle", 1'b1)
+
+    // pilot buffer
+    `LOADS(pilot_count, "u_pilot_buffer", "dmrs_count ref_ok", "rst | dmrs_start", `DUT.u_pilot_buffer.rst | `DUT.u_pilot_buffer.dmrs_start)
+    `LOADS(pilot_number0, "u_pilot_buffer", "ref_number0", "rst | ref_apply & ref_wr_ready & !ref_wr_buf",
+           `DUT.u_pilot_buffer.rst | (`DUT.u_pilot_buffer.ref_apply & `DUT.u_pilot_buffer.ref_wr_ready & ~`DUT.u_pilot_buffer.ref_wr_buf))
+    `LOADS(pilot_number1, "u_pilot_buffer", "ref_number1", "rst | ref_apply & ref_wr_ready & ref_wr_buf",
+           `DUT.u_pilot_buffer.rst | (`DUT.u_pilot_buffer.ref_apply & `DUT.u_pilot_buffer.ref_wr_ready & `DUT.u_pilot_buffer.ref_wr_buf))
+    `LOADS(pilot_bank, "u_pilot_buffer", "read_bank", "ref_rd_req", `DUT.u_pilot_buffer.ref_rd_req)
+    `LOADS(pilot_control, "u_pilot_buffer", "read_pending ref_active ref_ready ev_ref_missing ev_ref_stale ev_active_write ev_ecc_corrected ev_ecc_uncorrectable", "every cycle", 1'b1)
+
+    // sequencer
+    `LOADS(seq_spacing, "u_sequencer", "spacing", "rst | start | spacing != 0",
+           `DUT.u_sequencer.rst | `DUT.u_sequencer.start | (`DUT.u_sequencer.spacing != 4'd0))
+    `LOADS(seq_reserved, "u_sequencer", "reserved", "rst | start & ~beat_done | ~start & beat_done",
+           `DUT.u_sequencer.rst | (`DUT.u_sequencer.start ^ `DUT.u_sequencer.beat_done))
+    `LOADS(seq_shadow, "u_sequencer", "shadow_cancel_en shadow_clip_hold shadow_adapt_dmrs_en shadow_adapt_empty_en shadow_step3 shadow_step5 shadow_step_ch shadow_gain3 shadow_gain5 shadow_delay",
+           "rst | start & symbol_start", `DUT.u_sequencer.rst | (`DUT.u_sequencer.start & `DUT.u_sequencer.symbol_start))
+    `LOADS(seq_symbol, "u_sequencer", "prev_cp prev_last symbol_dmrs cp_count short_cp", "rst | start", `DUT.u_sequencer.rst | `DUT.u_sequencer.start)
+    `LOADS(seq_body, "u_sequencer", "body_count", "rst | start & (symbol_start | ~rx_beat_cp)",
+           `DUT.u_sequencer.rst | (`DUT.u_sequencer.start & (`DUT.u_sequencer.symbol_start | ~`DUT.u_sequencer.rx_beat_cp)))
+    `LOADS(seq_first, "u_sequencer", "first_symbol", "rst | resync_req | start & symbol_start",
+           `DUT.u_sequencer.rst | `DUT.u_sequencer.resync_req | (`DUT.u_sequencer.start & `DUT.u_sequencer.symbol_start))
+    `LOADS(seq_pending, "u_sequencer", "pend_cp pend_dmrs pend_short pend_clear pend_ref_use pend_ref_index", "start", `DUT.u_sequencer.start)
+    `LOADS(seq_descriptor, "u_sequencer", "beat_cancel beat_clip_hold beat_pilot beat_upd_pim beat_upd_ch beat_clear beat_ref_read beat_ref_addr beat_data beat_tuser beat_tlast beat_step3 beat_step5 beat_step_ch",
+           "rd_valid", `DUT.u_sequencer.rd_valid)
+    `LOADS(seq_ref_addr, "u_sequencer", "ref_rd_addr", "start_line[REF_READ_DELAY-1]", `DUT.u_sequencer.start_line[6])
+    `LOADS(seq_clear_run, "u_sequencer", "clear_run clear_count", "rst | start_line[CLEAR_DELAY-1] | clear_run",
+           `DUT.u_sequencer.rst | `DUT.u_sequencer.start_line[7] | `DUT.u_sequencer.clear_run)
+    `LOADS(seq_clear_beat, "u_sequencer", "clear_beat", "start_line[CLEAR_DELAY-1]", `DUT.u_sequencer.start_line[7])
+    `LOADS(seq_stage, "u_sequencer", "stage_upd_pim stage_upd_ch stage_step3 stage_step5 stage_step_ch", "out_load", `DUT.u_sequencer.out_load)
+    `LOADS(seq_sum_run, "u_sequencer", "sum_run sum_count", "rst | out_load | sum_run",
+           `DUT.u_sequencer.rst | `DUT.u_sequencer.out_load | `DUT.u_sequencer.sum_run)
+    `LOADS(seq_upd_run, "u_sequencer", "upd_run upd_count", "rst | start_line[UPDATE_DELAY-1] | upd_run",
+           `DUT.u_sequencer.rst | `DUT.u_sequencer.start_line[18] | `DUT.u_sequencer.upd_run)
+    `LOADS(seq_update, "u_sequencer", "upd_pim upd_ch upd_step3 upd_step5 upd_step_ch", "start_line[UPDATE_DELAY-1]", `DUT.u_sequencer.start_line[18])
+    `LOADS(seq_control, "u_sequencer", "ev_rx_framing rd_req rd_symbol_start dmrs_start coef_clear_done start_line ref_rd_req ref_shift mac_valid mac_branch mac_slot out_load",
+           "every cycle", 1'b1)
+
+    // canceller output
+    `LOADS(out_sum, "u_output", "sum_stage_branch sum_estimate_i sum_estimate_q sum_pilot_i sum_pilot_q", "every cycle", 1'b1)
+    `LOADS(out_sum_valid, "u_output", "sum_stage_branch sum_estimate_i sum_estimate_q sum_pilot_i sum_pilot_q", "valid: sum_valid", `DUT.u_output.sum_valid)
+    `LOADS(out_narrow, "u_output", "narrow_cancelled_i narrow_cancelled_q narrow_pilot_i narrow_pilot_q", "every cycle", 1'b1)
+    `LOADS(out_narrow_valid, "u_output", "narrow_cancelled_i narrow_cancelled_q narrow_pilot_i narrow_pilot_q", "valid: sum_stage_valid", `DUT.u_output.sum_stage_valid)
+    `LOADS(out_error, "u_output", "err_i err_q", "rst | error_hold | narrow_valid",
+           `DUT.u_output.rst | `DUT.u_output.error_hold | `DUT.u_output.narrow_valid)
+    `LOADS(out_flags, "u_output", "beat_tuser beat_tlast beat_cancel beat_clip_hold beat_pilot", "out_load", `DUT.u_output.out_load)
+    `LOADS(out_beat0, "u_output", "beat_data[31:0]", "out_load | sum_stage_valid & sum_stage_branch == 0",
+           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd0)))
+    `LOADS(out_beat1, "u_output", "beat_data[63:32]", "out_load | sum_stage_valid & sum_stage_branch == 1",
+           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd1)))
+    `LOADS(out_beat2, "u_output", "beat_data[95:64]", "out_load | sum_stage_valid & sum_stage_branch == 2",
+           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd2)))
+    `LOADS(out_beat3, "u_output", "beat_data[127:96]", "out_load | sum_stage_valid & sum_stage_branch == 3",
+           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd3)))
+    `LOADS(out_head, "u_output", "fft_tdata fft_tuser fft_tlast", "rst | head_free & (spare_valid | push)",
+           `DUT.u_output.rst | (`DUT.u_output.head_free & (`DUT.u_output.spare_valid | `DUT.u_output.push)))
+    `LOADS(out_spare, "u_output", "spare_tdata spare_tuser spare_tlast", "~head_free & push", ~`DUT.u_output.head_free & `DUT.u_output.push)
+    `LOADS(out_control, "u_output", "beat_full fft_tvalid spare_valid beat_done sum_stage_valid narrow_valid narrow_clipped", "every cycle", 1'b1)
+
+    // coefficient read-back and history age counters
+    `LOADS(bank_read, "u_coefficient_bank", "coef_rd_i coef_rd_q", "coef_rd_req", `DUT.u_coefficient_bank.coef_rd_req)
+    `LOADS(bank_read_valid, "u_coefficient_bank", "coef_rd_valid", "every cycle", 1'b1)
+    `LOADS(history_window0, "u_tap_history", "window[0].since_shift", "rst | shift_now[0] | since_shift != 15",
+           `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[0] | (`DUT.u_tap_history.window[0].since_shift != 4'd15))
+    `LOADS(history_window1, "u_tap_history", "window[1].since_shift", "rst | shift_now[1] | since_shift != 15",
+           `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[1] | (`DUT.u_tap_history.window[1].since_shift != 4'd15))
+    `LOADS(history_window2, "u_tap_history", "window[2].since_shift", "rst | shift_now[2] | since_shift != 15",
+           `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[2] | (`DUT.u_tap_history.window[2].since_shift != 4'd15))
+    `LOADS(history_window3, "u_tap_history", "window[3].since_shift", "rst | shift_now[3] | since_shift != 15",
+           `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[3] | (`DUT.u_tap_history.window[3].since_shift != 4'd15))
+    `LOADS(history_window4, "u_tap_history", "window[4].since_shift", "rst | shift_now[4] | since_shift != 15",
+           `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[4] | (`DUT.u_tap_history.window[4].since_shift != 4'd15))
+
+    // register file
+    `LOADS(reg_busy, "u_registers", "busy", "rst | cmd_pop | command_done",
+           `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.command_done)
+    `LOADS(reg_coef_wait, "u_registers", "coef_wait", "rst | cmd_pop | coef_rd_valid",
+           `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.coef_rd_valid)
+    `LOADS(reg_pb_wr_req, "u_registers", "pb_wr_req", "rst | cmd_pop | pb_wr_ack",
+           `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.pb_wr_ack)
+    `LOADS(reg_command, "u_registers", "command_addr command_data", "rst | cmd_pop", `DUT.u_registers.rst | `DUT.u_registers.cmd_pop)
+    `LOADS(reg_ctrl, "u_registers", "cfg_cancel_en cfg_adapt_dmrs_en cfg_adapt_empty_en cfg_clip_hold", "rst | write_ctrl",
+           `DUT.u_registers.rst | `DUT.u_registers.write_ctrl)
+    `LOADS(reg_delay, "u_registers", "cfg_delay", "rst | write_delay", `DUT.u_registers.rst | `DUT.u_registers.write_delay)
+    `LOADS(reg_step, "u_registers", "cfg_step3 cfg_step5 cfg_step_ch", "rst | write_step", `DUT.u_registers.rst | `DUT.u_registers.write_step)
+    `LOADS(reg_gain, "u_registers", "cfg_gain3 cfg_gain5", "rst | write_gain", `DUT.u_registers.rst | `DUT.u_registers.write_gain)
+    `LOADS(reg_irq_en, "u_registers", "irq_en", "rst | write_irq_en", `DUT.u_registers.rst | `DUT.u_registers.write_irq_en)
+    `LOADS(reg_ecc_mask, "u_registers", "ecc_mask", "rst | write_ecc_mask", `DUT.u_registers.rst | `DUT.u_registers.write_ecc_mask)
+    `LOADS(reg_clear_pending, "u_registers", "coef_clear_pending", "rst | write_ctrl & command_data[3] | coef_clear_done",
+           `DUT.u_registers.rst | (`DUT.u_registers.write_ctrl & `DUT.u_registers.command_data[3]) | `DUT.u_registers.coef_clear_done)
+    `LOADS(reg_response, "u_registers", "response_value", "rst | register_read | coef_wait & coef_rd_valid",
+           `DUT.u_registers.rst | `DUT.u_registers.register_read | (`DUT.u_registers.coef_wait & `DUT.u_registers.coef_rd_valid))
+    `LOADS(reg_coef_q, "u_registers", "coef_q", "rst | ~register_read & coef_wait & coef_rd_valid",
+           `DUT.u_registers.rst | (~`DUT.u_registers.register_read & `DUT.u_registers.coef_wait & `DUT.u_registers.coef_rd_valid))
+    `LOADS(reg_response_valid, "u_registers", "response_valid", "rst | register_read | coef_wait & coef_rd_valid | ~resp_full",
+           `DUT.u_registers.rst | `DUT.u_registers.register_read | (`DUT.u_registers.coef_wait & `DUT.u_registers.coef_rd_valid) | ~`DUT.u_registers.resp_full)
+    `LOADS(reg_control, "u_registers", "register_write register_read coef_rd_req ref_wr_req resync_req status irq", "every cycle", 1'b1)
+
+    // command and response fifos, clk side
+    `LOADS(command_read, "u_command_fifo", "rd_bin rd_gray rd_empty u_wr_pointer_sync", "every cycle", 1'b1)
+    `LOADS(response_write, "u_response_fifo", "wr_bin wr_gray wr_full u_rd_pointer_sync", "every cycle", 1'b1)
+    `LOADS(response_entry0, "u_response_fifo", "storage[0]", "wr_accept & wr_bin[0] == 0",
+           `DUT.u_response_fifo.wr_accept & ~`DUT.u_response_fifo.wr_bin[0])
+    `LOADS(response_entry1, "u_response_fifo", "storage[1]", "wr_accept & wr_bin[0] == 1",
+           `DUT.u_response_fifo.wr_accept & `DUT.u_response_fifo.wr_bin[0])
+
+    // hclk side
+    for (genvar entry = 0; entry < 8; entry++) begin : command_entry
+        pim_load_count #(.CLOCK("hclk"), .UNIT("u_command_fifo"), .REGISTERS($sformatf("storage[%0d]", entry)),
+                         .CONDITION($sformatf("wr_accept & wr_bin[2:0] == %0d", entry)))
+            count (.clk(`HCLK), .load(`DUT.u_command_fifo.wr_accept & (`DUT.u_command_fifo.wr_bin[2:0] == entry)));
+    end
+    `HLOADS(command_write, "u_command_fifo", "wr_bin wr_gray wr_full wr_almost_full u_rd_pointer_sync", "every cycle", 1'b1)
+    `HLOADS(response_read, "u_response_fifo", "rd_bin rd_gray rd_empty u_wr_pointer_sync", "every cycle", 1'b1)
+    `HLOADS(ahb_read_data, "u_ahb_slave", "hrdata", "rst | resp_pop", `DUT.u_ahb_slave.rst | `DUT.u_ahb_slave.resp_pop)
+    `HLOADS(ahb_control, "u_ahb_slave", "state hreadyout hresp word_addr irq u_irq_sync", "every cycle or on transfers", 1'b1)
+
+    // sram ports
+    `LOADS(sram_align0_enable, "u_align_buffer.u_ram0", "port enabled", "ram0_read | ram0_write", `DUT.u_align_buffer.ram0_read | `DUT.u_align_buffer.ram0_write)
+    `LOADS(sram_align0_write, "u_align_buffer.u_ram0", "port writes", "ram0_write", `DUT.u_align_buffer.ram0_write)
+    `LOADS(sram_align0_used, "u_align_buffer.u_ram0", "read data used", "read_stage[0] & read_available & ~read_bank",
+           `DUT.u_align_buffer.read_stage[0] & `DUT.u_align_buffer.read_available & ~`DUT.u_align_buffer.read_bank)
+    `LOADS(sram_align1_enable, "u_align_buffer.u_ram1", "port enabled", "ram1_read | ram1_write", `DUT.u_align_buffer.ram1_read | `DUT.u_align_buffer.ram1_write)
+    `LOADS(sram_align1_write, "u_align_buffer.u_ram1", "port writes", "ram1_write", `DUT.u_align_buffer.ram1_write)
+    `LOADS(sram_align1_used, "u_align_buffer.u_ram1", "read data used", "read_stage[0] & read_available & read_bank",
+           `DUT.u_align_buffer.read_stage[0] & `DUT.u_align_buffer.read_available & `DUT.u_align_buffer.read_bank)
+    `LOADS(sram_pilot0_enable, "u_pilot_buffer.u_ram0", "port enabled", "ram0_read | ram0_write", `DUT.u_pilot_buffer.ram0_read | `DUT.u_pilot_buffer.ram0_write)
+    `LOADS(sram_pilot0_write, "u_pilot_buffer.u_ram0", "port writes", "ram0_write", `DUT.u_pilot_buffer.ram0_write)
+    `LOADS(sram_pilot0_used, "u_pilot_buffer.u_ram0", "read data used", "read_pending & ~read_bank",
+           `DUT.u_pilot_buffer.read_pending & ~`DUT.u_pilot_buffer.read_bank)
+    `LOADS(sram_pilot1_enable, "u_pilot_buffer.u_ram1", "port enabled", "ram1_read | ram1_write", `DUT.u_pilot_buffer.ram1_read | `DUT.u_pilot_buffer.ram1_write)
+    `LOADS(sram_pilot1_write, "u_pilot_buffer.u_ram1", "port writes", "ram1_write", `DUT.u_pilot_buffer.ram1_write)
+    `LOADS(sram_pilot1_used, "u_pilot_buffer.u_ram1", "read data used", "read_pending & read_bank",
+           `DUT.u_pilot_buffer.read_pending & `DUT.u_pilot_buffer.read_bank)
+    // existing clock gates
+    for (genvar column = 0; column < 3; column++) begin : update_gate
+        pim_load_count #(.UNIT($sformatf("column[%0d].u_update_column", column)), .REGISTERS("u_clock_gate"),
+                         .CONDITION("start | sel_valid | mul_valid | shift_valid | rst"))
+            count (.clk(`CLK), .load(`DUT.column[column].u_update_column.u_clock_gate.enable));
+    end
+    for (genvar branch = 0; branch < 4; branch++) begin : history_gate
+        pim_load_count #(.UNIT("u_tap_history"), .REGISTERS($sformatf("branch[%0d].u_clock_gate", branch)), .CONDITION("shift | rst"))
+            count (.clk(`CLK), .load(`DUT.u_tap_history.branch[branch].u_clock_gate.enable));
+    end
+    `LOADS(reference_gate, "u_tap_history", "u_ref_clock_gate", "ref_shift | rst", `DUT.u_tap_history.u_ref_clock_gate.enable)
+    for (genvar branch = 0; branch < 4; branch++) begin : bank_gate
+        for (genvar column = 0; column < 3; column++) begin : column_gate
+            pim_load_count #(.UNIT("u_coefficient_bank"), .REGISTERS($sformatf("branch[%0d].column[%0d].u_clock_gate", branch, column)),
+                             .CONDITION("clear_hit | write_hit | rst"))
+                count (.clk(`CLK), .load(`DUT.u_coefficient_bank.branch[branch].column[column].u_clock_gate.enable));
+        end
+    end
+
+    // reset
+    `LOADS(reset_clk, "pim_canceller", "rst_clk", "rst_clk", `DUT.rst_clk)
+
+endmodule
