@@ -252,7 +252,7 @@ Inputs are driven by ``BUFx2_ASAP7_75t_L``, the clock inputs by ``BUFx8_ASAP7_75
      - north
      - M5
      - out 1.25 ns
-     - read data
+     - read data, valid only in the last cycle of an OKAY read and undefined in every other cycle
    * - ``irq``
      - out
      - 1
