@@ -169,12 +169,33 @@ The cycles of finding 19 count from the symbol start S_B, with back-to-back beat
      - The netlist patch is made at the register boundary, with the hold term in the synchronous clear, so every release 1.0 gate of the adder stays and equivalence checking proves the result. Design and timing repair run on the new nets with the unchanged cells locked. New scan flops go into hops whose two ends share their leaf net. The cell estimate is redone from the patch.
      - run record r22 (the patch against its estimate, the nets routed again and the slack of the touched paths), and the frozen, equiv and rtl checks of r22
 
+Fold and fresh layout
+---------------------
+
+Folding release 1.1 into the sources and laying it out afresh with the flow of release 1.0 found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - Synthesis optimised the ``clk`` reset synchronizer across its border and built the ``scan_mode`` select of the reset as NAND2(``rst_n``, not second stage) into OA21(``scan_mode``, second stage). Only the second stage's output masks ``rst_n`` there, and no constant does, so with ``scan_mode`` held low timing still sees ``rst_n`` reach the synchronous reset of 2,565 ``clk`` flops, and the sign-off's crossing check fails in ``func``. The logic is correct and free of glitches, because ``rst_n`` changes the output only together with the second stage, but it is not a structure that case analysis closes. Release 1.0's synthesis had built a select that it closes, from RTL that differs only elsewhere.
+     - medium
+     - The synthesis script keeps the border of ``pim_reset_sync``, so each select is one gate (AO22 on ``clk``, AOI21 on ``hclk``) whose ``scan_mode`` input blocks ``rst_n`` in ``func``. The RTL did not change, and equivalence checking proves the new netlist equal to the release 1.1 reference netlist.
+     - run record r31 (the failure, crossings and record checks) and r32, r33 (crossings passes, excepted endpoints back to those of release 1.0)
+
 Results
 -------
 
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
-The align_lost run is not part of the release 1.0 sign-off's bench, and ``make signoff-1.0`` runs it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
+The align_lost run is not part of the release 1.0 sign-off's bench, and the release 1.0 sign-off ran it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
+Runs r32 and r33 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +240,8 @@ The align_lost run is not part of the release 1.0 sign-off's bench, and ``make s
    * - 18
      - The align_lost run sees ``align_lost`` clear at a lead of -32768 and set one beat later, with ``irq``, and normal traffic after the resynchronization (r20, ``make sim`` within ``make signoff``). In the ECO configuration it also holds the lead at -32768 through a cycle with a transmit write and a receive read (case ``meet_at_limit``) and runs the transmit stream after ``align_lost`` without a resynchronization, with undefined output data skipped and every flag checked (cases ``lost_transmit`` and ``lost_read``), in the sign-off's bench and gate-level checks (r27).
    * - 19
-     - The modes run matches the model with ``clip_hold`` set in the middle of a DMRS symbol whose last eight body beats are clipped on all four branches and cleared in the middle of the next symbol: the beats before each symbol start keep the old setting on every branch, and the coefficients read back equal the model's (r22, bench and gatesim). The stalls run changes ``clip_hold`` at two symbol starts while the FFT holds ``fft_tready`` low, so that each beat starts and is loaded into the canceller output under back-pressure (case ``clip_back_pressure``), and the alignment run changes it in the two symbols after a resynchronization (case ``clip_resync``) (r27, bench and gatesim). The faults that take the hold straight from CTRL, from the sequencer's shadow rather than its beat copy, or from the sequencer rather than from the output unit's copy (``eco_shadow_bypassed``, ``eco_beat_copy_bypassed``, ``eco_output_copy_bypassed``) fail the bench in the sign-off's faults check (r27).
+     - The modes run matches the model with ``clip_hold`` set in the middle of a DMRS symbol whose last eight body beats are clipped on all four branches and cleared in the middle of the next symbol: the beats before each symbol start keep the old setting on every branch, and the coefficients read back equal the model's (r22, bench and gatesim). The stalls run changes ``clip_hold`` at two symbol starts while the FFT holds ``fft_tready`` low, so that each beat starts and is loaded into the canceller output under back-pressure (case ``clip_back_pressure``), and the alignment run changes it in the two symbols after a resynchronization (case ``clip_resync``) (r27, bench and gatesim). The faults that take the hold straight from CTRL, from the sequencer's shadow rather than its beat copy, or from the sequencer rather than from the output unit's copy (``eco_shadow_bypassed``, ``eco_beat_copy_bypassed``, ``eco_output_copy_bypassed``) fail the bench in the sign-off's faults check (r27), and do so again as ``shadow_bypassed``, ``beat_copy_bypassed`` and ``output_copy_bypassed`` on the folded sources (r31, r33).
    * - 20
      - The netlist patch added 135 cells and repair 117 more, 252 in all against the goal of 270, and no cell of release 1.0 was removed, resized or moved. The hold term entered the error flops' clear at three inputs and no gate of the error adder changed, and the frozen, equiv and rtl checks passed. The error flops keep 103.4 ps of setup slack at SS (103.5 ps before), and the new status net is 9.5 um long, because the output unit's control and the register file sit together at the north end of the datapath (r22).
+   * - 21
+     - On the fresh layout of the folded sources the crossing check passes, each reset select is one gate (AO22 on ``clk``, AOI21 on ``hclk``), and the excepted endpoints are 8,618 against 13,748 before the fix (r31, r32, r33, crossings and record).

@@ -6,6 +6,7 @@ It is timed for ``clk`` at 941 ps (1.0625 GHz) and ``hclk`` at 2.5 ns at the SS 
 These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
 The notes apply to release 1.1, which differs from release 1.0 as section Release 1.1 gives.
+The views that ``make handoff`` collects from the current sources come from a fresh layout of the release 1.1 function, which is not a release, and are not for integration.
 
 Each figure names the run that made it.
 Run r17 is the first whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
@@ -432,7 +433,7 @@ The flat figures are 941 ps less the worst setup slack of the sign-off at SS, +2
 At SS the ``clk`` figure of release 1.1 comes from the path from ``column[0].u_mac_column.sel_cq[11]`` to ``column[0].u_mac_column.mul_cq_xq_high[24]``, which also sets the sign-off's worst slack.
 The model is tighter by 10.8 ps because it is timed on the parasitics of the SPEF view, the router's own extraction, while the sign-off extracts the layout afresh with the kit's rules.
 The SPEF view carries 7% more net capacitance than the sign-off's extraction (77.9 against 72.5 pF over the block, r22), which makes the data part of that path 8.4 ps longer, and the clock paths and the smaller common-path credit account for the other 2.4 ps.
-The model's timing session gives 928.6 ps on the SPEF view and 918.2 ps on the sign-off's extraction (``make eco-least-period``), and the driving cell of ``clk``, which the model's constraints leave out, moves the figure by less than 0.1 ps.
+The model's timing session gives 928.6 ps on the SPEF view and 918.2 ps on the sign-off's extraction (the least-period session of the release 1.1 build, now ``make least-period``), and the driving cell of ``clk``, which the model's constraints leave out, moves the figure by less than 0.1 ps.
 The model of release 1.0 is tighter than its sign-off by 10.8 ps in the same way.
 
 At FF the ``clk`` figure comes from the pilot read from ``u_pilot_buffer.u_ram1`` to ``u_tap_history.ref_age[0].ref_q[14]``, whose SRAM delay is that of the typical view with its 10% derate at every corner.
@@ -477,7 +478,7 @@ With the reset values the block behaves as release 1.0, except that ``rx_clipped
 The ID value is the same in both releases, and release 1.0 reads the three new bits as zero.
 The behaviour of the bits is given in the PIM canceller interface, section Register map.
 
-Release 1.1 is an ECO on the signed-off layout of release 1.0, as the PIM canceller specification, section Release 1.1 ECO, describes.
+Release 1.1 is an ECO on the signed-off layout of release 1.0, as the PIM canceller specification, section Releases, describes.
 The die, the core, the SRAM placement and every pin, with its layer, position and order, are kept from release 1.0, and the sign-off of the ECO checks them against the routed database of release 1.0.
 The tables of sections Outline and Pins therefore hold for both releases.
 The placement of the release 1.0 cells and the clock tree are kept in the same way, and the new flops hang on existing leaf nets of the ``clk`` tree.

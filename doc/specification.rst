@@ -6,7 +6,7 @@ It sits between the receive DFE and the FFT.
 For each receive sample it forms an estimate of the PIM from the delayed transmit samples of the same branch and subtracts it.
 During DMRS symbols the block also removes the known pilot, filtered by a channel estimate of the branch, from the error, and adapts the PIM and channel coefficients together, so that adaptation runs during live traffic.
 From release 1.1 the host can also hold the adaptation of a branch on receive samples at full scale, as section Receive clipping hold describes.
-Release 1.1 was made as a functional ECO of the signed-off layout of release 1.0 (section Release 1.1 ECO), and every behaviour that names no release is the same in both.
+Release 1.1 was made as a functional ECO of the signed-off layout of release 1.0, and every behaviour that names no release is the same in both. The sources hold the function of release 1.1 (section Releases).
 
 The block is a flat ASAP7 hard macro of about 49,000 cells and four SRAMs, built for 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C).
 The level, the top module and the sign-off configuration share the name ``pim_canceller``.
@@ -1044,6 +1044,82 @@ The power of the logic comes from the workload on the final netlist.
 The SRAM views are typical-only and abstract, so all timing and power figures that involve them are estimates, and sign-off applies a 10% derate to them.
 
 
+Power
+-----
+
+The block's power is the sign-off's figure at TT on the workload run, averaged over the whole run.
+The logic is charged from the activity of the final netlist in that run, and each SRAM from its Liberty view plus the power that section Power and IR drop states for it.
+The SRAM views are typical-only and abstract, so every figure that includes them is an estimate.
+The fresh layout of the release 1.1 function draws 44.44 mW (runs r32 and r33), and ``make power-report`` splits it.
+
+.. list-table:: Power by kind on the workload, fresh layout (r32), mW at TT
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Kind
+     - Cells
+     - Power
+   * - SRAMs, Liberty views (estimate)
+     - 4
+     - 12.00
+   * - SRAMs, stated power (estimate)
+     - 4
+     - 10.00
+   * - combinational logic
+     - 41,769
+     - 8.31
+   * - flops without a clock gate, ``clk``
+     - 4,404
+     - 7.46
+   * - clock buffers
+     - 559
+     - 4.23
+   * - flops behind a clock gate
+     - 3,885
+     - 1.95
+   * - flops on ``hclk``
+     - 461
+     - 0.23
+   * - hold cells
+     - 3,684
+     - 0.20
+   * - clock gates
+     - 20
+     - 0.07
+   * - total
+     -
+     - 44.44
+
+Leakage is 0.60 mW, of which the SRAM views give 0.52 mW.
+Each SRAM view charges 1.345 pJ on every ``clk`` edge whether its ports are enabled or not, so the four SRAMs' clock energy (11.44 mW) exceeds that of all flops together (9.63 mW), although the workload enables each alignment SRAM in 5.2% of the cycles and pilot SRAM 0 in 8.9%, and never enables pilot SRAM 1.
+The datapath is busy in 82.7% of the cycles (MAC columns), and most of its other register groups load in 5% to 21% of them.
+Run record r34 gives the power by unit, the load rate of every register group without a clock gate and of every SRAM port, and how each was counted.
+
+The changes below are derived in run record r34 from these figures and have not been built.
+
+.. list-table:: Power changes proposed for release 2.0, estimated from r32
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Change
+     - Saving
+     - Cost and risk
+   * - RTL clock gates through ``pim_clock_gate`` on the 31 register groups that save 0.05 mW or more each
+     - 4.32 mW
+     - An ICG, a small enable and the buffers of its branch each, about 125 to 190 cells. Enables from registers have 713 ps at SS. The six gates whose enables start at ``tx_tvalid``, ``rx_tvalid`` and ``fft_tready`` (1.36 mW) have 241 to 381 ps and need a trial layout. Insertion stays near 225 ps against 350 ps, and the test enable stays ``scan_en``.
+   * - A clock gate in front of each SRAM's clock while neither of its ports is enabled
+     - 10.89 mW (estimate)
+     - Four ICGs, and the SRAM clock pins must stay balanced with the register tree behind them. The saving exists only in the abstract views, and a compiled SRAM may already stop its clock when idle.
+   * - Scan chains restitched by clock leaf after the tree
+     - 0.13 mW
+     - About 2,250 fewer hold cells on scan inputs. The chain order changes and the tester takes it from the hand-off.
+   * - ``HOLD_SLACK_MARGIN`` from 10 to 4 ps, from the flow-to-sign-off correlation
+     - 0.07 mW at most
+     - About 3.5 ps of hold slack left at sign-off. It removes mostly the cells that the restitch removes, so it waits for that.
+
+Release 2.0 should take the first three, which bring the sign-off's ``power_mw`` to about 29.1 mW, or about 40.0 mW without the SRAM gates.
+
+
 Size
 ----
 
@@ -1122,13 +1198,11 @@ The alignment run requests a resynchronization while the FFT holds the output, w
 The reset_clk run ends a sample write as ``rst_n`` falls, lets the reset act at the fifth ``clk`` edge after the data phase of a DELAY write, the earliest edge of its register update, and checks that both writes are lost.
 The align_lost run takes the lead to -32768 with the receive stream alone, checks that ``align_lost`` is still clear there and set one beat later, then resynchronizes and runs normal traffic.
 It lasts 535,927 ``clk`` cycles, which took 0.8 to 1.4 s in the simulator and 2.9 to 4.9 s in Verilator on the shared build machine, against at most 0.55 s for any other run.
-It therefore stands outside the design file of release 1.0, so the sign-off of release 1.0 does not run it in its bench, gate simulation, coverage and mutant checks, and ``make sim`` runs it with the other eleven.
-The ECO configuration runs it in all of them, as given below.
+Release 1.0 left it outside its design file, and release 1.1 made it the twelfth run of the sign-off's bench, gate simulation, coverage and mutant checks, as given below.
 The workload run sustains back-to-back beats and prints the throughput per branch as ``FIGURE branch_msps``, which must reach 66.4, and its activity gives the power for the IR drop.
 The testbench runs at the planned TAPS only, so a script of the project runs it against the model at each TAPS from 3 to 6.
 The findings of the design review, and the run that covers each, are listed in the PIM canceller design review.
-Release 1.1 is verified with the model, the test cases and the testbench of release 1.0 after the patches of section Release 1.1 ECO.
-Its directed cases sit in the existing runs: each full-scale code on I and on Q alone and the near misses 0x8001 and 0x7FFE (saturation), the hold on and off in DMRS and empty symbols with the coefficients read back, and ``clip_hold`` written in the middle of a DMRS symbol whose last body beats are clipped (modes), ``rx_clipped`` from a cyclic-prefix beat and from a non-DMRS symbol, with ``irq``, and the STATUS clear race below (ahb), and a reset of each clock domain alone with ``clip_hold`` set in traffic, with an access in the first cycle after it (reset_clk, reset_hclk).
+The directed cases of the clipping hold sit in the existing runs: each full-scale code on I and on Q alone and the near misses 0x8001 and 0x7FFE (saturation), the hold on and off in DMRS and empty symbols with the coefficients read back, and ``clip_hold`` written in the middle of a DMRS symbol whose last body beats are clipped (modes), ``rx_clipped`` from a cyclic-prefix beat and from a non-DMRS symbol, with ``irq``, and the STATUS clear race below (ahb), and a reset of each clock domain alone with ``clip_hold`` set in traffic, with an access in the first cycle after it (reset_clk, reset_hclk).
 
 The cases of the clipping hold in traffic sit in the same runs.
 The modes run sets ``clip_hold`` with ``cancel_en`` clear in DMRS and empty symbols that adapt, checks that the output equals the receive stream and reads the coefficients back.
@@ -1145,15 +1219,15 @@ Two cases of the hold are not reached.
 The beats in flight when a resynchronization acts have finished their updates, so a resynchronization between the start of a clipped beat and its updates is not tested, because its cycle depends on the clock crossing.
 Input stalls reach no logic of the hold of their own, because the schedule of a beat is fixed from its start.
 
-Each decision of the release 1.1 logic has a planted fault in the ECO sign-off configuration that the bench must catch: the full-scale compare of I and of Q, the near misses on I and on Q, the valid qualifier of the clip flag, the shadow, the copies in the sequencer and in the output unit, the hold term and its ``clip_hold`` term in the error clear, the sticky bit, its clear and its race, IRQ_EN[9] and its term of ``irq``, and the read-back of CTRL[5].
-Every one of them failed the bench in the faults check of the release run r27.
-The mutants of the sign-off's draw fall outside the release 1.1 logic, so the mutant scores say nothing about these tests.
+Each decision of the release 1.1 logic has a planted fault in the sign-off configuration that the bench must catch: the full-scale compare of I and of Q, the near misses on I and on Q, the valid qualifier of the clip flag, the shadow, the copies in the sequencer and in the output unit, the hold term and its ``clip_hold`` term in the error clear, the sticky bit, its clear and its race, IRQ_EN[9] and its term of ``irq``, and the read-back of CTRL[5].
+Every one of them failed the bench in the faults check of the release run r27 on the patched sources, and again on the folded sources (r31, r33).
+The mutants of the sign-off's draw fall outside the release 1.1 logic, in the default draw and in nine others drawn for the fold (run record r30), so the mutant scores say nothing about these tests.
 
-The cases of the alignment and reset rules that release 1.0 left untested are in the patched cases and run in the ECO configuration, whose bench holds the align_lost run as its twelfth run.
+The cases of the alignment and reset rules that release 1.0 left untested came with release 1.1 and run in the sign-off's bench, which holds the align_lost run as its twelfth run.
 The align_lost run holds the lead at -32768 and lets a transmit write meet the alignment read of a receive beat in one cycle.
 The testbench presents the transmit beat after the receive beat is transferred, so with the pipeline idle it is written, into the other alignment SRAM, in the cycle in which that beat reads.
 The model takes such a write together with the read, as section Lead states, so the lead stays at -32768 with ``align_lost`` clear, and the next read alone flags it.
-The model of release 1.0 applied the read and then the write, and flagged ``align_lost`` in that cycle where the RTL does not, which the case showed and the patched model corrects.
+The model of release 1.0 applied the read and then the write, and flagged ``align_lost`` in that cycle where the RTL does not, which the case showed and release 1.1 corrected.
 
 The alignment run places a CTRL write with ``resync`` so that a symbol start falls in the resynchronization cycle.
 The beat follows the new numbering and is checked for TLAST against the symbol before it, which the model now expresses.
@@ -1200,139 +1274,34 @@ Six survive, and none of them can change a port output under stimulus within thi
    * - ``u_registers.command_addr`` captured without a pop
      - The address is used only in the cycle after a pop, where it equals the value captured in the pop cycle.
 
+Nine further draws (``--seed`` 2, 3 and 5 to 11) left 43 more survivors, all in release 1.0 logic, and the testbench gained cases for each of them that a port can observe (run record r35).
+The ahb run now lets another slave on the bus take transfers with ``ahb_hsel`` low and hold ``ahb_hready`` low in their data phases, and checks that writes with room in the command FIFO take no wait state.
+The reset_hclk run samples a read at the second ``hclk`` edge after ``hresetn`` rises and expects ERROR, and every run checks that ``tx_tready`` and ``rx_tready`` rise exactly at the third ``clk`` edge after ``rst_n`` rises.
+The pingpong, ecc, modes and alignment runs read the reference ready bits after a swap, read ECC_MASK back twice, write ``step_ch`` in a DMRS symbol that runs back to back into the next, and cover unaligned reads at ``tx_delay`` 0, a marked transmit beat meeting an alignment read and a delay step at the overwrite limit.
+With them every one of the ten draws passes, and the survivors left are unobservable for the reasons that run record r35 gives.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit bdb2f2e, after the first whole sign-off run passed on it.
 The outline is frozen with it: a die of 154.818 x 214.920 um and a core of 150.498 x 210.600 um at (2.16, 2.16), which the placed cells, taps and SRAMs fill to 55.8% after routing.
 After the freeze, each change of the RTL needs a reason from a report, a review or a failing test, stated with the change.
-Release 1.1 leaves the frozen sources as they are and changes the RTL through a patch, as section Release 1.1 ECO describes.
+Release 1.1 changed the RTL first as a patch on a copy of the frozen sources, and the sources now hold that RTL, as section Releases describes.
 
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 adds the receive clipping hold to the signed-off layout of release 1.0 as a functional ECO.
-The release 1.0 RTL, flow scripts and routed database stay as they are, and release 1.0 can still be built from its own sign-off configuration.
-Release 1.1 is the routed database of the ECO, and its hand-off views are written from it with the pins, the pin order and the outline of release 1.0.
+Release 1.0 (commit ea1e92c) is the frozen RTL laid out by the flow and signed off in run r20.
+Release 1.1 (commit e3e00f5, signed off in run r27 at 0c4d479) added the receive clipping hold as a functional ECO on the routed database of release 1.0.
+Its seven flops and their decode entered the netlist at the register boundary, so every gate of release 1.0 stayed, and they were placed beside the cells that they connect to, with every old cell locked and each new flop on the leaf net of its neighbours.
+Only the touched nets were routed again.
+The ECO had its own sign-off configuration with the locked limits and a ``[frozen]`` table against the release 1.0 database, and it added 252 cells against a goal of 270, moved none and routed 478 nets again (run record r22).
+The RTL, model, test-case and testbench changes were patches applied to a copy of the sources.
+That configuration, its stage scripts and its patches stay at the release commits, whose own documents describe them.
 
-Change
-~~~~~~
-
-The RTL change adds seven flops, all on ``clk`` and none behind a clock gate, with their small decode cones.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Flop
-     - Function
-   * - ``u_registers.cfg_clip_hold``
-     - CTRL[5], written with the other CTRL bits and read back
-   * - ``u_sequencer.shadow_clip_hold``
-     - shadow of ``clip_hold``, loaded at the symbol start
-   * - ``u_sequencer.beat_clip_hold``
-     - copy in the beat descriptor, loaded at the end of S+3
-   * - ``u_output.beat_clip_hold``
-     - copy in the canceller output, loaded with the beat at the end of S+18
-   * - ``u_output.narrow_clipped``
-     - clip flag of the branch-sample, also the ``rx_clipped`` event
-   * - ``u_registers.status[9]``
-     - STATUS[9] ``rx_clipped``, sticky, write-one-to-clear
-   * - ``u_registers.irq_en[9]``
-     - IRQ_EN[9]
-
-The other changed logic is the full-scale test of the receive sample in the canceller output, the write, clear and read decode of the three register bits, the new term of ``irq``, and the hold term in the synchronous clear of the 16 error flops.
-
-Sources
-~~~~~~~
-
-The RTL, model, test-case and testbench changes are patches in the folder ``eco/``.
-``make`` first rebuilds the routed database of release 1.0 and then applies the patches to a copy of the sources, so the release 1.0 sources are never edited.
-The patched RTL is synthesized with the frozen synthesis script, and that netlist is the reference of the equivalence checks of the ECO.
-Its registers must be those of release 1.0 and the seven above, with no other change of name, because the netlist patch is matched to the layout register by register.
-
-Netlist patch
-~~~~~~~~~~~~~
-
-The netlist patch is made at the register boundary.
-It adds the new flops with their decode cones and brings the hold term into the clear of the error flops, and every release 1.0 gate of the error adder and of the other unchanged paths stays.
-Copying the whole fan-in cones of the changed registers from the new synthesis is avoided.
-The error flops change function, so their cones would bring in the error adders, their range checks and saturation selects again, well over the estimate and without the repair that the release 1.0 layout gave those paths.
-Equivalence checking proves the patched netlist against the reference netlist.
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The new cells are placed next to the cells that they connect to, with every unchanged cell locked.
-Each new flop joins the clock leaf net of its neighbours, with the same gating, so the clock tree keeps its buffers and its balance.
-Each new flop enters a scan chain in a hop whose two ends share its leaf net, because a hop within one leaf net needed no hold cell in release 1.0 (run record r19).
-
-Repair and routing
-~~~~~~~~~~~~~~~~~~
-
-Design and timing repair (slew, capacitance, setup and hold) run on the new nets only.
-The net of the clip flag to STATUS[9] was expected to be the longest of them.
-In the layout the clip test reads the 128 beat data flops of the canceller output, which the bit-slice placement spreads over a column about 150 um tall, so the longest nets are those that gather the test along that column, and the taps load flops that drive the cancellation loop.
-Global routing then runs incrementally, and only the nets whose pins changed or moved are routed again.
-Fill and the supply connections follow.
-
-Sign-off
-~~~~~~~~
-
-The ECO has its own sign-off configuration (``pim_canceller_eco``), which includes the locked limits of release 1.0 and names the patched sources and the ECO build.
-Its ``[frozen]`` table refers to the routed database of release 1.0 and keeps the pins, the pin order, the outline, the placement and the clock tree, with the seven added flops listed as the exceptions of the clock tree.
-The ECO removes no cell of release 1.0, so the placement needs no exception.
-The ECO has goals of its own:
-
-* No unchanged cell has moved.
-* The cells added stay within twice the estimate made from the patch.
-* The nets routed again are recorded.
-
-The estimate from the patch is 135 cells: the seven flops, 16 cells copied from the next-state cones of registers of the same enable and reset (the cone of ``cfg_cancel_en`` for ``cfg_clip_hold``, for example), and the 112 cells of the patch logic, which synthesis maps from the RTL of the patch onto the cells of the frozen script.
-The patch logic holds the clip test with its branch select, the read and interrupt terms of the new register bits, and the hold term of the error clear.
-The goal on the cells added is therefore at most 270.
-
-Results
-~~~~~~~
-
-The ECO and its sign-off ran in run r22, recorded under ``pim_canceller_eco``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Figure
-     - Goal or release 1.0
-     - Release 1.1 (r22)
-   * - Cells added
-     - at most 270 (estimate 135)
-     - 252
-   * - Cells of release 1.0 removed, resized, moved
-     - none
-     - none
-   * - Nets routed again
-     - recorded
-     - 478
-   * - Hold cells added
-     - 
-     - none
-   * - Setup slack, func SS
-     - +22.9 ps
-     - +23.1 ps
-   * - Hold slack, func FF
-     - +8.2 ps
-     - +8.4 ps
-   * - Setup slack at the error flops, func SS
-     - +103.5 ps
-     - +103.4 ps
-   * - Worst setup slack of a new flop, func SS
-     - 
-     - +90.3 ps
-   * - Power on the workload (TT)
-     - 44.29 mW
-     - 44.37 mW
-
-Repair added 117 of the 252 cells: 86 buffers and inverters that keep the new loads off the beat data flops of the cancellation loop, 20 slew buffers, and 24 cells that it rebuilt in place of 13 cells of the patch logic.
-No hold cell was needed, because every new scan hop lies within one leaf net.
-The pictures, the touched paths and the other figures are in run record r22.
+The sources now hold the function of release 1.1 with the patches folded in.
+The folded RTL equals the patched RTL byte for byte, and equivalence checking proves its netlist equal to the reference netlist of the ECO, the patched RTL synthesized with the frozen script (run record r30).
+The flow of release 1.0 lays the folded sources out afresh with the frozen outline, as the baseline of the next implementation.
+That layout is not a release, and run record r33 compares it with the ECO layout of release 1.1.
+Its synthesis keeps the border of the reset synchronizers, which release 1.0 did not need (PIM canceller design review, finding 21).

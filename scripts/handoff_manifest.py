@@ -55,6 +55,8 @@ def signoff_lines(root, report_path):
                      % (len(changed), len(report["inputs"]), ", ".join(changed)))
     else:
         lines.append("           its %d inputs match this tree" % len(report["inputs"]))
+    if not report.get("release"):
+        lines.append("           run without the release bars, so these views are no release")
     return lines
 
 
