@@ -1303,5 +1303,5 @@ That configuration, its stage scripts and its patches stay at the release commit
 The sources now hold the function of release 1.1 with the patches folded in.
 The folded RTL equals the patched RTL byte for byte, and equivalence checking proves its netlist equal to the reference netlist of the ECO, the patched RTL synthesized with the frozen script (run record r30).
 The flow of release 1.0 lays the folded sources out afresh with the frozen outline, as the baseline of the next implementation.
-That layout is not a release, and run record r33 compares it with the ECO layout of release 1.1.
+That layout is not a release, and run record r32 compares it with the ECO layout of release 1.1.
 Its synthesis keeps the border of the reset synchronizers, which release 1.0 did not need (PIM canceller design review, finding 21).

@@ -33,3 +33,5 @@ r31,2026-12-21,ff63d12,signoff,19.9,0.0,7.5,0,0,55160,8136.8,,first fresh layout
 r32,2026-12-21,c15779f,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,synthesis keeps the reset synchronizer's border; make signoff with --record: SIGNOFF PASS 29 passed; own checks pass; compared with the ECO layout of r27
 r33,2026-12-21,57e5cd2,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,make signoff and make handoff from a clean clone: SIGNOFF PASS 30 passed; record 16 of 16; faults 25 of 25; own checks pass; DEF and netlist equal to r32; not a release
 r34,2026-12-21,57e5cd2,analysis,,,,,,,,,power of r32 (44.44 mW) by unit and kind; load rates of the ungated register groups and SRAM ports on the workload; release 2.0 candidates toward about 29.1 mW (estimate)
+r35,2026-12-21,b1d978d,verification,,,,,,,,,testbench cases for the observable survivors of nine extra mutant draws (seeds 2 3 5-11); every draw passes (seed 6 from 25 to 26 of 30); remaining survivors unobservable; no RTL change
+r36,2026-12-21,b74e5d4,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,make signoff and make handoff from a clean clone with the new testbench cases: SIGNOFF PASS 30 passed; gatesim 24 of 24; record 16 of 16; faults 25 of 25; own checks pass; DEF equal to r33; CI 11 of 11
