@@ -30,13 +30,11 @@ Equivalence with release 1.1
 The reference netlist of the release 1.1 ECO, the patched RTL synthesized with the frozen script, was rebuilt by
 ``make eco-synth`` in a clean checkout of e3e00f5. Synthesis of the folded RTL with the same script gave the same
 file (46,196 cells, MD5 295b7a4b919de6d230f8a43b1b115418 for both), and ``make equivalence-reference`` proved the two
-equal::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-    (not paired one to one), assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 4
+equal, with the registers free rather than paired, ``scan_en`` held low and the four SRAMs compared at their pins
+(the log's verdict line is in ``tools/logs/``).
 
 The synthesis script later keeps the border of the reset synchronizers (run record r31). Its netlist of the folded
-RTL (46,600 cells) was proved against the same reference with the same verdict, in the build of r32.
+RTL (46,600 cells) was proved against the same reference with the same verdict, in the working build of c15779f.
 
 Mutants
 -------

@@ -28,7 +28,7 @@ r26,2026-12-21,51b3add,analysis,,,,,,,,,models' least period 928.7 ps from the S
 r27,2026-12-21,0c4d479,eco signoff,23.1,0.0,8.4,0,0,54659,8126.7,55.9,release 1.1 with the verification closure: make signoff with --release and make handoff from a clean checkout; SIGNOFF PASS 31 passed; twelve bench runs with align_lost; gatesim 24 of 24; faults 23 of 23; coverage 98.5/97.2%; mutants 26/30 18/20; ECO DEF and netlist equal to r22
 r28,2026-12-21,0c4d479,verification,,,,,,,,,cases of the clipping hold in traffic and of the alignment and reset rules; meet_at_limit and lost_transmit failed on the release 1.1 model and the model was corrected; no RTL change
 r29,2026-12-21,0c4d479,signoff,22.9,0.0,8.2,0,0,54407,8101.6,55.8,release 1.0 signed off again with make signoff-1.0 on the clean build of r27; SIGNOFF PASS 30 passed; record 16 of 16; faults 8 of 8; own checks pass; release 1.0 DEF equal to r20
-r30,2026-12-21,ff63d12,verification,,,,,,46196,,,release 1.1 folded into the sources; RTL and cases equal to the patched ones; bench 16 of 16; netlist of the folded RTL equal to the ECO reference netlist (byte for byte; eqcheck EQUIVALENT); default mutant draw 26/30 18/20; nine more draws with no mutant in the release 1.1 logic
+r30,2026-12-21,ff63d12,verification,,,,,,46196,,,release 1.1 folded into the sources; RTL and cases equal to the patched ones; bench 16 of 16; netlist of the folded RTL equal to the ECO reference netlist (byte for byte; proved equivalent); default mutant draw 26/30 18/20; nine more draws with no mutant in the release 1.1 logic
 r31,2026-12-21,ff63d12,signoff,19.9,0.0,7.5,0,0,55160,8136.8,,first fresh layout of the folded sources; SIGNOFF FAIL: crossings (rst_n reaches 2565 clk flops through the reset select that synthesis built across the synchronizer's border) and record (excepted endpoints 13748); faults 25 of 25
 r32,2026-12-21,c15779f,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,synthesis keeps the reset synchronizer's border; make signoff with --record: SIGNOFF PASS 29 passed; own checks pass; compared with the ECO layout of r27
 r33,2026-12-21,57e5cd2,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,make signoff and make handoff from a clean clone: SIGNOFF PASS 30 passed; record 16 of 16; faults 25 of 25; own checks pass; DEF and netlist equal to r32; not a release
