@@ -1,6 +1,7 @@
 module pim_align_buffer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         tx_beat_valid,
     input  wire [127:0] tx_beat_data,
@@ -71,21 +72,23 @@ module pim_align_buffer (
     wire [7:0] ram1_addr = ram1_read ? read_slot[8:1] : write_beat[8:1];
 
     pim_sram_256x128 u_ram0 (
-        .clk     (clk),
-        .ce_in   (ram0_read | ram0_write),
-        .we_in   (ram0_write),
-        .addr_in (ram0_addr),
-        .wd_in   (tx_beat_data),
-        .rd_out  (ram0_rd_out)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce_in       (ram0_read | ram0_write),
+        .we_in       (ram0_write),
+        .addr_in     (ram0_addr),
+        .wd_in       (tx_beat_data),
+        .rd_out      (ram0_rd_out)
     );
 
     pim_sram_256x128 u_ram1 (
-        .clk     (clk),
-        .ce_in   (ram1_read | ram1_write),
-        .we_in   (ram1_write),
-        .addr_in (ram1_addr),
-        .wd_in   (tx_beat_data),
-        .rd_out  (ram1_rd_out)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce_in       (ram1_read | ram1_write),
+        .we_in       (ram1_write),
+        .addr_in     (ram1_addr),
+        .wd_in       (tx_beat_data),
+        .rd_out      (ram1_rd_out)
     );
 
     // beat numbers and start flags

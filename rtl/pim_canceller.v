@@ -280,6 +280,7 @@ module pim_canceller #(
     pim_pilot_buffer u_pilot_buffer (
         .clk                  (clk),
         .rst                  (rst_clk),
+        .scan_en              (scan_en),
         .pb_wr_req            (pb_wr_req),
         .pb_wr_buf            (pb_wr_buf),
         .pb_wr_addr           (pb_wr_addr),
@@ -335,6 +336,7 @@ module pim_canceller #(
     pim_align_buffer u_align_buffer (
         .clk             (clk),
         .rst             (rst_clk),
+        .scan_en         (scan_en),
         .tx_beat_valid   (tx_beat_valid),
         .tx_beat_data    (tx_beat_data),
         .tx_beat_marker  (tx_beat_marker),

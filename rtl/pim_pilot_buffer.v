@@ -1,6 +1,7 @@
 module pim_pilot_buffer (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        pb_wr_req,
     input  wire        pb_wr_buf,
@@ -128,21 +129,23 @@ module pim_pilot_buffer (
     wire [38:0] ram1_rd_out;
 
     pim_sram_2048x39 u_ram0 (
-        .clk     (clk),
-        .ce_in   (ram0_read | ram0_write),
-        .we_in   (ram0_write),
-        .addr_in (ram0_read ? ref_rd_addr : pb_wr_addr),
-        .wd_in   (write_word),
-        .rd_out  (ram0_rd_out)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce_in       (ram0_read | ram0_write),
+        .we_in       (ram0_write),
+        .addr_in     (ram0_read ? ref_rd_addr : pb_wr_addr),
+        .wd_in       (write_word),
+        .rd_out      (ram0_rd_out)
     );
 
     pim_sram_2048x39 u_ram1 (
-        .clk     (clk),
-        .ce_in   (ram1_read | ram1_write),
-        .we_in   (ram1_write),
-        .addr_in (ram1_read ? ref_rd_addr : pb_wr_addr),
-        .wd_in   (write_word),
-        .rd_out  (ram1_rd_out)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce_in       (ram1_read | ram1_write),
+        .we_in       (ram1_write),
+        .addr_in     (ram1_read ? ref_rd_addr : pb_wr_addr),
+        .wd_in       (write_word),
+        .rd_out      (ram1_rd_out)
     );
 
     // decode and correct
