@@ -1,6 +1,7 @@
 module pim_basis (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         start,
     input  wire [127:0] tx_data,

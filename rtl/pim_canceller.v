@@ -217,6 +217,7 @@ module pim_canceller #(
     ) u_registers (
         .clk                  (clk),
         .rst                  (rst_clk),
+        .scan_en              (scan_en),
         .cmd_empty            (cmd_empty),
         .cmd_data             (cmd_read_data),
         .cmd_pop              (cmd_pop),
@@ -323,6 +324,7 @@ module pim_canceller #(
     pim_tx_input u_tx_input (
         .clk            (clk),
         .rst            (rst_clk),
+        .scan_en        (scan_en),
         .tx_tdata       (tx_tdata),
         .tx_tuser       (tx_tuser),
         .tx_tvalid      (tx_tvalid),
@@ -364,6 +366,7 @@ module pim_canceller #(
     pim_rx_input u_rx_input (
         .clk           (clk),
         .rst           (rst_clk),
+        .scan_en       (scan_en),
         .rx_tdata      (rx_tdata),
         .rx_tuser      (rx_tuser),
         .rx_tlast      (rx_tlast),
@@ -409,6 +412,7 @@ module pim_canceller #(
     pim_sequencer u_sequencer (
         .clk                (clk),
         .rst                (rst_clk),
+        .scan_en            (scan_en),
         .rx_beat_valid      (rx_beat_valid),
         .rx_beat_data       (rx_beat_data),
         .rx_beat_cp         (rx_beat_cp),
@@ -478,6 +482,7 @@ module pim_canceller #(
     pim_basis u_basis (
         .clk          (clk),
         .rst          (rst_clk),
+        .scan_en      (scan_en),
         .start        (rd_valid),
         .tx_data      (rd_data),
         .gain3        (gain3),
@@ -668,6 +673,7 @@ module pim_canceller #(
     ) u_output (
         .clk        (clk),
         .rst        (rst_clk),
+        .scan_en    (scan_en),
         .out_load   (out_load),
         .out_data   (out_data),
         .out_tuser  (out_tuser),

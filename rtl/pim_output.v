@@ -3,6 +3,7 @@ module pim_output #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
 
     input  wire                   out_load,
     input  wire [127:0]           out_data,

@@ -3,6 +3,7 @@ module pim_registers #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        cmd_empty,
     input  wire [46:0] cmd_data,

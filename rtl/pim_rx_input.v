@@ -1,6 +1,7 @@
 module pim_rx_input (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire [127:0] rx_tdata,
     input  wire [1:0]   rx_tuser,

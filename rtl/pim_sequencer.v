@@ -1,6 +1,7 @@
 module pim_sequencer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         rx_beat_valid,
     input  wire [127:0] rx_beat_data,

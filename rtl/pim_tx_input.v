@@ -1,6 +1,7 @@
 module pim_tx_input (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire [127:0] tx_tdata,
     input  wire         tx_tuser,
