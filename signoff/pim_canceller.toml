@@ -26,6 +26,16 @@ name = "fakeram7_2048x39"
 [power]
 workload = "test=workload"
 
+# power goals of release 2.0, at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.0
+
 # scan ports in func, and every port in shift, where the specification gives no budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
