@@ -14,11 +14,12 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/lockstep.mk
 include scripts/checks.mk
 
 .PHONY: help
 help:
-	@echo "model-test cases cases-check sim xcheck taps-sweep bench"
+	@echo "model-test cases cases-check sim xcheck taps-sweep lockstep bench"
 	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
 	@echo "route final views equivalence-final equivalence-reference scan-shift final-checks model-compare least-period"
 	@echo "power-counts power-report"
@@ -72,7 +73,7 @@ check-slices: $(LAYOUT)/place.def
 signoff: final views equivalence-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller; \
 	status=$$?; \
-	$(MAKE) -k scan-shift final-checks model-compare xcheck sim taps-sweep || status=1; \
+	$(MAKE) -k scan-shift final-checks model-compare xcheck sim taps-sweep lockstep || status=1; \
 	exit $$status
 
 # power by unit and kind from the sign-off's power report, with the workload's load counts and the hold cells
