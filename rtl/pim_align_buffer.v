@@ -199,16 +199,23 @@ module pim_align_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (read_stage[0]) begin
-            rd_aligned <= read_aligned;
-            if (!read_available) begin
-                rd_data <= 128'd0;
-            end else if (read_bank) begin
-                rd_data <= ram1_rd_out;
-            end else begin
-                rd_data <= ram0_rd_out;
-            end
+    wire rd_data_gated_clk;
+
+    pim_clock_gate u_rd_data_gate (
+        .clk         (clk),
+        .enable      (read_stage[0]),
+        .test_enable (scan_en),
+        .gated_clk   (rd_data_gated_clk)
+    );
+
+    always @(posedge rd_data_gated_clk) begin
+        rd_aligned <= read_aligned;
+        if (!read_available) begin
+            rd_data <= 128'd0;
+        end else if (read_bank) begin
+            rd_data <= ram1_rd_out;
+        end else begin
+            rd_data <= ram0_rd_out;
         end
     end
 

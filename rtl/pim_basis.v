@@ -47,12 +47,19 @@ module pim_basis (
     reg         run;
     reg [3:0]   count;
 
-    always @(posedge clk) begin
-        if (start) begin
-            tx_hold <= tx_data;
-            hold_gain3 <= gain3;
-            hold_gain5 <= gain5;
-        end
+    wire tx_hold_gated_clk;
+
+    pim_clock_gate u_tx_hold_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (tx_hold_gated_clk)
+    );
+
+    always @(posedge tx_hold_gated_clk) begin
+        tx_hold <= tx_data;
+        hold_gain3 <= gain3;
+        hold_gain5 <= gain5;
     end
 
     always @(posedge clk) begin
@@ -80,30 +87,37 @@ module pim_basis (
     reg [3:0]         s0_gain3;
     reg [3:0]         s0_gain5;
 
-    always @(posedge clk) begin
-        if (load) begin
-            s0_branch <= count[3:2];
-            s0_gain3 <= hold_gain3;
-            s0_gain5 <= hold_gain5;
-            case (count[3:2])
-                2'd0: begin
-                    s0_xi <= tx_hold[15:0];
-                    s0_xq <= tx_hold[31:16];
-                end
-                2'd1: begin
-                    s0_xi <= tx_hold[47:32];
-                    s0_xq <= tx_hold[63:48];
-                end
-                2'd2: begin
-                    s0_xi <= tx_hold[79:64];
-                    s0_xq <= tx_hold[95:80];
-                end
-                default: begin
-                    s0_xi <= tx_hold[111:96];
-                    s0_xq <= tx_hold[127:112];
-                end
-            endcase
-        end
+    wire s0_gated_clk;
+
+    pim_clock_gate u_s0_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (s0_gated_clk)
+    );
+
+    always @(posedge s0_gated_clk) begin
+        s0_branch <= count[3:2];
+        s0_gain3 <= hold_gain3;
+        s0_gain5 <= hold_gain5;
+        case (count[3:2])
+            2'd0: begin
+                s0_xi <= tx_hold[15:0];
+                s0_xq <= tx_hold[31:16];
+            end
+            2'd1: begin
+                s0_xi <= tx_hold[47:32];
+                s0_xq <= tx_hold[63:48];
+            end
+            2'd2: begin
+                s0_xi <= tx_hold[79:64];
+                s0_xq <= tx_hold[95:80];
+            end
+            default: begin
+                s0_xi <= tx_hold[111:96];
+                s0_xq <= tx_hold[127:112];
+            end
+        endcase
     end
 
     // stage 1: square half products
@@ -123,7 +137,16 @@ module pim_basis (
     reg signed [23:0] s1_qq_high;
     reg signed [24:0] s1_qq_low;
 
-    always @(posedge clk) begin
+    wire s1_gated_clk;
+
+    pim_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (s0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s1_gated_clk)
+    );
+
+    always @(posedge s1_gated_clk) begin
         s1_branch <= s0_branch;
         s1_xi <= s0_xi;
         s1_xq <= s0_xq;
@@ -150,7 +173,16 @@ module pim_basis (
     reg [3:0]         s2_gain5;
     reg [16:0]        s2_p2;
 
-    always @(posedge clk) begin
+    wire s2_gated_clk;
+
+    pim_clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_gated_clk)
+    );
+
+    always @(posedge s2_gated_clk) begin
         s2_branch <= s1_branch;
         s2_xi <= s1_xi;
         s2_xq <= s1_xq;
@@ -177,7 +209,16 @@ module pim_basis (
     reg signed [25:0] s3_p3q_high;
     reg signed [24:0] s3_p3q_low;
 
-    always @(posedge clk) begin
+    wire s3_gated_clk;
+
+    pim_clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_gated_clk)
+    );
+
+    always @(posedge s3_gated_clk) begin
         s3_branch <= s2_branch;
         s3_xi <= s2_xi;
         s3_xq <= s2_xq;
@@ -209,7 +250,16 @@ module pim_basis (
     reg signed [33:0] s4_p3i;
     reg signed [33:0] s4_p3q;
 
-    always @(posedge clk) begin
+    wire s4_gated_clk;
+
+    pim_clock_gate u_s4_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s4_gated_clk)
+    );
+
+    always @(posedge s4_gated_clk) begin
         s4_branch <= s3_branch;
         s4_xi <= s3_xi;
         s4_xq <= s3_xq;
@@ -234,7 +284,16 @@ module pim_basis (
     reg signed [25:0] s5_p5q_high;
     reg signed [24:0] s5_p5q_low;
 
-    always @(posedge clk) begin
+    wire s5_gated_clk;
+
+    pim_clock_gate u_s5_gate (
+        .clk         (clk),
+        .enable      (s4_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s5_gated_clk)
+    );
+
+    always @(posedge s5_gated_clk) begin
         s5_branch <= s4_branch;
         s5_gain5 <= s4_gain5;
         s5_b3_i <= narrow_gain(s4_p3i, s4_gain3);
@@ -254,7 +313,16 @@ module pim_basis (
     reg signed [33:0] s6_p5i;
     reg signed [33:0] s6_p5q;
 
-    always @(posedge clk) begin
+    wire s6_gated_clk;
+
+    pim_clock_gate u_s6_gate (
+        .clk         (clk),
+        .enable      (s5_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s6_gated_clk)
+    );
+
+    always @(posedge s6_gated_clk) begin
         s6_branch <= s5_branch;
         s6_gain5 <= s5_gain5;
         s6_b3_i <= s5_b3_i;
@@ -264,6 +332,8 @@ module pim_basis (
     end
 
     // stage valid bits
+    // stages 1 to 6 are clocked only behind the valid of the stage before and keep their last
+    // value in other cycles. the outputs may be read only with basis_valid.
     always @(posedge clk) begin
         if (rst) begin
             s0_valid <= 1'b0;

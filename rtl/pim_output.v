@@ -34,7 +34,10 @@ module pim_output #(
     localparam [41:0] HALF_ERROR = 42'h000_0040_0000;
 
     // beat being assembled
+    // each quarter of beat_data has a gated clock of its own
+    // verilator lint_off MULTIDRIVEN
     reg [127:0] beat_data;
+    // verilator lint_on MULTIDRIVEN
     reg [1:0]   beat_tuser;
     reg         beat_tlast;
     reg         beat_cancel;
@@ -69,7 +72,16 @@ module pim_output #(
     reg [41:0] sum_pilot_i;
     reg [41:0] sum_pilot_q;
 
-    always @(posedge clk) begin
+    wire sum_gated_clk;
+
+    pim_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_gated_clk)
+    );
+
+    always @(posedge sum_gated_clk) begin
         sum_stage_branch <= sum_branch;
         sum_estimate_i <= estimate_i;
         sum_estimate_q <= estimate_q;
@@ -130,7 +142,16 @@ module pim_output #(
     reg [41:0] narrow_pilot_i;
     reg [41:0] narrow_pilot_q;
 
-    always @(posedge clk) begin
+    wire narrow_gated_clk;
+
+    pim_clock_gate u_narrow_gate (
+        .clk         (clk),
+        .enable      (sum_stage_valid),
+        .test_enable (scan_en),
+        .gated_clk   (narrow_gated_clk)
+    );
+
+    always @(posedge narrow_gated_clk) begin
         narrow_cancelled_i <= cancelled_i;
         narrow_cancelled_q <= cancelled_q;
         narrow_pilot_i <= sum_pilot_i;
@@ -170,16 +191,72 @@ module pim_output #(
         end
     end
 
-    always @(posedge clk) begin
+    // beat data, one gate per branch quarter
+    wire beat_data0_gated_clk;
+
+    pim_clock_gate u_beat_data0_gate (
+        .clk         (clk),
+        .enable      (out_load | sum_stage_valid & (sum_stage_branch == 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_data0_gated_clk)
+    );
+
+    always @(posedge beat_data0_gated_clk) begin
         if (out_load) begin
-            beat_data <= out_data;
-        end else if (sum_stage_valid) begin
-            case (sum_stage_branch)
-                2'd0: beat_data[31:0] <= {sample_q, sample_i};
-                2'd1: beat_data[63:32] <= {sample_q, sample_i};
-                2'd2: beat_data[95:64] <= {sample_q, sample_i};
-                default: beat_data[127:96] <= {sample_q, sample_i};
-            endcase
+            beat_data[31:0] <= out_data[31:0];
+        end else begin
+            beat_data[31:0] <= {sample_q, sample_i};
+        end
+    end
+
+    wire beat_data1_gated_clk;
+
+    pim_clock_gate u_beat_data1_gate (
+        .clk         (clk),
+        .enable      (out_load | sum_stage_valid & (sum_stage_branch == 2'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_data1_gated_clk)
+    );
+
+    always @(posedge beat_data1_gated_clk) begin
+        if (out_load) begin
+            beat_data[63:32] <= out_data[63:32];
+        end else begin
+            beat_data[63:32] <= {sample_q, sample_i};
+        end
+    end
+
+    wire beat_data2_gated_clk;
+
+    pim_clock_gate u_beat_data2_gate (
+        .clk         (clk),
+        .enable      (out_load | sum_stage_valid & (sum_stage_branch == 2'd2)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_data2_gated_clk)
+    );
+
+    always @(posedge beat_data2_gated_clk) begin
+        if (out_load) begin
+            beat_data[95:64] <= out_data[95:64];
+        end else begin
+            beat_data[95:64] <= {sample_q, sample_i};
+        end
+    end
+
+    wire beat_data3_gated_clk;
+
+    pim_clock_gate u_beat_data3_gate (
+        .clk         (clk),
+        .enable      (out_load | sum_stage_valid & (sum_stage_branch == 2'd3)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_data3_gated_clk)
+    );
+
+    always @(posedge beat_data3_gated_clk) begin
+        if (out_load) begin
+            beat_data[127:96] <= out_data[127:96];
+        end else begin
+            beat_data[127:96] <= {sample_q, sample_i};
         end
     end
 
@@ -221,7 +298,17 @@ module pim_output #(
         end
     end
 
-    always @(posedge clk) begin
+    // head and spare keep their load select, because fft_tready is too late for a gate enable
+    wire head_gated_clk;
+
+    pim_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (rst | spare_valid | push),
+        .test_enable (scan_en),
+        .gated_clk   (head_gated_clk)
+    );
+
+    always @(posedge head_gated_clk) begin
         if (rst) begin
             fft_tdata <= 128'd0;
             fft_tuser <= 2'd0;
@@ -239,7 +326,16 @@ module pim_output #(
         end
     end
 
-    always @(posedge clk) begin
+    wire spare_gated_clk;
+
+    pim_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (spare_gated_clk)
+    );
+
+    always @(posedge spare_gated_clk) begin
         if (~head_free & push) begin
             spare_tdata <= beat_data;
             spare_tuser <= beat_tuser;
