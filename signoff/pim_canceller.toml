@@ -220,3 +220,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ctrl_clip_hold_unread.patch"
 fails = "bench"
+
+# datapath clock gates held off
+
+[[fault]]
+patch = "tests/faults/basis_stage3_gate_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_head_gate_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_spare_gate_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/align_read_gate_stuck.patch"
+fails = "bench"
