@@ -142,11 +142,20 @@ module pim_registers #(
     end
 
     // command fields, which also carry the request fields to the core and the pilot buffer
-    always @(posedge clk) begin
+    wire command_gated_clk;
+
+    pim_clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (cmd_pop | rst),
+        .test_enable (scan_en),
+        .gated_clk   (command_gated_clk)
+    );
+
+    always @(posedge command_gated_clk) begin
         if (rst) begin
             command_addr <= 14'd0;
             command_data <= 32'd0;
-        end else if (cmd_pop) begin
+        end else begin
             command_addr <= head_addr;
             command_data <= head_data;
         end
@@ -279,17 +288,34 @@ module pim_registers #(
     always @(posedge clk) begin
         if (rst) begin
             response_valid <= 1'b0;
-            response_value <= 32'd0;
             coef_q <= 18'd0;
         end else if (register_read) begin
             response_valid <= 1'b1;
-            response_value <= read_value;
         end else if (coef_wait & coef_rd_valid) begin
             response_valid <= 1'b1;
-            response_value <= {{14{coef_rd_i[17]}}, coef_rd_i};
             coef_q <= coef_rd_q;
         end else if (~resp_full) begin
             response_valid <= 1'b0;
+        end
+    end
+
+    // response word
+    wire response_gated_clk;
+
+    pim_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (register_read | coef_wait & coef_rd_valid | rst),
+        .test_enable (scan_en),
+        .gated_clk   (response_gated_clk)
+    );
+
+    always @(posedge response_gated_clk) begin
+        if (rst) begin
+            response_value <= 32'd0;
+        end else if (register_read) begin
+            response_value <= read_value;
+        end else begin
+            response_value <= {{14{coef_rd_i[17]}}, coef_rd_i};
         end
     end
 
