@@ -1,7 +1,10 @@
 module pim_async_fifo #(
     parameter WIDTH = 32,
-    parameter ADDR_WIDTH = 3
+    parameter ADDR_WIDTH = 3,
+    parameter GATED_STORAGE = 0
 ) (
+    input  wire             scan_en,
+
     input  wire             wr_clk,
     input  wire             wr_rst,
     input  wire             wr_peer_rst,
@@ -31,6 +34,7 @@ module pim_async_fifo #(
     wire [ADDR_WIDTH:0] rd_gray_sync;
     reg  [ADDR_WIDTH:0] rd_bin_sync;
     integer i;
+    genvar k;
 
     // pointer synchronizers
     pim_sync #(
@@ -75,11 +79,31 @@ module pim_async_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        if (wr_accept) begin
-            storage[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+    // storage words
+    generate
+        if (GATED_STORAGE) begin : gated
+            for (k = 0; k < (1 << ADDR_WIDTH); k = k + 1) begin : word
+                wire gated_clk;
+
+                pim_clock_gate u_storage_gate (
+                    .clk         (wr_clk),
+                    .enable      (wr_accept & (wr_bin[ADDR_WIDTH-1:0] == k)),
+                    .test_enable (scan_en),
+                    .gated_clk   (gated_clk)
+                );
+
+                always @(posedge gated_clk) begin
+                    storage[k] <= wr_data;
+                end
+            end
+        end else begin : plain
+            always @(posedge wr_clk) begin
+                if (wr_accept) begin
+                    storage[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+                end
+            end
         end
-    end
+    endgenerate
 
     // read side
     wire rd_reset = rd_rst | rd_peer_rst;

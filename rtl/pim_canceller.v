@@ -132,6 +132,7 @@ module pim_canceller #(
         .WIDTH      (47),
         .ADDR_WIDTH (3)
     ) u_command_fifo (
+        .scan_en        (scan_en),
         .wr_clk         (hclk),
         .wr_rst         (rst_hclk),
         .wr_peer_rst    (peer_rst_hclk),
@@ -148,9 +149,11 @@ module pim_canceller #(
     );
 
     pim_async_fifo #(
-        .WIDTH      (32),
-        .ADDR_WIDTH (1)
+        .WIDTH         (32),
+        .ADDR_WIDTH    (1),
+        .GATED_STORAGE (1)
     ) u_response_fifo (
+        .scan_en        (scan_en),
         .wr_clk         (clk),
         .wr_rst         (rst_clk),
         .wr_peer_rst    (peer_rst_clk),
