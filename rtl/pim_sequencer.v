@@ -180,7 +180,16 @@ module pim_sequencer (
     end
 
     // shadow load at symbol start
-    always @(posedge clk) begin
+    wire shadow_gated_clk;
+
+    pim_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (start & symbol_start | rst),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_gated_clk)
+    );
+
+    always @(posedge shadow_gated_clk) begin
         if (rst) begin
             shadow_cancel_en <= 1'b0;
             shadow_clip_hold <= 1'b0;
@@ -192,7 +201,7 @@ module pim_sequencer (
             shadow_gain3 <= 4'd0;
             shadow_gain5 <= 4'd0;
             shadow_delay <= 9'd0;
-        end else if (start & symbol_start) begin
+        end else begin
             shadow_cancel_en <= cfg_cancel_en;
             shadow_clip_hold <= cfg_clip_hold;
             shadow_adapt_dmrs_en <= cfg_adapt_dmrs_en;
@@ -274,23 +283,30 @@ module pim_sequencer (
     wire ref_good = ref_ok & ~pend_short;
     wire body_dmrs = ~pend_cp & pend_dmrs & ref_good;
 
-    always @(posedge clk) begin
-        if (rd_valid) begin
-            beat_cancel <= shadow_cancel_en & rd_aligned;
-            beat_clip_hold <= shadow_clip_hold;
-            beat_pilot <= body_dmrs;
-            beat_upd_pim <= rd_aligned & ~pend_cp & ((pend_dmrs & ref_good & shadow_adapt_dmrs_en) | (~pend_dmrs & shadow_adapt_empty_en));
-            beat_upd_ch <= rd_aligned & body_dmrs & shadow_adapt_dmrs_en;
-            beat_clear <= pend_clear;
-            beat_ref_read <= pend_ref_use & ref_ok & (pend_cp | ~pend_short);
-            beat_ref_addr <= pend_ref_index;
-            beat_data <= rx_beat_data;
-            beat_tuser <= {rx_beat_dmrs, rx_beat_cp};
-            beat_tlast <= rx_beat_last;
-            beat_step3 <= shadow_step3;
-            beat_step5 <= shadow_step5;
-            beat_step_ch <= shadow_step_ch;
-        end
+    wire beat_gated_clk;
+
+    pim_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (rd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (beat_gated_clk)
+    );
+
+    always @(posedge beat_gated_clk) begin
+        beat_cancel <= shadow_cancel_en & rd_aligned;
+        beat_clip_hold <= shadow_clip_hold;
+        beat_pilot <= body_dmrs;
+        beat_upd_pim <= rd_aligned & ~pend_cp & ((pend_dmrs & ref_good & shadow_adapt_dmrs_en) | (~pend_dmrs & shadow_adapt_empty_en));
+        beat_upd_ch <= rd_aligned & body_dmrs & shadow_adapt_dmrs_en;
+        beat_clear <= pend_clear;
+        beat_ref_read <= pend_ref_use & ref_ok & (pend_cp | ~pend_short);
+        beat_ref_addr <= pend_ref_index;
+        beat_data <= rx_beat_data;
+        beat_tuser <= {rx_beat_dmrs, rx_beat_cp};
+        beat_tlast <= rx_beat_last;
+        beat_step3 <= shadow_step3;
+        beat_step5 <= shadow_step5;
+        beat_step_ch <= shadow_step_ch;
     end
 
     // stage start pulses
