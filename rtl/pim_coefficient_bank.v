@@ -103,11 +103,18 @@ module pim_coefficient_bank #(
         end
     end
 
-    always @(posedge clk) begin
-        if (coef_rd_req) begin
-            coef_rd_i <= pick_i[18*coef_rd_index +: 18];
-            coef_rd_q <= pick_q[18*coef_rd_index +: 18];
-        end
+    wire coef_rd_gated_clk;
+
+    pim_clock_gate u_coef_rd_gate (
+        .clk         (clk),
+        .enable      (coef_rd_req),
+        .test_enable (scan_en),
+        .gated_clk   (coef_rd_gated_clk)
+    );
+
+    always @(posedge coef_rd_gated_clk) begin
+        coef_rd_i <= pick_i[18*coef_rd_index +: 18];
+        coef_rd_q <= pick_q[18*coef_rd_index +: 18];
     end
 
 endmodule
