@@ -62,7 +62,16 @@ module pim_rx_input (
     end
 
     // spare entry
-    always @(posedge clk) begin
+    wire spare_gated_clk;
+
+    pim_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (rx_beat_valid & rx_tready),
+        .test_enable (scan_en),
+        .gated_clk   (spare_gated_clk)
+    );
+
+    always @(posedge spare_gated_clk) begin
         if (spare_load) begin
             spare_data <= rx_tdata;
             spare_cp <= rx_tuser[0];

@@ -53,7 +53,16 @@ module pim_tx_input (
     end
 
     // spare entry
-    always @(posedge clk) begin
+    wire spare_gated_clk;
+
+    pim_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (tx_beat_valid & tx_tready),
+        .test_enable (scan_en),
+        .gated_clk   (spare_gated_clk)
+    );
+
+    always @(posedge spare_gated_clk) begin
         if (spare_load) begin
             spare_data <= tx_tdata;
             spare_marker <= tx_tuser;
