@@ -220,3 +220,33 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ctrl_clip_hold_unread.patch"
 fails = "bench"
+
+# faults in the clock gates
+
+[[fault]]
+patch = "tests/faults/tx_spare_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_spare_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_fifo_word_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/coef_read_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/alignment_sram_gate_closed.patch"
+fails = "bench"
