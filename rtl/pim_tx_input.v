@@ -42,11 +42,21 @@ module pim_tx_input (
     end
 
     // head entry
-    always @(posedge clk) begin
+    wire head_gated_clk;
+
+    // the enable starts at the tx_tvalid port and has far less setup margin than the register-made ones
+    pim_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load_spare | head_load_port),
+        .test_enable (scan_en),
+        .gated_clk   (head_gated_clk)
+    );
+
+    always @(posedge head_gated_clk) begin
         if (head_load_spare) begin
             tx_beat_data <= spare_data;
             tx_beat_marker <= spare_marker;
-        end else if (head_load_port) begin
+        end else begin
             tx_beat_data <= tx_tdata;
             tx_beat_marker <= tx_tuser;
         end
