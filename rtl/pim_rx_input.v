@@ -47,13 +47,23 @@ module pim_rx_input (
     end
 
     // head entry
-    always @(posedge clk) begin
+    wire head_gated_clk;
+
+    // the enable starts at the rx_tvalid port and has far less setup margin than the register-made ones
+    pim_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load_spare | head_load_port),
+        .test_enable (scan_en),
+        .gated_clk   (head_gated_clk)
+    );
+
+    always @(posedge head_gated_clk) begin
         if (head_load_spare) begin
             rx_beat_data <= spare_data;
             rx_beat_cp <= spare_cp;
             rx_beat_dmrs <= spare_dmrs;
             rx_beat_last <= spare_last;
-        end else if (head_load_port) begin
+        end else begin
             rx_beat_data <= rx_tdata;
             rx_beat_cp <= rx_tuser[0];
             rx_beat_dmrs <= rx_tuser[1];
