@@ -231,7 +231,7 @@ fails = "bench"
 patch = "tests/faults/ctrl_clip_hold_unread.patch"
 fails = "bench"
 
-# datapath clock gates held off
+# clock gate enables held at 0
 
 [[fault]]
 patch = "tests/faults/basis_stage3_gate_stuck.patch"
@@ -247,4 +247,32 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/align_read_gate_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_spare_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_spare_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_fifo_word_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/coef_read_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/alignment_sram_gate_closed.patch"
 fails = "bench"
