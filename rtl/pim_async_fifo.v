@@ -80,10 +80,15 @@ module pim_async_fifo #(
     end
 
     // storage words
+    // Gated words are registers of their own, because an array written on two gated clocks is no
+    // longer a single-clock memory.
+    wire [WIDTH-1:0] word_data [0:(1 << ADDR_WIDTH)-1];
+
     generate
         if (GATED_STORAGE) begin : gated
             for (k = 0; k < (1 << ADDR_WIDTH); k = k + 1) begin : word
-                wire gated_clk;
+                wire            gated_clk;
+                reg [WIDTH-1:0] storage;
 
                 pim_clock_gate u_storage_gate (
                     .clk         (wr_clk),
@@ -93,14 +98,20 @@ module pim_async_fifo #(
                 );
 
                 always @(posedge gated_clk) begin
-                    storage[k] <= wr_data;
+                    storage <= wr_data;
                 end
+
+                assign word_data[k] = storage;
             end
         end else begin : plain
             always @(posedge wr_clk) begin
                 if (wr_accept) begin
                     storage[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
                 end
+            end
+
+            for (k = 0; k < (1 << ADDR_WIDTH); k = k + 1) begin : word
+                assign word_data[k] = storage[k];
             end
         end
     endgenerate
@@ -124,6 +135,6 @@ module pim_async_fifo #(
     end
 
     // an entry is read only after its pointer has crossed, so the word is stable
-    assign rd_data = storage[rd_bin[ADDR_WIDTH-1:0]];
+    assign rd_data = word_data[rd_bin[ADDR_WIDTH-1:0]];
 
 endmodule

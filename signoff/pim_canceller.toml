@@ -78,7 +78,7 @@ reason = "The FIFO pointers are Gray coded, so one bit changes for each push or 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_command_fifo.storage*", "u_response_fifo.storage*"]
+from = ["u_command_fifo.storage*", "u_response_fifo.gated.word*"]
 reason = "A FIFO word is read only once the synchronized write pointer shows it written, and is written again only once the synchronized read pointer shows it read."
 
 # interrupt
