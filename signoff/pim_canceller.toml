@@ -165,6 +165,13 @@ needs = ["$build/layout/final.v", "$build/layout/pim_canceller.spef",
          "$build/layout/pim_canceller_ss.lib", "$build/layout/pim_canceller_ff.lib",
          "$build/layout/pim_canceller_shift_ss.lib", "$build/layout/pim_canceller_shift_ff.lib"]
 
+# lock-step against release 1.1
+[[fault]]
+name = "narrow_reads_outside_valid"
+patch = "tests/faults/narrow_reads_outside_valid.patch"
+command = "make lockstep"
+says = "first fft_tdata differs"
+
 # faults in the receive clipping hold
 
 [[fault]]
