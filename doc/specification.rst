@@ -919,7 +919,8 @@ The tree reaches the gate inputs, and the inputs of the last buffer level on ung
 The gate, or that last buffer, adds about 60 ps, which gives 300 ps at each sink and leaves the 10 ps spread of the gate delays inside the skew aim.
 The clock gates are at least x4, and each gated net is given to the tree builder so that gated and ungated sinks are balanced together.
 The tree uses LVT buffers of sizes x12, x8 and x4, its wires are estimated on M5, and the tree builder is bounded to 55 ps of skew so that it does not spend skew on timing.
-The SRAM clock pins are left out while the tree is built and then join the nearest ungated register leaf net, so that the SRAMs are clocked with the flops and not ahead of them.
+Each SRAM is clocked through a clock gate of its own, whose clock pin is left out while the tree is built.
+Each of these gates then takes the place of the nearest leaf buffer that drives only ungated registers, on the net into that buffer, so that the SRAMs are clocked with the flops and not ahead of them.
 Flops and clock buffers use LVT.
 
 The tree of the signed-off layout (runs r17 and r19, which are the same layout) is described below.

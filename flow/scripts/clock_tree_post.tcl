@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 
-# SRAM clock pins onto the register tree
-# Each SRAM takes the leaf net nearest to its clock pin among those that drive only registers of
-# the same clock, not gated ones.
+# SRAM clock gates onto the register tree
+# Each gate takes the place of the leaf buffer nearest to it among those that drive only ungated
+# registers of the same clock. Its clock pin joins the net into that buffer, so that the gate adds
+# what the buffer adds and the SRAM is clocked with the registers.
 proc leaf_driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -23,10 +24,13 @@ proc clock_root_of {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-foreach entry $::sram_clock_pins {
-    lassign $entry name root
-    set pin [[$block findInst $name] findITerm clk]
+foreach entry $::sram_clock_gates {
+    lassign $entry name root sram
+    set pin [[$block findInst $name] findITerm CLK]
     lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "clock tree: the clock pin of $name has no location"
+    }
     set best ""
     set best_distance ""
     foreach net [$block getNets] {
@@ -48,16 +52,17 @@ foreach entry $::sram_clock_pins {
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "clock tree: no register leaf of $root for $name"
+        error "clock tree: no ungated leaf buffer of $root for $name"
     }
-    $pin connect $best
-    puts [format "clock tree: %s clock on %s, %.1f um from its driver" $name [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set input [[$best findITerm A] getNet]
+    $pin connect $input
+    puts [format "clock tree: %s clock gate on %s, the input of leaf buffer %s, %.1f um away" $sram \
+        [$input getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # constraints after the tree
