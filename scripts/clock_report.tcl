@@ -45,6 +45,59 @@ if {![llength $sinks]} {
     stop "clk reaches no register or SRAM clock pin"
 }
 
+# SRAM clock gates
+# Each SRAM clock pin must be driven by a clock gate that drives nothing else and whose own clock
+# comes from the ungated clk tree, through buffers and inverters alone.
+proc ungated_root {net} {
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set gate_lines {}
+set gate_faults {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set sram_pin "[string map {\\ {}} [$inst getName]]/clk"
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+        lappend gate_faults "$sram_pin has no driver"
+        continue
+    }
+    set gate [$driver getInst]
+    set gate_name [string map {\\ {}} [$gate getName]]
+    set master [[$gate getMaster] getName]
+    set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 2}]
+    if {![string match ICG* $master]} {
+        lappend gate_faults "$sram_pin is on [$net getName], driven by $master $gate_name and not by a clock gate"
+    } elseif {$others} {
+        lappend gate_faults "$sram_pin shares its clock gate $gate_name with $others other pins"
+    } elseif {[ungated_root [[$gate findITerm CLK] getNet]] ne "clk"} {
+        lappend gate_faults "$sram_pin is behind $gate_name, whose clock does not come from the ungated clk tree"
+    } else {
+        lappend gate_lines [format "  %-40s gate %s on %s" $sram_pin $gate_name [[[$gate findITerm CLK] getNet] getName]]
+    }
+}
+if {![llength $gate_lines] && ![llength $gate_faults]} {
+    stop "the layout holds no SRAM"
+}
+if {[llength $gate_faults]} {
+    foreach fault $gate_faults {
+        puts "FAIL  $fault"
+    }
+    exit 1
+}
+
 # parasitics
 set instances {}
 foreach inst [$block getInsts] {
@@ -128,6 +181,9 @@ puts [format "  earliest     %.1f ps at %s" $earliest $earliest_pin]
 puts [format "  skew         %.1f ps" $skew]
 foreach macro_pin [lsearch -all -inline -glob $sinks */clk] {
     puts [format "  %-40s %.1f ps" $macro_pin [get_property [get_pins $macro_pin] arrival_max_rise]]
+}
+foreach line $gate_lines {
+    puts $line
 }
 
 # verdict

@@ -127,6 +127,13 @@ says = "is over 80 ps"
 needs = ["$build/layout/final.def"]
 
 [[fault]]
+name = "sram_clock_ungated"
+build = "python3 tests/faults/sram_clock_ungated.py"
+command = "make clock-report"
+says = "and not by a clock gate"
+needs = ["$build/layout/final.def"]
+
+[[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/lvt_to_slvt.py"
 command = "make vt-share"
