@@ -684,6 +684,9 @@ Scan and clock gating
 All flops are scan flops, except those named below, in nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``.
 Each chain holds flops of one clock only, and no lockup latches are needed.
 The ``clk`` flops are shared out evenly over chains 0 to 7, which run in eight strips from west to east in the order of their ports, and each chain runs north and back south within its strip.
+Once the clock tree is built, the chains are stitched again by clock leaf net, with the same flops, ports and chain lengths.
+The flops of each leaf net then follow each other, and the leaf nets of a strip follow each other by location, north along its western half and back south along its eastern half, so that a hop joins two leaf nets only where a leaf net ends.
+The flow writes the chain list of this second stitch beside the layout.
 Each scan input and output has a buffer of its own.
 The first stages of the synchronizers and the four flops of the reset synchronizers, which reset asynchronously, stay plain flops and are in no chain.
 The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.

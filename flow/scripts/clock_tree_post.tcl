@@ -72,6 +72,9 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
+# scan chains by leaf net
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # scan enable tree
 source [file join [file dirname [info script]] scan_enable_repair.tcl]
 
