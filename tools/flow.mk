@@ -50,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
 	scripts/floorplan.tcl scripts/scan_swap.tcl scripts/macro_placement.tcl scripts/pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
-CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_enable_repair.tcl)
+CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_restitch.tcl scan_enable_repair.tcl)
 
 .PHONY: floorplan place cts image
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -71,8 +71,11 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	mkdir -p $(LAYOUT_DIR)
 	cp $(RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 
+# the tree stage stitches the chains again, so its chain list replaces that of placement
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS) do-cts
+	mkdir -p $(LAYOUT_DIR)
+	cp $(RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 
 # routing
 .PHONY: grt route
