@@ -96,6 +96,7 @@ handoff: final views
 	cp $(LAYOUT)/final.gds $(HANDOFF)/pim_canceller.gds
 	cp $(LAYOUT)/final.v $(HANDOFF)/pim_canceller.v
 	cp $(addprefix $(LAYOUT)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(HANDOFF)/
+	cp $(LAYOUT)/scan_chains.txt $(HANDOFF)/pim_canceller_scan_chains.txt
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_OUT)/pim_canceller/report.json --run '$(RUN)'
 
 # continuous integration

@@ -351,6 +351,9 @@ Hand-off views
    * - SDC, ``func`` and ``shift``
      - the constraints of each mode, written out from the final database with the reference pins resolved and without ``set_driving_cell``
      - Each budget names its reference register pin, so the files fit this layout only.
+   * - scan chain list
+     - the flow's chain list of the final layout
+     - Each chain is listed with its clock and length, then its flops from ``scan_in`` to ``scan_out`` by their names in the netlist. The order fits this layout only.
 
 Each corner's model is written in a session of its own, because with both corners loaded the fast model takes the slow clock-to-output.
 The driving cells are left out because the model would otherwise count the driver into every arc.

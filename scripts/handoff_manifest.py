@@ -18,6 +18,7 @@ VIEWS = {
     "pim_canceller_shift_ff.lib": "timing model, shift, FF",
     "pim_canceller.sdc": "constraints, func",
     "pim_canceller_shift.sdc": "constraints, shift",
+    "pim_canceller_scan_chains.txt": "scan chain list",
 }
 
 
@@ -82,11 +83,11 @@ def main():
         *signoff_lines(root, arguments.report),
         "written    " + utc(datetime.datetime.now().timestamp()),
         "",
-        "%-28s %-25s %11s  %s" % ("file", "view", "bytes", "sha256"),
+        "%-30s %-25s %11s  %s" % ("file", "view", "bytes", "sha256"),
     ]
     for name, view in VIEWS.items():
         path = os.path.join(arguments.folder, name)
-        lines.append("%-28s %-25s %11d  %s" % (name, view, os.path.getsize(path), sha256(path)))
+        lines.append("%-30s %-25s %11d  %s" % (name, view, os.path.getsize(path), sha256(path)))
 
     with open(os.path.join(arguments.folder, "manifest.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
