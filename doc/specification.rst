@@ -684,6 +684,9 @@ Scan and clock gating
 All flops are scan flops, except those named below, in nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``.
 Each chain holds flops of one clock only, and no lockup latches are needed.
 The ``clk`` flops are shared out evenly over chains 0 to 7, which run in eight strips from west to east in the order of their ports, and each chain runs north and back south within its strip.
+Once the clock tree is built, the chains are stitched again by clock leaf net, with the same flops, ports and chain lengths.
+The flops of each leaf net then follow each other, and the leaf nets of a strip follow each other by location, north along its western half and back south along its eastern half, so that a hop joins two leaf nets only where a leaf net ends.
+The flow writes the chain list of this second stitch beside the layout.
 Each scan input and output has a buffer of its own.
 The first stages of the synchronizers and the four flops of the reset synchronizers, which reset asynchronously, stay plain flops and are in no chain.
 The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
@@ -919,7 +922,8 @@ The tree reaches the gate inputs, and the inputs of the last buffer level on ung
 The gate, or that last buffer, adds about 60 ps, which gives 300 ps at each sink and leaves the 10 ps spread of the gate delays inside the skew aim.
 The clock gates are at least x4, and each gated net is given to the tree builder so that gated and ungated sinks are balanced together.
 The tree uses LVT buffers of sizes x12, x8 and x4, its wires are estimated on M5, and the tree builder is bounded to 55 ps of skew so that it does not spend skew on timing.
-The SRAM clock pins are left out while the tree is built and then join the nearest ungated register leaf net, so that the SRAMs are clocked with the flops and not ahead of them.
+Each SRAM is clocked through a clock gate of its own, whose clock pin is left out while the tree is built.
+Each of these gates then takes the place of the nearest leaf buffer that drives only ungated registers, on the net into that buffer, so that the SRAMs are clocked with the flops and not ahead of them.
 Flops and clock buffers use LVT.
 
 The tree of the signed-off layout (runs r17 and r19, which are the same layout) is described below.
