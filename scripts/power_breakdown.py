@@ -2,11 +2,11 @@
 import argparse
 import collections
 import csv
-import fnmatch
 import json
 import re
 import sys
 import tomllib
+import types
 
 MACRO_PREFIX = ("fakeram",)
 FILL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -158,19 +158,26 @@ def table(title, header, rows, widths):
 
 
 def read_counts(path):
-    rows = []
+    rows, gates = [], []
     with open(path) as handle:
         for line in handle:
-            if not line.startswith("LOADS\t"):
-                continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
+            try:
+                if fields[0] == "LOADS" and len(fields) == 7:
+                    rows.append({"clock": fields[1], "unit": fields[2], "registers": fields[3], "condition": fields[4],
+                                 "loads": int(fields[5]), "edges": int(fields[6])})
+                elif fields[0] == "GATE" and len(fields) == 8:
+                    gates.append({"clock": fields[1], "unit": fields[2], "gate": fields[3], "registers": fields[4],
+                                  "loads": int(fields[5]), "edges": int(fields[6]), "rate": float(fields[7])})
+                elif fields[0] in ("LOADS", "GATE"):
+                    raise ValueError
+            except ValueError:
                 fail(f"{path}: unparsed line {line.strip()}")
-            rows.append({"clock": fields[1], "unit": fields[2], "registers": fields[3], "condition": fields[4],
-                         "loads": int(fields[5]), "edges": int(fields[6])})
     if not rows:
         fail(f"{path} holds no LOADS lines")
-    return rows
+    if not gates:
+        fail(f"{path} holds no GATE lines")
+    return rows, gates
 
 
 def register_of(flop, unit):
@@ -184,32 +191,31 @@ def matches(register, bit, token):
     if range_match:
         high, low = int(range_match.group(2)), int(range_match.group(3))
         return register == range_match.group(1) and bit is not None and low <= bit <= high
-    return register == token or register.startswith(token + ".") or fnmatch.fnmatchcase(register, token)
+    pattern = re.escape(token).replace(r"\[\*\]", r"\[\d+\]").replace(r"\*", ".*")
+    return re.fullmatch(pattern + r"([.\[].*)?", register) is not None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("signoff", help="sign-off output folder with power/instances.tsv and report.json")
-    parser.add_argument("--netlist", required=True, help="final netlist that the sign-off read")
-    parser.add_argument("--chains", required=True, help="scan_chains.txt of the same layout")
-    parser.add_argument("--limits", default="signoff/pim_canceller.limits.toml", help="stated SRAM power, [power] macro_mw")
-    parser.add_argument("--counts", help="load counts of the workload run (make -f tools/power.mk power-counts)")
-    parser.add_argument("--hold-fast", help="hold cell table at FF by scripts/hold_buffers.tcl")
-    parser.add_argument("--hold-slow", help="hold cell table at SS by scripts/hold_buffers.tcl")
-    parser.add_argument("--worth-mw", type=float, default=0.01, help="least net saving for which a gate is proposed")
-    args = parser.parse_args()
+def group_flops(s, unit, registers):
+    tokens = registers.split()
+    return sorted(name for name in s.flops
+                  if name.startswith(unit + ".") and any(matches(*register_of(name, unit), token) for token in tokens))
 
-    report = json.load(open(f"{args.signoff}/report.json"))
+
+def gate_instance(gate):
+    return f"{gate['unit']}.{gate['gate']}.u_icg"
+
+
+def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
+    report = json.load(open(f"{folder}/report.json"))
     figures = report.get("figures", {})
     if "power_mw" not in figures:
-        fail("report.json has no power_mw")
-    stated_mw = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw", {})
-    rows = read_instances(f"{args.signoff}/power/instances.tsv")
+        fail(f"{folder}/report.json has no power_mw")
+    rows = read_instances(f"{folder}/power/instances.tsv")
 
-    netlist = read_netlist(args.netlist)
+    netlist = read_netlist(netlist_path)
     pins = {name: connections for name, (_, connections) in netlist.items()}
     drivers, loads = netlist_maps(netlist)
-    header = open(args.netlist).read(200000)
+    header = open(netlist_path).read(200000)
     port_nets = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+);", header, re.M))
 
     # kind and unit of every instance
@@ -220,6 +226,7 @@ def main():
     hold = collections.defaultdict(lambda: [0, 0.0])
     leaf = collections.defaultdict(lambda: [0.0, 0])
     gate_power = {}
+    gate_total = {}
     for name, cell, internal, switching, leakage, total in rows:
         unit = unit_of(name, cell)
         if unit is None:
@@ -233,16 +240,22 @@ def main():
 
         if cell.startswith(MACRO_PREFIX):
             kind = "SRAMs, Liberty view"
-            srams[name] = (cell, internal, total)
+            if name not in netlist:
+                fail(f"SRAM {name} is not in {netlist_path}")
+            clock_net = next((netlist[name][1][pin] for pin in CLOCK_PINS if pin in netlist[name][1]), None)
+            if clock_net is None:
+                fail(f"SRAM {name} has no clock pin")
+            srams[name] = (cell, internal, total, clock_source(clock_net, drivers, pins)[1])
         elif FILL_CELL.match(cell):
             kind = "fill and tap cells"
         elif cell.startswith("ICG"):
             kind = "clock gates"
             gate_power[name] = internal
+            gate_total[name] = total
         elif name.startswith("clkbuf_"):
             kind = "clock buffers"
             if name not in netlist:
-                fail(f"clock buffer {name} is not in {args.netlist}")
+                fail(f"clock buffer {name} is not in {netlist_path}")
             sinks = [load for load in loads.get(netlist[name][1]["Y"], [])
                      if load[2] in CLOCK_PINS and (FLOP_CELL.match(load[1]) or load[1].startswith(MACRO_PREFIX))]
             if sinks:
@@ -254,14 +267,14 @@ def main():
             if not BUFFER_CELL.match(cell):
                 fail(f"hold cell {name} is a {cell}, not a buffer")
             if name not in netlist:
-                fail(f"hold cell {name} is not in {args.netlist}")
+                fail(f"hold cell {name} is not in {netlist_path}")
             kind = "hold cells"
             cls = hold_class(name, loads, pins, port_nets)
             hold[cls][0] += 1
             hold[cls][1] += total
         elif FLOP_CELL.match(cell):
             if name not in netlist:
-                fail(f"flop {name} is not in {args.netlist}")
+                fail(f"flop {name} is not in {netlist_path}")
             clock_net = next((netlist[name][1][pin] for pin in CLOCK_PINS if pin in netlist[name][1]), None)
             if clock_net is None:
                 fail(f"flop {name} has no clock pin")
@@ -276,54 +289,19 @@ def main():
 
     # stated SRAM power for IR, on top of the Liberty figure
     stated = 0.0
-    for name, (cell, _, _) in srams.items():
+    for name, (cell, _, _, _) in srams.items():
         if cell not in stated_mw:
-            fail(f"{args.limits} states no power for {cell}")
+            fail(f"{limits_path} states no power for {cell}")
         stated += stated_mw[cell]
     total_mw = sum(entry[4] for entry in by_unit.values()) + stated
     if abs(total_mw - figures["power_mw"]) > 0.005:
-        fail(f"rows add up to {total_mw:.3f} mW, the report gives power_mw {figures['power_mw']:.3f} mW")
-
-    print(f"{report.get('name')}: power_mw {figures['power_mw']:.3f} mW at TT on the workload, "
-          f"{len(rows)} instances, {len(srams)} SRAMs")
-
-    unit_rows = sorted(by_unit.items(), key=lambda item: -item[1][4])
-    body = [(unit, count, internal, switching, leakage, total) for unit, (count, internal, switching, leakage, total) in unit_rows]
-    body.append((f"stated SRAM power ({', '.join(f'{cell} {mw:g} mW' for cell, mw in sorted(stated_mw.items()))})",
-                 "", 0.0, 0.0, 0.0, stated))
-    body.append(("total", len(rows), sum(row[2] for row in body), sum(row[3] for row in body),
-                 sum(row[4] for row in body), total_mw))
-    table("Power by unit (mW)", ["unit", "cells", "internal", "switching", "leakage", "total"], body, [44, 7, 9, 9, 9, 9])
-
-    kind_rows = [(kind, count, dynamic, leakage, dynamic + leakage) for kind, (count, dynamic, leakage) in
-                 sorted(by_kind.items(), key=lambda item: -(item[1][1] + item[1][2]))]
-    kind_rows.append(("SRAMs, stated power for IR", len(srams), stated, 0.0, stated))
-    kind_rows.append(("total", len(rows), sum(row[2] for row in kind_rows), sum(row[3] for row in kind_rows), total_mw))
-    table("Power by kind (mW)", ["kind", "cells", "dynamic", "leakage", "total"], kind_rows, [44, 7, 9, 9, 9])
-
-    sram_rows = [(name, cell, internal, total, stated_mw[cell]) for name, (cell, internal, total) in sorted(srams.items())]
-    sram_rows.append(("total", "", sum(row[2] for row in sram_rows), sum(row[3] for row in sram_rows), stated))
-    table("SRAMs (mW, estimates: the views are typical-only and abstract)",
-          ["instance", "cell", "internal", "Liberty", "stated"], sram_rows, [32, 18, 9, 9, 9])
-
-    hold_rows = [(cls, count, power) for cls, (count, power) in sorted(hold.items(), key=lambda item: -item[1][1])]
-    hold_rows.append(("total", sum(row[1] for row in hold_rows), sum(row[2] for row in hold_rows)))
-    table("Hold cells (named holdN by the repair) by the pins they protect (mW)", ["protects", "cells", "total"],
-          hold_rows, [24, 7, 9])
-
-    print("\nCross-checks against the report (not part of the totals)")
-    clock_mw = by_kind["clock buffers"][1] + by_kind["clock buffers"][2] + by_kind["clock gates"][1] + by_kind["clock gates"][2]
-    print(f"  clock buffers and gates {clock_mw:.3f} mW, report clock_power_mw {figures.get('clock_power_mw', float('nan')):.3f}")
-    flop_mw = sum(value[1] + value[2] for kind, value in by_kind.items() if kind.startswith("flops"))
-    print(f"  flops {flop_mw:.3f} mW, report sequential_power_mw {figures.get('sequential_power_mw', float('nan')):.3f}")
-    sram_mw = sum(total for _, _, total in srams.values()) + stated
-    print(f"  SRAMs with stated power {sram_mw:.3f} mW, report macro_power_mw {figures.get('macro_power_mw', float('nan')):.3f}")
+        fail(f"{folder}: rows add up to {total_mw:.3f} mW, the report gives power_mw {figures['power_mw']:.3f} mW")
 
     # scan hops within one leaf net and across two
     same = other = 0
     chain_leaves = []
     previous = None
-    for line in open(args.chains):
+    for line in open(chains_path):
         line = line.split("#")[0].strip()
         if not line:
             continue
@@ -333,7 +311,7 @@ def main():
             continue
         flop = line.split()[0].replace("\\", "")
         if flop not in flops:
-            fail(f"chain flop {flop} is not a flop of the power table")
+            fail(f"chain flop {flop} is not a flop of the power table of {folder}")
         net = flops[flop][5]
         chain_leaves[-1].add(net)
         if previous is not None:
@@ -343,39 +321,107 @@ def main():
                 other += 1
         previous = net
     if same + other == 0:
-        fail(f"{args.chains} lists no chain hops")
-    after = sum(len(leaves) - 1 for leaves in chain_leaves)
-    scan_cells, scan_mw = hold.get("scan-in pins", [0, 0.0])
-    per_hop = scan_cells / other if other else 0.0
+        fail(f"{chains_path} lists no chain hops")
+
+    return types.SimpleNamespace(name=report.get("name"), figures=figures, rows=rows, by_unit=by_unit, by_kind=by_kind,
+                                 flops=flops, srams=srams, hold=hold, leaf=leaf, gate_power=gate_power,
+                                 gate_total=gate_total, stated=stated, total_mw=total_mw, same=same, other=other,
+                                 chain_leaves=chain_leaves)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff", help="sign-off output folder with power/instances.tsv and report.json")
+    parser.add_argument("--netlist", required=True, help="final netlist that the sign-off read")
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of the same layout")
+    parser.add_argument("--limits", default="signoff/pim_canceller.limits.toml", help="stated SRAM power, [power] macro_mw")
+    parser.add_argument("--counts", help="load counts of the workload run (make -f tools/power.mk power-counts)")
+    parser.add_argument("--hold-fast", help="hold cell table at FF by scripts/hold_buffers.tcl")
+    parser.add_argument("--hold-slow", help="hold cell table at SS by scripts/hold_buffers.tcl")
+    parser.add_argument("--worth-mw", type=float, default=0.01, help="least net saving for which a gate is proposed")
+    args = parser.parse_args()
+
+    stated_mw = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw", {})
+    subject = read_signoff(args.signoff, args.netlist, args.chains, stated_mw, args.limits)
+    breakdown(subject, stated_mw)
+
+    if args.counts:
+        counts, gates = read_counts(args.counts)
+        gating(args, counts, gates, subject)
+    if args.hold_fast and args.hold_slow:
+        margins(args, subject.rows)
+
+
+def breakdown(s, stated_mw):
+    figures = s.figures
+    print(f"{s.name}: power_mw {figures['power_mw']:.3f} mW at TT on the workload, "
+          f"{len(s.rows)} instances, {len(s.srams)} SRAMs")
+
+    unit_rows = sorted(s.by_unit.items(), key=lambda item: -item[1][4])
+    body = [(unit, count, internal, switching, leakage, total) for unit, (count, internal, switching, leakage, total) in unit_rows]
+    body.append((f"stated SRAM power ({', '.join(f'{cell} {mw:g} mW' for cell, mw in sorted(stated_mw.items()))})",
+                 "", 0.0, 0.0, 0.0, s.stated))
+    body.append(("total", len(s.rows), sum(row[2] for row in body), sum(row[3] for row in body),
+                 sum(row[4] for row in body), s.total_mw))
+    table("Power by unit (mW)", ["unit", "cells", "internal", "switching", "leakage", "total"], body, [44, 7, 9, 9, 9, 9])
+
+    kind_rows = [(kind, count, dynamic, leakage, dynamic + leakage) for kind, (count, dynamic, leakage) in
+                 sorted(s.by_kind.items(), key=lambda item: -(item[1][1] + item[1][2]))]
+    kind_rows.append(("SRAMs, stated power for IR", len(s.srams), s.stated, 0.0, s.stated))
+    kind_rows.append(("total", len(s.rows), sum(row[2] for row in kind_rows), sum(row[3] for row in kind_rows), s.total_mw))
+    table("Power by kind (mW)", ["kind", "cells", "dynamic", "leakage", "total"], kind_rows, [44, 7, 9, 9, 9])
+
+    sram_rows = [(name, cell, internal, total, stated_mw[cell]) for name, (cell, internal, total, _) in sorted(s.srams.items())]
+    sram_rows.append(("total", "", sum(row[2] for row in sram_rows), sum(row[3] for row in sram_rows), s.stated))
+    table("SRAMs (mW, estimates: the views are typical-only and abstract)",
+          ["instance", "cell", "internal", "Liberty", "stated"], sram_rows, [32, 18, 9, 9, 9])
+
+    hold_rows = [(cls, count, power) for cls, (count, power) in sorted(s.hold.items(), key=lambda item: -item[1][1])]
+    hold_rows.append(("total", sum(row[1] for row in hold_rows), sum(row[2] for row in hold_rows)))
+    table("Hold cells (named holdN by the repair) by the pins they protect (mW)", ["protects", "cells", "total"],
+          hold_rows, [24, 7, 9])
+
+    by_kind = s.by_kind
+    print("\nCross-checks against the report (not part of the totals)")
+    clock_mw = by_kind["clock buffers"][1] + by_kind["clock buffers"][2] + by_kind["clock gates"][1] + by_kind["clock gates"][2]
+    print(f"  clock buffers and gates {clock_mw:.3f} mW, report clock_power_mw {figures.get('clock_power_mw', float('nan')):.3f}")
+    flop_mw = sum(value[1] + value[2] for kind, value in by_kind.items() if kind.startswith("flops"))
+    print(f"  flops {flop_mw:.3f} mW, report sequential_power_mw {figures.get('sequential_power_mw', float('nan')):.3f}")
+    sram_mw = sum(total for _, _, total, _ in s.srams.values()) + s.stated
+    print(f"  SRAMs with stated power {sram_mw:.3f} mW, report macro_power_mw {figures.get('macro_power_mw', float('nan')):.3f}")
+
+    after = sum(len(leaves) - 1 for leaves in s.chain_leaves)
+    scan_cells, scan_mw = s.hold.get("scan-in pins", [0, 0.0])
+    per_hop = scan_cells / s.other if s.other else 0.0
     kept = min(scan_cells, round(per_hop * after))
-    print(f"\nScan chains: {same + other} hops, {same} within one leaf net, {other} across two; "
-          f"{len(chain_leaves)} chains touch {sum(len(leaves) for leaves in chain_leaves)} leaf nets")
+    print(f"\nScan chains: {s.same + s.other} hops, {s.same} within one leaf net, {s.other} across two; "
+          f"{len(s.chain_leaves)} chains touch {sum(len(leaves) for leaves in s.chain_leaves)} leaf nets")
     print(f"  restitched by leaf net: at least {after} hops across leaf nets; at {per_hop:.2f} scan-in hold cells "
           f"per such hop, {kept} cells kept of {scan_cells}, saving {scan_mw * (1 - kept / scan_cells) if scan_cells else 0.0:.3f} mW")
 
-    if args.counts:
-        gating(args, read_counts(args.counts), flops, srams, leaf, gate_power)
-    if args.hold_fast and args.hold_slow:
-        margins(args, rows)
 
+def gating(args, counts, gates, s):
+    flops, srams, leaf, gate_power = s.flops, s.srams, s.leaf, s.gate_power
 
-def gating(args, counts, flops, srams, leaf, gate_power):
-    # gate power against its enable rate, fitted over the gates of the layout
+    # gate power against its enable rate, fitted over the register gates of the layout
     points = []
-    for row in counts:
-        if not row["registers"].endswith("clock_gate"):
-            continue
-        name = f"{row['unit']}.{row['registers']}.u_icg"
+    absent = []
+    for gate in gates:
+        name = gate_instance(gate)
         if name not in gate_power:
-            fail(f"clock gate {name} of the counts is not in the power table")
-        points.append((row["loads"] / row["edges"], gate_power[name]))
+            absent.append(name)
+        elif gate["registers"] != "u_macro":
+            points.append((gate["loads"] / gate["edges"], gate_power[name]))
     if len(points) < 2:
-        fail("the counts hold fewer than two clock gates to fit the gate power")
+        fail("the counts hold fewer than two clock gates of this layout to fit the gate power")
     mean_x = sum(x for x, _ in points) / len(points)
     mean_y = sum(y for _, y in points) / len(points)
     slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / sum((x - mean_x) ** 2 for x, _ in points)
     offset = mean_y - slope * mean_x
-    print(f"\nClock gate internal power over {len(points)} gates: {offset * 1e3:.2f} uW + {slope * 1e3:.2f} uW x enable rate")
+    print(f"\nClock gate internal power over {len(points)} register gates: {offset * 1e3:.2f} uW + {slope * 1e3:.2f} uW x enable rate")
+    if absent:
+        print(f"{len(absent)} of the {len(gates)} gates of the counts are not in this layout: "
+              + ", ".join(absent[:6]) + (" ..." if len(absent) > 6 else ""))
 
     # clock pin power of a flop at full rate, the least of its kind among ungated flops
     clock_part = {}
@@ -398,7 +444,7 @@ def gating(args, counts, flops, srams, leaf, gate_power):
     rows = []
     claimed = set()
     for row in counts:
-        if row["unit"] not in free or row["registers"].endswith("clock_gate"):
+        if row["unit"] not in free:
             continue
         tokens = row["registers"].split()
         members = [name for name in free[row["unit"]]
@@ -423,21 +469,24 @@ def gating(args, counts, flops, srams, leaf, gate_power):
     chosen = [row for row in rows if row[6] == "gate" and "*" not in row[1]]
     print(f"\nproposed: {len(chosen)} gates over {sum(row[2] for row in chosen)} flops, "
           f"saving {sum(row[5] for row in chosen):.3f} mW, of which {sum(row[5] for row in chosen if row[7] == 'hclk'):.3f} mW on hclk")
+    for gate in gates:
+        claimed.update(name for name in group_flops(s, gate["unit"], gate["registers"]) if flops[name][1] == "free")
     unclaimed = [name for names in free.values() for name in names if name not in claimed]
-    print(f"\n{len(claimed)} ungated flops in the groups above, {len(unclaimed)} outside them"
+    print(f"\n{len(claimed)} ungated flops in the groups above or in those of the gates, {len(unclaimed)} outside them"
           + (": " + ", ".join(sorted(unclaimed)[:12]) + (" ..." if len(unclaimed) > 12 else "") if unclaimed else ""))
 
     sram_rows = []
-    for name, (cell, internal, total) in sorted(srams.items()):
+    for name, (cell, internal, total, source) in sorted(srams.items()):
         unit = re.sub(r"\.u_macro$", "", name)
         enabled = next((row for row in counts if row["unit"] == unit and row["registers"] == "port enabled"), None)
         used = next((row for row in counts if row["unit"] == unit and row["registers"] == "read data used"), None)
         if enabled is None or used is None:
             fail(f"the counts hold no port rates of {unit}")
         rate = enabled["loads"] / enabled["edges"]
-        saving = (1.0 - rate) * internal - (offset + slope * rate)
+        saving = "gated" if source in gate_power else (1.0 - rate) * internal - (offset + slope * rate)
         sram_rows.append((name, rate, used["loads"] / used["edges"], internal, saving))
-    sram_rows.append(("total", "", "", sum(row[3] for row in sram_rows), sum(row[4] for row in sram_rows)))
+    sram_rows.append(("total", "", "", sum(row[3] for row in sram_rows),
+                      sum(row[4] for row in sram_rows if isinstance(row[4], float))))
     table("SRAM clock gate while the port is idle (mW, estimates on the abstract views)",
           ["instance", "enabled", "data used", "internal", "saving"], sram_rows, [32, 8, 9, 9, 8])
 

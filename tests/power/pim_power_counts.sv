@@ -1,11 +1,12 @@
 `timescale 1ns/1ps
 
-// The condition is read with $sampled, so each edge counts the value that the flops see at that edge.
+// The condition or gate enable is read with $sampled, so each edge counts the value that the flops see at that edge.
 module pim_load_count #(
     parameter string CLOCK = "clk",
     parameter string UNIT = "",
     parameter string REGISTERS = "",
-    parameter string CONDITION = ""
+    parameter string CONDITION = "",
+    parameter string GATE = ""
 ) (
     input logic clk,
     input logic load
@@ -20,7 +21,12 @@ module pim_load_count #(
             loads++;
     end
 
-    final $display("LOADS\t%s\t%s\t%s\t%s\t%0d\t%0d", CLOCK, UNIT, REGISTERS, CONDITION, loads, edges);
+    final begin
+        if (GATE == "")
+            $display("LOADS\t%s\t%s\t%s\t%s\t%0d\t%0d", CLOCK, UNIT, REGISTERS, CONDITION, loads, edges);
+        else
+            $display("GATE\t%s\t%s\t%s\t%s\t%0d\t%0d\t%.4f", CLOCK, UNIT, GATE, REGISTERS, loads, edges, real'(loads) / edges);
+    end
 
 endmodule
 
@@ -29,6 +35,8 @@ endmodule
 `define HCLK bench.dut.hclk
 `define LOADS(name, unit, registers, condition, expression) \
     pim_load_count #(.UNIT(unit), .REGISTERS(registers), .CONDITION(condition)) name (.clk(`CLK), .load(expression));
+`define GATE(name, unit, gate, registers) \
+    pim_load_count #(.UNIT(`"unit`"), .GATE(`"gate`"), .REGISTERS(registers)) name (.clk(`CLK), .load(`DUT.unit.gate.enable));
 `define HLOADS(name, unit, registers, condition, expression) \
     pim_load_count #(.CLOCK("hclk"), .UNIT(unit), .REGISTERS(registers), .CONDITION(condition)) name (.clk(`HCLK), .load(expression));
 
@@ -52,31 +60,23 @@ module pim_power_counts;
     `MAC(2, "column[2].u_mac_column")
 
     // basis generator
-    `LOADS(basis_hold, "u_basis", "tx_hold hold_gain3 hold_gain5", "start", `DUT.u_basis.start)
+    `GATE(basis_hold_gate, u_basis, u_tx_hold_gate, "tx_hold hold_gain3 hold_gain5")
+    `GATE(basis_s0_gate, u_basis, u_s0_gate, "s0_branch s0_gain3 s0_gain5 s0_xi s0_xq")
+    `GATE(basis_s1_gate, u_basis, u_s1_gate, "s1_branch s1_xi s1_xq s1_gain3 s1_gain5 s1_ii_high s1_ii_low s1_qq_high s1_qq_low")
+    `GATE(basis_s2_gate, u_basis, u_s2_gate, "s2_branch s2_xi s2_xq s2_gain3 s2_gain5 s2_p2")
+    `GATE(basis_s3_gate, u_basis, u_s3_gate, "s3_branch s3_xi s3_xq s3_gain3 s3_gain5 s3_m4_high s3_m4_low s3_p3i_high s3_p3i_low s3_p3q_high s3_p3q_low")
+    `GATE(basis_s4_gate, u_basis, u_s4_gate, "s4_branch s4_xi s4_xq s4_gain3 s4_gain5 s4_p4 s4_p3i s4_p3q")
+    `GATE(basis_s5_gate, u_basis, u_s5_gate, "s5_branch s5_gain5 s5_b3_i s5_b3_q s5_p5i_high s5_p5i_low s5_p5q_high s5_p5q_low")
+    `GATE(basis_s6_gate, u_basis, u_s6_gate, "s6_branch s6_gain5 s6_b3_i s6_b3_q s6_p5i s6_p5q")
     `LOADS(basis_count, "u_basis", "run count", "rst | start | run", `DUT.u_basis.rst | `DUT.u_basis.start | `DUT.u_basis.run)
-    `LOADS(basis_s0, "u_basis", "s0_branch s0_gain3 s0_gain5 s0_xi s0_xq", "load", `DUT.u_basis.load)
-    `LOADS(basis_s1, "u_basis", "s1_branch s1_xi s1_xq s1_gain3 s1_gain5 s1_ii_high s1_ii_low s1_qq_high s1_qq_low", "every cycle", 1'b1)
-    `LOADS(basis_s1_valid, "u_basis", "s1_branch s1_xi s1_xq s1_gain3 s1_gain5 s1_ii_high s1_ii_low s1_qq_high s1_qq_low", "valid: s0_valid", `DUT.u_basis.s0_valid)
-    `LOADS(basis_s2, "u_basis", "s2_branch s2_xi s2_xq s2_gain3 s2_gain5 s2_p2", "every cycle", 1'b1)
-    `LOADS(basis_s2_valid, "u_basis", "s2_branch s2_xi s2_xq s2_gain3 s2_gain5 s2_p2", "valid: s1_valid", `DUT.u_basis.s1_valid)
-    `LOADS(basis_s3, "u_basis", "s3_branch s3_xi s3_xq s3_gain3 s3_gain5 s3_m4_high s3_m4_low s3_p3i_high s3_p3i_low s3_p3q_high s3_p3q_low", "every cycle", 1'b1)
-    `LOADS(basis_s3_valid, "u_basis", "s3_branch s3_xi s3_xq s3_gain3 s3_gain5 s3_m4_high s3_m4_low s3_p3i_high s3_p3i_low s3_p3q_high s3_p3q_low", "valid: s2_valid", `DUT.u_basis.s2_valid)
-    `LOADS(basis_s4, "u_basis", "s4_branch s4_xi s4_xq s4_gain3 s4_gain5 s4_p4 s4_p3i s4_p3q", "every cycle", 1'b1)
-    `LOADS(basis_s4_valid, "u_basis", "s4_branch s4_xi s4_xq s4_gain3 s4_gain5 s4_p4 s4_p3i s4_p3q", "valid: s3_valid", `DUT.u_basis.s3_valid)
-    `LOADS(basis_s5, "u_basis", "s5_branch s5_gain5 s5_b3_i s5_b3_q s5_p5i_high s5_p5i_low s5_p5q_high s5_p5q_low", "every cycle", 1'b1)
-    `LOADS(basis_s5_valid, "u_basis", "s5_branch s5_gain5 s5_b3_i s5_b3_q s5_p5i_high s5_p5i_low s5_p5q_high s5_p5q_low", "valid: s4_valid", `DUT.u_basis.s4_valid)
-    `LOADS(basis_s6, "u_basis", "s6_branch s6_gain5 s6_b3_i s6_b3_q s6_p5i s6_p5q", "every cycle", 1'b1)
-    `LOADS(basis_s6_valid, "u_basis", "s6_branch s6_gain5 s6_b3_i s6_b3_q s6_p5i s6_p5q", "valid: s5_valid", `DUT.u_basis.s5_valid)
     `LOADS(basis_valids, "u_basis", "s0_valid s1_valid s2_valid s3_valid s4_valid s5_valid s6_valid", "every cycle", 1'b1)
-    `LOADS(basis_pipeline, "u_basis", "s1_* s2_* s3_* s4_* s5_* s6_*", "valid: s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid",
-           `DUT.u_basis.s0_valid | `DUT.u_basis.s1_valid | `DUT.u_basis.s2_valid | `DUT.u_basis.s3_valid | `DUT.u_basis.s4_valid | `DUT.u_basis.s5_valid)
 
     // transmit and receive inputs
-    `LOADS(tx_head, "u_tx_input", "tx_beat_data tx_beat_marker", "head_load_spare | head_load_port", `DUT.u_tx_input.head_load_spare | `DUT.u_tx_input.head_load_port)
-    `LOADS(tx_spare, "u_tx_input", "spare_data spare_marker", "spare_load", `DUT.u_tx_input.spare_load)
+    `GATE(tx_head_gate, u_tx_input, u_head_gate, "tx_beat_data tx_beat_marker")
+    `GATE(tx_spare_gate, u_tx_input, u_spare_gate, "spare_data spare_marker")
     `LOADS(tx_valids, "u_tx_input", "tx_beat_valid spare_valid tx_tready", "every cycle", 1'b1)
-    `LOADS(rx_head, "u_rx_input", "rx_beat_data rx_beat_cp rx_beat_dmrs rx_beat_last", "head_load_spare | head_load_port", `DUT.u_rx_input.head_load_spare | `DUT.u_rx_input.head_load_port)
-    `LOADS(rx_spare, "u_rx_input", "spare_data spare_cp spare_dmrs spare_last", "spare_load", `DUT.u_rx_input.spare_load)
+    `GATE(rx_head_gate, u_rx_input, u_head_gate, "rx_beat_data rx_beat_cp rx_beat_dmrs rx_beat_last")
+    `GATE(rx_spare_gate, u_rx_input, u_spare_gate, "spare_data spare_cp spare_dmrs spare_last")
     `LOADS(rx_valids, "u_rx_input", "rx_beat_valid spare_valid rx_tready", "every cycle", 1'b1)
 
     // alignment buffer
@@ -92,7 +92,7 @@ module pim_power_counts;
            | (`DUT.u_align_buffer.read_advance & ~`DUT.u_align_buffer.write_go & (`DUT.u_align_buffer.lead != 16'h8000)))
     `LOADS(align_delay, "u_align_buffer", "delay_held", "rst | rd_req", `DUT.u_align_buffer.rst | `DUT.u_align_buffer.rd_req)
     `LOADS(align_request, "u_align_buffer", "read_bank read_available read_aligned", "rd_req", `DUT.u_align_buffer.rd_req)
-    `LOADS(align_read_data, "u_align_buffer", "rd_data rd_aligned", "read_stage[0]", `DUT.u_align_buffer.read_stage[0])
+    `GATE(align_read_data_gate, u_align_buffer, u_rd_data_gate, "rd_data rd_aligned")
     `LOADS(align_control, "u_align_buffer", "ev_align_lost write_room ev_tx_overrun ev_tx_underrun read_stage", "every cycle", 1'b1)
 
     // pilot buffer
@@ -102,23 +102,23 @@ module pim_power_counts;
     `LOADS(pilot_number1, "u_pilot_buffer", "ref_number1", "rst | ref_apply & ref_wr_ready & ref_wr_buf",
            `DUT.u_pilot_buffer.rst | (`DUT.u_pilot_buffer.ref_apply & `DUT.u_pilot_buffer.ref_wr_ready & `DUT.u_pilot_buffer.ref_wr_buf))
     `LOADS(pilot_bank, "u_pilot_buffer", "read_bank", "ref_rd_req", `DUT.u_pilot_buffer.ref_rd_req)
-    `LOADS(pilot_control, "u_pilot_buffer", "read_pending ref_active ref_ready ev_ref_missing ev_ref_stale ev_active_write ev_ecc_corrected ev_ecc_uncorrectable", "every cycle", 1'b1)
+    `LOADS(pilot_ready, "u_pilot_buffer", "ref_ready", "rst | ref_apply | swap | expire",
+           `DUT.u_pilot_buffer.rst | `DUT.u_pilot_buffer.ref_apply | `DUT.u_pilot_buffer.swap | `DUT.u_pilot_buffer.expire)
+    `LOADS(pilot_control, "u_pilot_buffer", "read_pending ref_active ev_ref_missing ev_ref_stale ev_active_write ev_ecc_corrected ev_ecc_uncorrectable", "every cycle", 1'b1)
 
     // sequencer
     `LOADS(seq_spacing, "u_sequencer", "spacing", "rst | start | spacing != 0",
            `DUT.u_sequencer.rst | `DUT.u_sequencer.start | (`DUT.u_sequencer.spacing != 4'd0))
     `LOADS(seq_reserved, "u_sequencer", "reserved", "rst | start & ~beat_done | ~start & beat_done",
            `DUT.u_sequencer.rst | (`DUT.u_sequencer.start ^ `DUT.u_sequencer.beat_done))
-    `LOADS(seq_shadow, "u_sequencer", "shadow_cancel_en shadow_clip_hold shadow_adapt_dmrs_en shadow_adapt_empty_en shadow_step3 shadow_step5 shadow_step_ch shadow_gain3 shadow_gain5 shadow_delay",
-           "rst | start & symbol_start", `DUT.u_sequencer.rst | (`DUT.u_sequencer.start & `DUT.u_sequencer.symbol_start))
+    `GATE(seq_shadow_gate, u_sequencer, u_shadow_gate, "shadow_cancel_en shadow_clip_hold shadow_adapt_dmrs_en shadow_adapt_empty_en shadow_step3 shadow_step5 shadow_step_ch shadow_gain3 shadow_gain5 shadow_delay")
     `LOADS(seq_symbol, "u_sequencer", "prev_cp prev_last symbol_dmrs cp_count short_cp", "rst | start", `DUT.u_sequencer.rst | `DUT.u_sequencer.start)
     `LOADS(seq_body, "u_sequencer", "body_count", "rst | start & (symbol_start | ~rx_beat_cp)",
            `DUT.u_sequencer.rst | (`DUT.u_sequencer.start & (`DUT.u_sequencer.symbol_start | ~`DUT.u_sequencer.rx_beat_cp)))
     `LOADS(seq_first, "u_sequencer", "first_symbol", "rst | resync_req | start & symbol_start",
            `DUT.u_sequencer.rst | `DUT.u_sequencer.resync_req | (`DUT.u_sequencer.start & `DUT.u_sequencer.symbol_start))
     `LOADS(seq_pending, "u_sequencer", "pend_cp pend_dmrs pend_short pend_clear pend_ref_use pend_ref_index", "start", `DUT.u_sequencer.start)
-    `LOADS(seq_descriptor, "u_sequencer", "beat_cancel beat_clip_hold beat_pilot beat_upd_pim beat_upd_ch beat_clear beat_ref_read beat_ref_addr beat_data beat_tuser beat_tlast beat_step3 beat_step5 beat_step_ch",
-           "rd_valid", `DUT.u_sequencer.rd_valid)
+    `GATE(seq_descriptor_gate, u_sequencer, u_beat_gate, "beat_cancel beat_clip_hold beat_pilot beat_upd_pim beat_upd_ch beat_clear beat_ref_read beat_ref_addr beat_data beat_tuser beat_tlast beat_step3 beat_step5 beat_step_ch")
     `LOADS(seq_ref_addr, "u_sequencer", "ref_rd_addr", "start_line[REF_READ_DELAY-1]", `DUT.u_sequencer.start_line[6])
     `LOADS(seq_clear_run, "u_sequencer", "clear_run clear_count", "rst | start_line[CLEAR_DELAY-1] | clear_run",
            `DUT.u_sequencer.rst | `DUT.u_sequencer.start_line[7] | `DUT.u_sequencer.clear_run)
@@ -133,29 +133,37 @@ module pim_power_counts;
            "every cycle", 1'b1)
 
     // canceller output
-    `LOADS(out_sum, "u_output", "sum_stage_branch sum_estimate_i sum_estimate_q sum_pilot_i sum_pilot_q", "every cycle", 1'b1)
-    `LOADS(out_sum_valid, "u_output", "sum_stage_branch sum_estimate_i sum_estimate_q sum_pilot_i sum_pilot_q", "valid: sum_valid", `DUT.u_output.sum_valid)
-    `LOADS(out_narrow, "u_output", "narrow_cancelled_i narrow_cancelled_q narrow_pilot_i narrow_pilot_q", "every cycle", 1'b1)
-    `LOADS(out_narrow_valid, "u_output", "narrow_cancelled_i narrow_cancelled_q narrow_pilot_i narrow_pilot_q", "valid: sum_stage_valid", `DUT.u_output.sum_stage_valid)
+    `GATE(out_sum_gate, u_output, u_sum_gate, "sum_stage_branch sum_estimate_i sum_estimate_q sum_pilot_i sum_pilot_q")
+    `GATE(out_narrow_gate, u_output, u_narrow_gate, "narrow_cancelled_i narrow_cancelled_q narrow_pilot_i narrow_pilot_q")
     `LOADS(out_error, "u_output", "err_i err_q", "rst | error_hold | narrow_valid",
            `DUT.u_output.rst | `DUT.u_output.error_hold | `DUT.u_output.narrow_valid)
     `LOADS(out_flags, "u_output", "beat_tuser beat_tlast beat_cancel beat_clip_hold beat_pilot", "out_load", `DUT.u_output.out_load)
-    `LOADS(out_beat0, "u_output", "beat_data[31:0]", "out_load | sum_stage_valid & sum_stage_branch == 0",
-           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd0)))
-    `LOADS(out_beat1, "u_output", "beat_data[63:32]", "out_load | sum_stage_valid & sum_stage_branch == 1",
-           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd1)))
-    `LOADS(out_beat2, "u_output", "beat_data[95:64]", "out_load | sum_stage_valid & sum_stage_branch == 2",
-           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd2)))
-    `LOADS(out_beat3, "u_output", "beat_data[127:96]", "out_load | sum_stage_valid & sum_stage_branch == 3",
-           `DUT.u_output.out_load | (`DUT.u_output.sum_stage_valid & (`DUT.u_output.sum_stage_branch == 2'd3)))
-    `LOADS(out_head, "u_output", "fft_tdata fft_tuser fft_tlast", "rst | head_free & (spare_valid | push)",
-           `DUT.u_output.rst | (`DUT.u_output.head_free & (`DUT.u_output.spare_valid | `DUT.u_output.push)))
-    `LOADS(out_spare, "u_output", "spare_tdata spare_tuser spare_tlast", "~head_free & push", ~`DUT.u_output.head_free & `DUT.u_output.push)
+    `GATE(out_beat0_gate, u_output, u_beat_data0_gate, "beat_data[31:0]")
+    `GATE(out_beat1_gate, u_output, u_beat_data1_gate, "beat_data[63:32]")
+    `GATE(out_beat2_gate, u_output, u_beat_data2_gate, "beat_data[95:64]")
+    `GATE(out_beat3_gate, u_output, u_beat_data3_gate, "beat_data[127:96]")
+    `GATE(out_head_gate, u_output, u_head_gate, "fft_tdata fft_tuser fft_tlast")
+    `GATE(out_spare_gate, u_output, u_spare_gate, "spare_tdata spare_tuser spare_tlast")
     `LOADS(out_control, "u_output", "beat_full fft_tvalid spare_valid beat_done sum_stage_valid narrow_valid narrow_clipped", "every cycle", 1'b1)
 
-    // coefficient read-back and history age counters
-    `LOADS(bank_read, "u_coefficient_bank", "coef_rd_i coef_rd_q", "coef_rd_req", `DUT.u_coefficient_bank.coef_rd_req)
+    // coefficient bank
+    for (genvar branch = 0; branch < 4; branch++) begin : bank_gate
+        for (genvar column = 0; column < 3; column++) begin : column_gate
+            pim_load_count #(.UNIT("u_coefficient_bank"), .GATE($sformatf("branch[%0d].column[%0d].u_clock_gate", branch, column)),
+                             .REGISTERS($sformatf("branch[%0d].column[%0d].slot[*].word", branch, column)))
+                count (.clk(`CLK), .load(`DUT.u_coefficient_bank.branch[branch].column[column].u_clock_gate.enable));
+        end
+    end
+    `GATE(bank_read_gate, u_coefficient_bank, u_coef_rd_gate, "coef_rd_i coef_rd_q")
     `LOADS(bank_read_valid, "u_coefficient_bank", "coef_rd_valid", "every cycle", 1'b1)
+
+    // tap and reference histories
+    for (genvar branch = 0; branch < 4; branch++) begin : history_gate
+        pim_load_count #(.UNIT("u_tap_history"), .GATE($sformatf("branch[%0d].u_clock_gate", branch)),
+                         .REGISTERS($sformatf("branch[%0d].age[*]", branch)))
+            count (.clk(`CLK), .load(`DUT.u_tap_history.branch[branch].u_clock_gate.enable));
+    end
+    `GATE(reference_gate, u_tap_history, u_ref_clock_gate, "ref_age[*]")
     `LOADS(history_window0, "u_tap_history", "window[0].since_shift", "rst | shift_now[0] | since_shift != 15",
            `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[0] | (`DUT.u_tap_history.window[0].since_shift != 4'd15))
     `LOADS(history_window1, "u_tap_history", "window[1].since_shift", "rst | shift_now[1] | since_shift != 15",
@@ -167,6 +175,12 @@ module pim_power_counts;
     `LOADS(history_window4, "u_tap_history", "window[4].since_shift", "rst | shift_now[4] | since_shift != 15",
            `DUT.u_tap_history.rst | `DUT.u_tap_history.shift_now[4] | (`DUT.u_tap_history.window[4].since_shift != 4'd15))
 
+    // update columns
+    for (genvar column = 0; column < 3; column++) begin : update_gate
+        pim_load_count #(.UNIT($sformatf("column[%0d].u_update_column", column)), .GATE("u_clock_gate"), .REGISTERS("sel_* mul_* shift_*"))
+            count (.clk(`CLK), .load(`DUT.column[column].u_update_column.u_clock_gate.enable));
+    end
+
     // register file
     `LOADS(reg_busy, "u_registers", "busy", "rst | cmd_pop | command_done",
            `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.command_done)
@@ -174,7 +188,7 @@ module pim_power_counts;
            `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.coef_rd_valid)
     `LOADS(reg_pb_wr_req, "u_registers", "pb_wr_req", "rst | cmd_pop | pb_wr_ack",
            `DUT.u_registers.rst | `DUT.u_registers.cmd_pop | `DUT.u_registers.pb_wr_ack)
-    `LOADS(reg_command, "u_registers", "command_addr command_data", "rst | cmd_pop", `DUT.u_registers.rst | `DUT.u_registers.cmd_pop)
+    `GATE(reg_command_gate, u_registers, u_command_gate, "command_addr command_data")
     `LOADS(reg_ctrl, "u_registers", "cfg_cancel_en cfg_adapt_dmrs_en cfg_adapt_empty_en cfg_clip_hold", "rst | write_ctrl",
            `DUT.u_registers.rst | `DUT.u_registers.write_ctrl)
     `LOADS(reg_delay, "u_registers", "cfg_delay", "rst | write_delay", `DUT.u_registers.rst | `DUT.u_registers.write_delay)
@@ -184,8 +198,7 @@ module pim_power_counts;
     `LOADS(reg_ecc_mask, "u_registers", "ecc_mask", "rst | write_ecc_mask", `DUT.u_registers.rst | `DUT.u_registers.write_ecc_mask)
     `LOADS(reg_clear_pending, "u_registers", "coef_clear_pending", "rst | write_ctrl & command_data[3] | coef_clear_done",
            `DUT.u_registers.rst | (`DUT.u_registers.write_ctrl & `DUT.u_registers.command_data[3]) | `DUT.u_registers.coef_clear_done)
-    `LOADS(reg_response, "u_registers", "response_value", "rst | register_read | coef_wait & coef_rd_valid",
-           `DUT.u_registers.rst | `DUT.u_registers.register_read | (`DUT.u_registers.coef_wait & `DUT.u_registers.coef_rd_valid))
+    `GATE(reg_response_gate, u_registers, u_response_gate, "response_value")
     `LOADS(reg_coef_q, "u_registers", "coef_q", "rst | ~register_read & coef_wait & coef_rd_valid",
            `DUT.u_registers.rst | (~`DUT.u_registers.register_read & `DUT.u_registers.coef_wait & `DUT.u_registers.coef_rd_valid))
     `LOADS(reg_response_valid, "u_registers", "response_valid", "rst | register_read | coef_wait & coef_rd_valid | ~resp_full",
@@ -195,10 +208,8 @@ module pim_power_counts;
     // command and response fifos, clk side
     `LOADS(command_read, "u_command_fifo", "rd_bin rd_gray rd_empty u_wr_pointer_sync", "every cycle", 1'b1)
     `LOADS(response_write, "u_response_fifo", "wr_bin wr_gray wr_full u_rd_pointer_sync", "every cycle", 1'b1)
-    `LOADS(response_entry0, "u_response_fifo", "storage[0]", "wr_accept & wr_bin[0] == 0",
-           `DUT.u_response_fifo.wr_accept & ~`DUT.u_response_fifo.wr_bin[0])
-    `LOADS(response_entry1, "u_response_fifo", "storage[1]", "wr_accept & wr_bin[0] == 1",
-           `DUT.u_response_fifo.wr_accept & `DUT.u_response_fifo.wr_bin[0])
+    `GATE(response_word0_gate, u_response_fifo, gated.word[0].u_storage_gate, "storage[0]")
+    `GATE(response_word1_gate, u_response_fifo, gated.word[1].u_storage_gate, "storage[1]")
 
     // hclk side
     for (genvar entry = 0; entry < 8; entry++) begin : command_entry
@@ -212,40 +223,26 @@ module pim_power_counts;
     `HLOADS(ahb_control, "u_ahb_slave", "state hreadyout hresp word_addr irq u_irq_sync", "every cycle or on transfers", 1'b1)
 
     // sram ports
+    `GATE(sram_align0_gate, u_align_buffer.u_ram0, u_clock_gate, "u_macro")
     `LOADS(sram_align0_enable, "u_align_buffer.u_ram0", "port enabled", "ram0_read | ram0_write", `DUT.u_align_buffer.ram0_read | `DUT.u_align_buffer.ram0_write)
     `LOADS(sram_align0_write, "u_align_buffer.u_ram0", "port writes", "ram0_write", `DUT.u_align_buffer.ram0_write)
     `LOADS(sram_align0_used, "u_align_buffer.u_ram0", "read data used", "read_stage[0] & read_available & ~read_bank",
            `DUT.u_align_buffer.read_stage[0] & `DUT.u_align_buffer.read_available & ~`DUT.u_align_buffer.read_bank)
+    `GATE(sram_align1_gate, u_align_buffer.u_ram1, u_clock_gate, "u_macro")
     `LOADS(sram_align1_enable, "u_align_buffer.u_ram1", "port enabled", "ram1_read | ram1_write", `DUT.u_align_buffer.ram1_read | `DUT.u_align_buffer.ram1_write)
     `LOADS(sram_align1_write, "u_align_buffer.u_ram1", "port writes", "ram1_write", `DUT.u_align_buffer.ram1_write)
     `LOADS(sram_align1_used, "u_align_buffer.u_ram1", "read data used", "read_stage[0] & read_available & read_bank",
            `DUT.u_align_buffer.read_stage[0] & `DUT.u_align_buffer.read_available & `DUT.u_align_buffer.read_bank)
+    `GATE(sram_pilot0_gate, u_pilot_buffer.u_ram0, u_clock_gate, "u_macro")
     `LOADS(sram_pilot0_enable, "u_pilot_buffer.u_ram0", "port enabled", "ram0_read | ram0_write", `DUT.u_pilot_buffer.ram0_read | `DUT.u_pilot_buffer.ram0_write)
     `LOADS(sram_pilot0_write, "u_pilot_buffer.u_ram0", "port writes", "ram0_write", `DUT.u_pilot_buffer.ram0_write)
     `LOADS(sram_pilot0_used, "u_pilot_buffer.u_ram0", "read data used", "read_pending & ~read_bank",
            `DUT.u_pilot_buffer.read_pending & ~`DUT.u_pilot_buffer.read_bank)
+    `GATE(sram_pilot1_gate, u_pilot_buffer.u_ram1, u_clock_gate, "u_macro")
     `LOADS(sram_pilot1_enable, "u_pilot_buffer.u_ram1", "port enabled", "ram1_read | ram1_write", `DUT.u_pilot_buffer.ram1_read | `DUT.u_pilot_buffer.ram1_write)
     `LOADS(sram_pilot1_write, "u_pilot_buffer.u_ram1", "port writes", "ram1_write", `DUT.u_pilot_buffer.ram1_write)
     `LOADS(sram_pilot1_used, "u_pilot_buffer.u_ram1", "read data used", "read_pending & read_bank",
            `DUT.u_pilot_buffer.read_pending & `DUT.u_pilot_buffer.read_bank)
-    // existing clock gates
-    for (genvar column = 0; column < 3; column++) begin : update_gate
-        pim_load_count #(.UNIT($sformatf("column[%0d].u_update_column", column)), .REGISTERS("u_clock_gate"),
-                         .CONDITION("start | sel_valid | mul_valid | shift_valid | rst"))
-            count (.clk(`CLK), .load(`DUT.column[column].u_update_column.u_clock_gate.enable));
-    end
-    for (genvar branch = 0; branch < 4; branch++) begin : history_gate
-        pim_load_count #(.UNIT("u_tap_history"), .REGISTERS($sformatf("branch[%0d].u_clock_gate", branch)), .CONDITION("shift | rst"))
-            count (.clk(`CLK), .load(`DUT.u_tap_history.branch[branch].u_clock_gate.enable));
-    end
-    `LOADS(reference_gate, "u_tap_history", "u_ref_clock_gate", "ref_shift | rst", `DUT.u_tap_history.u_ref_clock_gate.enable)
-    for (genvar branch = 0; branch < 4; branch++) begin : bank_gate
-        for (genvar column = 0; column < 3; column++) begin : column_gate
-            pim_load_count #(.UNIT("u_coefficient_bank"), .REGISTERS($sformatf("branch[%0d].column[%0d].u_clock_gate", branch, column)),
-                             .CONDITION("clear_hit | write_hit | rst"))
-                count (.clk(`CLK), .load(`DUT.u_coefficient_bank.branch[branch].column[column].u_clock_gate.enable));
-        end
-    end
 
     // reset
     `LOADS(reset_clk, "pim_canceller", "rst_clk", "rst_clk", `DUT.rst_clk)
