@@ -13,7 +13,7 @@ POPPY ?= poppy
 
 .PHONY: power-counts
 
-# load counts of the ungated registers and the SRAM ports over the workload run
+# load counts of the ungated registers, the clock gate enables and the SRAM ports over the workload run
 power-counts:
 	mkdir -p $(POWER_DIR)
 	printf '%s\n' $(POWER_RTL) $(POWER_MODELS) $(POWER_BENCH) $(POWER_COUNTS) > $(POWER_DIR)/counts.f
@@ -21,4 +21,5 @@ power-counts:
 	  --build-threads $(POWER_THREADS) --timescale 1ns/1ps +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS) \
 	  > $(POWER_DIR)/counts.log 2>&1; status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(POWER_DIR)/counts.log && grep -q '^LOADS' $(POWER_DIR)/counts.log \
+	  && grep -q '^GATE' $(POWER_DIR)/counts.log \
 	  || (tail -n 20 $(POWER_DIR)/counts.log; exit 1)
