@@ -79,12 +79,24 @@ signoff: final views equivalence-final
 # power by unit and kind from the sign-off's power report, with the workload's load counts and the hold cells
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/pim_canceller
 
+# baseline sign-off folder and its layout folder, for the comparison
+POWER_BASELINE ?=
+POWER_BASELINE_LAYOUT ?=
+POWER_BASELINE_FLAGS = $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE) \
+	--baseline-netlist $(POWER_BASELINE_LAYOUT)/final.v --baseline-chains $(POWER_BASELINE_LAYOUT)/scan_chains.txt)
+ifneq ($(POWER_BASELINE),)
+ifeq ($(POWER_BASELINE_LAYOUT),)
+$(error POWER_BASELINE needs POWER_BASELINE_LAYOUT)
+endif
+endif
+
 .PHONY: power-report
 power-report: power-counts hold-cells
 	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt \
-	  --counts build/power/counts.log --hold-fast build/reports/hold_cells_fast.tsv --hold-slow build/reports/hold_cells_slow.tsv \
-	  > build/power/breakdown.txt || { cat build/power/breakdown.txt; exit 1; }
-	cat build/power/breakdown.txt
+	  --counts $(POWER_DIR)/counts.log --hold-fast $(REPORTS_DIR)/hold_cells_fast.tsv \
+	  --hold-slow $(REPORTS_DIR)/hold_cells_slow.tsv $(POWER_BASELINE_FLAGS) \
+	  > $(POWER_DIR)/breakdown.txt || { cat $(POWER_DIR)/breakdown.txt; exit 1; }
+	cat $(POWER_DIR)/breakdown.txt
 
 # hand-off of the signed-off build
 HANDOFF := $(ROOT)/build/handoff

@@ -18,6 +18,46 @@ PORT_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$"
 TOP_LOGIC_NAME = re.compile(r"^_\d+_$")
 CLOCK_PINS = ("CLK", "clk")
 
+# load rates and savings (mW) that run record r34 estimated on the layout of r32
+R34_GATES = {
+    "u_basis.u_tx_hold_gate": (0.0517, 0.2337),
+    "u_basis.u_s0_gate": (0.2069, 0.0652),
+    "u_basis.u_s1_gate": (0.2069, 0.2005),
+    "u_basis.u_s2_gate": (0.2069, 0.0909),
+    "u_basis.u_s3_gate": (0.2069, 0.2747),
+    "u_basis.u_s4_gate": (0.2069, 0.1872),
+    "u_basis.u_s5_gate": (0.2069, 0.2005),
+    "u_basis.u_s6_gate": (0.2069, 0.1525),
+    "u_tx_input.u_head_gate": (0.0519, 0.2216),
+    "u_tx_input.u_spare_gate": (0.0000, 0.2340),
+    "u_rx_input.u_head_gate": (0.0517, 0.2252),
+    "u_rx_input.u_spare_gate": (0.0517, 0.2251),
+    "u_align_buffer.u_rd_data_gate": (0.0517, 0.2217),
+    "u_sequencer.u_shadow_gate": (0.0006, 0.0591),
+    "u_sequencer.u_beat_gate": (0.0517, 0.2772),
+    "u_output.u_sum_gate": (0.2069, 0.1572),
+    "u_output.u_narrow_gate": (0.2069, 0.1237),
+    "u_output.u_beat_data0_gate": (0.1034, 0.0518),
+    "u_output.u_beat_data1_gate": (0.1034, 0.0519),
+    "u_output.u_beat_data2_gate": (0.1034, 0.0512),
+    "u_output.u_beat_data3_gate": (0.1034, 0.0512),
+    "u_output.u_head_gate": (0.0522, 0.2250),
+    "u_output.u_spare_gate": (0.0000, 0.2376),
+    "u_coefficient_bank.u_coef_rd_gate": (0.0010, 0.0647),
+    "u_registers.u_command_gate": (0.0474, 0.0797),
+    "u_registers.u_response_gate": (0.0027, 0.0571),
+    "u_response_fifo.gated.word[0].u_storage_gate": (0.0011, 0.0572),
+    "u_response_fifo.gated.word[1].u_storage_gate": (0.0011, 0.0572),
+}
+R34_SRAMS = {
+    "u_align_buffer.u_ram0.u_macro": (0.0518, 2.7115),
+    "u_align_buffer.u_ram1.u_macro": (0.0518, 2.7115),
+    "u_pilot_buffer.u_ram0.u_macro": (0.0892, 2.6056),
+    "u_pilot_buffer.u_ram1.u_macro": (0.0000, 2.8577),
+}
+R34_SCAN_HOLD_KEPT = 524
+R34_SCAN_SAVING_MW = 0.132
+
 
 def fail(text):
     print(f"power_breakdown: {text}", file=sys.stderr)
@@ -339,17 +379,30 @@ def main():
     parser.add_argument("--hold-fast", help="hold cell table at FF by scripts/hold_buffers.tcl")
     parser.add_argument("--hold-slow", help="hold cell table at SS by scripts/hold_buffers.tcl")
     parser.add_argument("--worth-mw", type=float, default=0.01, help="least net saving for which a gate is proposed")
+    parser.add_argument("--baseline", help="sign-off output folder of the baseline layout, compared with the one above")
+    parser.add_argument("--baseline-netlist", help="final netlist of the baseline layout")
+    parser.add_argument("--baseline-chains", help="scan_chains.txt of the baseline layout")
     args = parser.parse_args()
+
+    given = [args.baseline, args.baseline_netlist, args.baseline_chains]
+    if any(given) and not all(given):
+        fail("--baseline needs --baseline-netlist and --baseline-chains, and they need it")
+    if args.baseline and not args.counts:
+        fail("--baseline needs --counts, which names the gates and their registers")
 
     stated_mw = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw", {})
     subject = read_signoff(args.signoff, args.netlist, args.chains, stated_mw, args.limits)
     breakdown(subject, stated_mw)
 
+    counts = gates = None
     if args.counts:
         counts, gates = read_counts(args.counts)
         gating(args, counts, gates, subject)
     if args.hold_fast and args.hold_slow:
         margins(args, subject.rows)
+    if args.baseline:
+        baseline = read_signoff(args.baseline, args.baseline_netlist, args.baseline_chains, stated_mw, args.limits)
+        compare(baseline, subject, gates)
 
 
 def breakdown(s, stated_mw):
@@ -489,6 +542,118 @@ def gating(args, counts, gates, s):
                       sum(row[4] for row in sram_rows if isinstance(row[4], float))))
     table("SRAM clock gate while the port is idle (mW, estimates on the abstract views)",
           ["instance", "enabled", "data used", "internal", "saving"], sram_rows, [32, 8, 9, 9, 8])
+
+
+def compare(base, subject, gates):
+    print(f"\nAgainst the baseline {base.name}: power_mw {base.figures['power_mw']:.3f} mW, "
+          f"here {subject.figures['power_mw']:.3f} mW, change {subject.figures['power_mw'] - base.figures['power_mw']:+.3f} mW")
+
+    # kinds and units side by side
+    kinds = sorted(set(base.by_kind) | set(subject.by_kind),
+                   key=lambda kind: -sum(subject.by_kind[kind][1:]) - sum(base.by_kind[kind][1:]))
+    rows = [(kind, base.by_kind[kind][0], subject.by_kind[kind][0], sum(base.by_kind[kind][1:]),
+             sum(subject.by_kind[kind][1:]), sum(subject.by_kind[kind][1:]) - sum(base.by_kind[kind][1:])) for kind in kinds]
+    rows.append(("SRAMs, stated power for IR", len(base.srams), len(subject.srams), base.stated, subject.stated,
+                 subject.stated - base.stated))
+    rows.append(("total", len(base.rows), len(subject.rows), base.total_mw, subject.total_mw, subject.total_mw - base.total_mw))
+    table("Power by kind against the baseline (mW)", ["kind", "cells", "cells", "baseline", "here", "change"],
+          rows, [44, 7, 7, 9, 9, 9])
+
+    units = sorted(set(base.by_unit) | set(subject.by_unit), key=lambda unit: -subject.by_unit[unit][4] - base.by_unit[unit][4])
+    rows = [(unit, base.by_unit[unit][0], subject.by_unit[unit][0], base.by_unit[unit][4], subject.by_unit[unit][4],
+             subject.by_unit[unit][4] - base.by_unit[unit][4]) for unit in units]
+    rows.append(("stated SRAM power", "", "", base.stated, subject.stated, subject.stated - base.stated))
+    rows.append(("total", len(base.rows), len(subject.rows), base.total_mw, subject.total_mw, subject.total_mw - base.total_mw))
+    table("Power by unit against the baseline (mW)", ["unit", "cells", "cells", "baseline", "here", "change"],
+          rows, [44, 7, 7, 9, 9, 9])
+
+    by_name = {f"{gate['unit']}.{gate['gate']}": gate for gate in gates}
+    missing = [name for name in list(R34_GATES) + [sram.replace(".u_macro", ".u_clock_gate") for sram in R34_SRAMS]
+               if name not in by_name]
+    if missing:
+        fail(f"the counts hold no enable of {', '.join(missing)}")
+
+    # register gates: the group's flops before, and after with the gate
+    power, sinks = base.leaf.get("clk", [0.0, 0])
+    leaf_per_sink = power / sinks if sinks else 0.0
+    rows = []
+    for name, (r34_rate, r34_saving) in R34_GATES.items():
+        gate = by_name[name]
+        before = group_flops(base, gate["unit"], gate["registers"])
+        after = group_flops(subject, gate["unit"], gate["registers"])
+        if not before or not after:
+            fail(f"no flop of the {'baseline' if not before else 'layout'} matches {gate['registers']} of {name}")
+        before_bits = {flop.split("$")[0] for flop in before}
+        after_bits = {flop.split("$")[0] for flop in after}
+        if before_bits != after_bits:
+            only_after = sorted(after_bits - before_bits)
+            only_before = sorted(before_bits - after_bits)
+            fail(f"the flops of {name} differ from the baseline's: {len(only_after)} only here ({', '.join(only_after[:4])}), "
+                 f"{len(only_before)} only in the baseline ({', '.join(only_before[:4])})")
+        icg = gate_instance(gate)
+        if icg in subject.gate_total:
+            behind = {flop for flop, value in subject.flops.items() if value[2] == icg}
+            if behind != set(after):
+                fail(f"{icg} clocks {len(behind)} flops, of which {len(behind & set(after))} are among the "
+                     f"{len(after)} of {gate['registers']}")
+            gate_mw = subject.gate_total[icg]
+        else:
+            gate_mw = None
+        before_mw = sum(base.flops[flop][4] for flop in before)
+        after_mw = sum(subject.flops[flop][4] for flop in after)
+        saving = before_mw - after_mw - (gate_mw or 0.0)
+        rows.append((name, len(after), gate["rate"], r34_rate, before_mw, after_mw, "none" if gate_mw is None else gate_mw,
+                     saving, r34_saving, (1.0 - r34_rate) * len(before) * leaf_per_sink))
+    found = sum(1 for row in rows if row[6] != "none")
+    rows.append((f"total, {found} of {len(rows)} gates in this layout", sum(row[1] for row in rows), "", "",
+                 sum(row[4] for row in rows), sum(row[5] for row in rows),
+                 sum((row[6] for row in rows if row[6] != "none"), 0.0), sum(row[7] for row in rows),
+                 sum(row[8] for row in rows), sum(row[9] for row in rows)))
+    table("Register clock gates of release 2.0: the group's flops in the baseline against its flops and gate here (mW)",
+          ["gate", "flops", "enable", "r34 rate", "baseline", "here", "gate", "saving", "estimate", "of it leaf"], rows,
+          [46, 5, 6, 8, 8, 8, 7, 7, 8, 10])
+    print(f"  The saving covers the group's flops and its gate. The estimate of run record r34 also holds the leaf buffers "
+          f"of the tree ({leaf_per_sink * 1e3:.2f} uW a sink in the baseline), whose change is in the clock buffers row above.")
+    register_saving, register_estimate = rows[-1][7], rows[-1][8]
+
+    # sram gates, estimates on the abstract views
+    rows = []
+    for macro, (r34_rate, r34_saving) in R34_SRAMS.items():
+        gate = by_name[macro.replace(".u_macro", ".u_clock_gate")]
+        if macro not in base.srams or macro not in subject.srams:
+            fail(f"SRAM {macro} is missing from the {'baseline' if macro not in base.srams else 'layout'}")
+        icg = gate_instance(gate)
+        gate_mw = subject.gate_total.get(icg)
+        if gate_mw is not None and subject.srams[macro][3] != icg:
+            fail(f"SRAM {macro} is clocked from {subject.srams[macro][3]}, not through {icg}")
+        before_mw = base.srams[macro][1]
+        after_mw = subject.srams[macro][1]
+        saving = before_mw - after_mw - (gate_mw or 0.0)
+        rows.append((macro, gate["rate"], r34_rate, before_mw, after_mw, "none" if gate_mw is None else gate_mw,
+                     saving, r34_saving))
+    rows.append(("total", "", "", sum(row[3] for row in rows), sum(row[4] for row in rows),
+                 sum((row[5] for row in rows if row[5] != "none"), 0.0), sum(row[6] for row in rows), sum(row[7] for row in rows)))
+    table("SRAM clock gates: internal power of the view in the baseline against the view and its gate here "
+          "(mW, estimates on the abstract views)",
+          ["instance", "enable", "r34 rate", "baseline", "here", "gate", "saving", "estimate"], rows, [32, 6, 8, 8, 8, 7, 7, 8])
+    sram_saving, sram_estimate = rows[-1][6], rows[-1][7]
+
+    # scan restitch: hold cells on scan inputs
+    base_cells, base_mw = base.hold.get("scan-in pins", [0, 0.0])
+    cells, mw = subject.hold.get("scan-in pins", [0, 0.0])
+    base_all = [sum(value[0] for value in base.hold.values()), sum(value[1] for value in base.hold.values())]
+    all_hold = [sum(value[0] for value in subject.hold.values()), sum(value[1] for value in subject.hold.values())]
+    rows = [("chain hops across two leaf nets", base.other, subject.other, subject.other - base.other,
+             sum(len(leaves) - 1 for leaves in base.chain_leaves)),
+            ("hold cells on scan-in pins", base_cells, cells, cells - base_cells, R34_SCAN_HOLD_KEPT),
+            ("their power (mW)", base_mw, mw, mw - base_mw, base_mw * R34_SCAN_HOLD_KEPT / base_cells if base_cells else 0.0),
+            ("all hold cells", base_all[0], all_hold[0], all_hold[0] - base_all[0], ""),
+            ("their power (mW)", base_all[1], all_hold[1], all_hold[1] - base_all[1], "")]
+    table("Scan restitch: hold cells on scan inputs", ["", "baseline", "here", "change", "r34 after"], rows, [34, 9, 9, 9, 9])
+
+    print(f"\nMeasured savings against the r34 estimates: register gates {register_saving:.3f} mW ({register_estimate:.3f}), "
+          f"SRAM gates {sram_saving:.3f} mW ({sram_estimate:.3f}, estimate), "
+          f"scan restitch {base_mw - mw:.3f} mW ({R34_SCAN_SAVING_MW:.3f})")
 
 
 def margins(args, rows):
