@@ -260,3 +260,14 @@ least-period:
 	    grep -e '^least_period:' -e 'period_min' $$log || exit 1; \
 	  done; \
 	done
+
+# enable setup slack of every clock gate on a stage database at SS (STAGE=3_place, 4_cts or 5_1_grt)
+STAGE ?= 4_cts
+
+.PHONY: gate-enable-slack
+gate-enable-slack:
+	mkdir -p $(BUILD_DIR)/checks
+	ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(RESULTS)/$(STAGE).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/gate_enable_slack.tcl > $(BUILD_DIR)/checks/gate_enable_$(STAGE).log 2>&1 || \
+	  { tail -5 $(BUILD_DIR)/checks/gate_enable_$(STAGE).log; exit 1; }
+	grep -e '^port' -e '^gate_enable_slack' $(BUILD_DIR)/checks/gate_enable_$(STAGE).log
