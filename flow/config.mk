@@ -34,7 +34,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/bitslice.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
