@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
 	scripts/floorplan.tcl scripts/scan_swap.tcl scripts/macro_placement.tcl scripts/pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
+PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl global_place_post.tcl port_buffers.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_restitch.tcl scan_enable_repair.tcl)
 
 .PHONY: floorplan place cts image
