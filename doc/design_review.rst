@@ -189,6 +189,41 @@ Folding release 1.1 into the sources and laying it out afresh with the flow of r
      - The synthesis script keeps the border of ``pim_reset_sync``, so each select is one gate (AO22 on ``clk``, AOI21 on ``hclk``) whose ``scan_mode`` input blocks ``rst_n`` in ``func``. The RTL did not change, and equivalence checking proves the new netlist equal to the release 1.1 reference netlist.
      - run record r31 (the failure, crossings and record checks) and r32, r33 (crossings passes, excepted endpoints back to those of release 1.0)
 
+Review of release 2.0
+---------------------
+
+The plan of the power recovery of release 2.0 was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - The SRAM clock gates break the clock tree hooks. The hooks recorded the net on each SRAM clock pin and hung the pin on the nearest ungated register leaf of the same root. With a gate in the SRAM wrapper that net is the gate's output, which no leaf's root matches, so the tree step stops. Relaxed, the pin lands on a leaf and the gate drives nothing. Left on its gate, the gate adds a level, skew reaches 44 to 88 ps against 80, and the pilot read path loses up to 66 ps of its slack.
+     - high
+     - The hooks take the gate's clock pin, not the SRAM's, off the tree and hang it on the input net of the nearest ungated leaf buffer, so that the gate takes the place of that buffer. The clock report checks that every SRAM clock pin is driven through its own gate.
+     - the first clock tree of release 2.0 (run records r39 and r41: insertion and skew over every register and SRAM pin, pilot read path before and after), and the clock report's gate check with its planted fault ``sram_clock_ungated``
+   * - 23
+     - Spare cells conflict with the requirements and with the scan scripts. Spare scan flops with tied inputs fail the floorplan check, the chain builder and the shift check, and unused cells break the rule that every cell serves the function.
+     - high
+     - Release 2.0 has no spare cells. A later change is made as a functional ECO on new cells.
+     - the placed and routed design of release 2.0, whose cells outside the function's hierarchy are only tree, repair, port, hold, fill, tap and tie cells (r41)
+   * - 24
+     - The gate count and the logic goal were off. The 31 groups of the power record included the three MAC multiply stages, which the plan keeps ungated, and with the six gates whose enables start at ports rejected the logic power would have been 19.54 mW, over the 19.0 mW goal.
+     - medium
+     - 28 gates. The spare entries and the FFT output head take an enable made from registers that covers every load, with their load multiplexer kept, so that only the two input head gates depend on a placed trial.
+     - the placed trial of the input head gates (r38), and ``power_mw`` and ``macro_power_mw`` of the sign-off against the two goals (r41, r42)
+   * - 25
+     - An open gate is not always invisible at the ports. A gate held open in front of a group whose load multiplexer was removed reloads that group on every edge. For the transmit spare, at a delay of 511 under FFT back-pressure, the next beat would overwrite the spare and a receive beat would be cancelled with the wrong transmit terms.
+     - low
+     - Only gates in front of stages that reload their own held value (basis stages, ``sum_*``, ``narrow_*``), in front of groups that keep their load multiplexer, and in front of SRAMs are power-only. Open-gate mutants elsewhere must be caught by the testbench.
+     - the mutant run of release 2.0, with each survivor in gate logic classified by this rule (r37, r41)
+
 Results
 -------
 

@@ -693,8 +693,183 @@ The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are
 The scan flops of the kit have only an inverted output, and the shift simulation allows for chains that invert.
 
 Clock gates (``pim_clock_gate`` around the kit ICG) sit on the coefficient words of each branch and column, on the basis history of each branch, on the DMRS history and on each update column, which makes 20 gates at TAPS = 4.
-Each gate enable includes the synchronized reset of its domain, so that gated coefficients and histories clear during a reset.
-The test enable of the gates is ``scan_en``.
+Release 2.0 adds 28 gates on register groups and one gate in front of each SRAM, 52 gates in all.
+Each gate enable includes the synchronized reset of its domain where the group has a synchronous reset, so that gated coefficients and histories clear during a reset.
+The test enable of every gate is ``scan_en``.
+Synthesis infers no gate of its own.
+
+Register clock gates of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register group outside the MAC columns whose saving in run record r34 is 0.05 mW or more has a gate, named ``u_<group>_gate`` in its unit.
+The enable is the group's load condition, or, for a pipeline stage that loaded on every edge, the valid of the stage before it.
+Behind the gate the group loads on every gated edge, so its load multiplexer is removed.
+A stage gated by a valid holds its value while that valid is low, and each of its readers is qualified by the same valid, so no reader sees a value that release 1.1 would not have shown it.
+Three groups keep their load multiplexer behind a wider enable made from registers, because their own load condition starts at a port: the spare entries of both inputs (head valid and ready) and the head and spare of the FFT output (``push`` or a full spare).
+The MAC columns stay ungated, because they load in 83% of the cycles.
+
+.. list-table:: Register groups behind the gates of release 2.0 (load rate of r34 on the workload)
+   :header-rows: 1
+   :widths: 14 22 7 25 24 8
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+     - Readers, qualified by
+     - Rate
+   * - ``u_basis``
+     - ``tx_hold``, ``hold_gain3``, ``hold_gain5``
+     - 136
+     - ``start``
+     - stage 0, under ``load``
+     - 0.052
+   * - ``u_basis``
+     - ``s0_*``
+     - 42
+     - ``load``
+     - stage 1, under ``s0_valid``
+     - 0.207
+   * - ``u_basis``
+     - ``s1_*`` to ``s6_*``, one gate a stage
+     - 140, 59, 191, 127, 140, 106
+     - ``s0_valid`` to ``s5_valid``
+     - the next stage, under its valid; the tap histories load stage 6 only on ``basis_valid``
+     - 0.207
+   * - ``u_tx_input``
+     - ``tx_beat_data``, ``tx_beat_marker``
+     - 129
+     - ``head_load_spare | head_load_port``
+     - alignment buffer write, under ``tx_beat_valid``
+     - 0.052
+   * - ``u_tx_input``
+     - ``spare_data``, ``spare_marker``
+     - 129
+     - ``tx_beat_valid & tx_tready`` (load multiplexer kept)
+     - head, under ``head_load_spare``
+     - 0.000
+   * - ``u_rx_input``
+     - ``rx_beat_*``
+     - 131
+     - ``head_load_spare | head_load_port``
+     - sequencer, under ``rx_beat_valid`` and ``rd_valid``
+     - 0.052
+   * - ``u_rx_input``
+     - ``spare_*``
+     - 131
+     - ``rx_beat_valid & rx_tready`` (load multiplexer kept)
+     - head, under ``head_load_spare``
+     - 0.052
+   * - ``u_align_buffer``
+     - ``rd_data``, ``rd_aligned``
+     - 129
+     - ``read_stage[0]``
+     - basis and beat descriptor, under ``rd_valid``
+     - 0.052
+   * - ``u_sequencer``
+     - ``shadow_*``
+     - 33
+     - ``rst | start & symbol_start``
+     - ``rd_delay``, gains and the beat descriptor
+     - 0.0006
+   * - ``u_sequencer``
+     - ``beat_*`` (beat descriptor)
+     - 161
+     - ``rd_valid``
+     - ``out_load`` and the update starts of the beat
+     - 0.052
+   * - ``u_output``
+     - ``sum_stage_branch``, ``sum_estimate_*``, ``sum_pilot_*``
+     - 110
+     - ``sum_valid``
+     - narrowing stage, clip flag and ``beat_data``, under ``sum_stage_valid``
+     - 0.207
+   * - ``u_output``
+     - ``narrow_cancelled_*``, ``narrow_pilot_*``
+     - 86
+     - ``sum_stage_valid``
+     - ``err_i``, ``err_q``, under ``narrow_valid``
+     - 0.207
+   * - ``u_output``
+     - ``beat_data``, one gate for each 32-bit quarter k
+     - 4 x 32
+     - ``out_load | sum_stage_valid & sum_stage_branch == k``
+     - the branch select and the FFT head and spare, under ``push``
+     - 0.103
+   * - ``u_output``
+     - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - 131
+     - ``rst | spare_valid | push`` (load multiplexer kept)
+     - output ports
+     - 0.052
+   * - ``u_output``
+     - ``spare_tdata``, ``spare_tuser``, ``spare_tlast``
+     - 131
+     - ``push`` (load multiplexer kept)
+     - head, under ``head_free & spare_valid``
+     - 0.000
+   * - ``u_coefficient_bank``
+     - ``coef_rd_i``, ``coef_rd_q``
+     - 36
+     - ``coef_rd_req``
+     - register file, under ``coef_wait & coef_rd_valid``
+     - 0.001
+   * - ``u_registers``
+     - ``command_addr``, ``command_data``
+     - 46
+     - ``rst | cmd_pop``
+     - command decode, under ``register_write`` and the other request flags
+     - 0.047
+   * - ``u_registers``
+     - ``response_value``
+     - 32
+     - ``rst | register_read | coef_wait & coef_rd_valid``
+     - response FIFO write, under ``response_valid``
+     - 0.003
+   * - ``u_response_fifo``
+     - ``storage`` word 0 and word 1, one gate each
+     - 2 x 32
+     - ``wr_accept & wr_bin[0] == k``
+     - ``hclk`` side, once the synchronized write pointer shows the word written
+     - 0.001
+
+The gated words of the response FIFO are registers of their own (``gated.word[k].storage``) and not an array, because an array written on two gated clocks is no single-clock memory.
+The command FIFO on ``hclk`` keeps its eight words ungated, since each saves only 0.03 mW.
+The enables of the two input head gates start at ``tx_tvalid`` and ``rx_tvalid``.
+They were taken because a placed trial met the gate's setup at SS with the port in the enable path, as section Clock gate enables gives.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a gate whose enable is the macro's chip enable for the coming edge, with ``scan_en`` as test enable.
+The macro ignores an edge without its chip enable, so the gate changes no function, and the chip enable pin is still driven as before.
+Behind the gate the read data holds after a cycle that is not a read, where the view leaves it undefined, and no reader uses it then (the alignment read data loads under ``read_stage[0]`` and the DMRS history under ``read_pending``).
+The SRAM views charge their clock energy on every edge whatever the chip enable is, so the saving exists in the abstract views and is an estimate for a compiled SRAM.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate needs its enable 92 ps before its own clock at SS, and its clock arrives about 100 ps before that of the registers.
+An enable launched by a register therefore has about 700 ps, and the enables of the two input head gates, which start at ports with input delays of 330 ps and 375 ps, are the least.
+``make gate-enable-slack STAGE=...`` reports the enable slack of every gate at SS on a placed or tree database.
+
+.. list-table:: Enable slack of the input head gates at SS, placed trial (run record r38)
+   :header-rows: 1
+
+   * - Path
+     - Placed, ideal clocks
+     - After the tree
+   * - ``tx_tvalid`` to ``u_tx_input.u_head_gate``
+     - 412.1 ps
+     - 222.0 ps
+   * - ``rx_tvalid`` to ``u_rx_input.u_head_gate``
+     - 344.7 ps
+     - 118.1 ps
+   * - worst of all 52 gates
+     - 227.1 ps
+     - 118.1 ps
+
+After the tree the receive path is the worst enable of the block: 375 ps of input delay counted from the mean register clock (240 ps), a port buffer, two gates of the load condition and two repair inverters reach the gate at 798 ps, against 916 ps required by a gate clock at 99 ps.
 
 
 Floorplan
@@ -1257,7 +1432,7 @@ The align_lost run lasts 571,631 ``clk`` cycles.
 In the release run r27 the twelve runs took 5.4 s of simulation in the sign-off's bench, of which align_lost took 3.2 s, against the limit of 40 s, and each start of align_lost took 49 to 60 s in the gate-level check on the synthesized netlist and 62 to 66 s on the ECO netlist.
 
 The sign-off draws 50 mutants of the RTL and requires the testbench to catch most of them.
-Six survive, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:
+On the release 1.1 RTL six survived, and none of them can change a port output under stimulus within this specification, because the beat schedule leaves the mutated logic without effect:
 
 .. list-table::
    :header-rows: 1
@@ -1283,6 +1458,14 @@ The ahb run now lets another slave on the bus take transfers with ``ahb_hsel`` l
 The reset_hclk run samples a read at the second ``hclk`` edge after ``hresetn`` rises and expects ERROR, and every run checks that ``tx_tready`` and ``rx_tready`` rise exactly at the third ``clk`` edge after ``rst_n`` rises.
 The pingpong, ecc, modes and alignment runs read the reference ready bits after a swap, read ECC_MASK back twice, write ``step_ch`` in a DMRS symbol that runs back to back into the next, and cover unaligned reads at ``tx_delay`` 0, a marked transmit beat meeting an alignment read and a delay step at the overwrite limit.
 With them every one of the ten draws passes, and the survivors left are unobservable for the reasons that run record r35 gives.
+
+On the release 2.0 RTL the draw catches 27 of 30 and 19 of 20 (run record r37).
+The accumulator mutant is now proved to change no output, and the command address mutant is gone with the load multiplexer behind its gate.
+The survivors are those of ``since_shift``, ``upd_shifted``, the response FIFO's read pointer and ``upd_count`` in the table above.
+The sign-off sets two more aside without proof: an inverted address bit of pilot SRAM 0, and ``push`` stuck at 1 in the load select of the FFT output spare, which stands behind a gate enabled by ``push`` and so changes nothing unless ``scan_en`` is high.
+No survivor lies in the enable of a gate.
+A gate held open in front of a stage that reloads its own held value (the basis stages, ``sum_*``, ``narrow_*``), in front of a group that keeps its load multiplexer or in front of an SRAM changes only power, and such a mutant is unobservable.
+A gate held open in front of any other group reloads that group from its sources on every edge, which the stall runs must catch.
 
 RTL freeze
 ----------
