@@ -14,7 +14,7 @@ FLOP_CELL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|load_slew|remap|wire|max_cap|max_length|clone|place)\d+$")
-PORT_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$")
+PORT_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|port_buffer\d+|scan_(in|out)_\d+_buffer)$")
 TOP_LOGIC_NAME = re.compile(r"^_\d+_$")
 CLOCK_PINS = ("CLK", "clk")
 
@@ -235,10 +235,21 @@ def matches(register, bit, token):
     return re.fullmatch(pattern + r"([.\[].*)?", register) is not None
 
 
+# Registers that release 2.0 renamed: each gated word of the response FIFO is a register of its own
+# (gated.word[k].storage) where release 1.1 had the array storage[k]. Flops are compared by their release 1.1 names.
+RENAMED = [(re.compile(r"\.gated\.word\[(\d+)\]\.storage\["), r".storage[\1][")]
+
+
+def canonical(name):
+    for pattern, replacement in RENAMED:
+        name = pattern.sub(replacement, name)
+    return name
+
+
 def group_flops(s, unit, registers):
     tokens = registers.split()
     return sorted(name for name in s.flops
-                  if name.startswith(unit + ".") and any(matches(*register_of(name, unit), token) for token in tokens))
+                  if name.startswith(unit + ".") and any(matches(*register_of(canonical(name), unit), token) for token in tokens))
 
 
 def gate_instance(gate):
@@ -583,8 +594,8 @@ def compare(base, subject, gates):
         after = group_flops(subject, gate["unit"], gate["registers"])
         if not before or not after:
             fail(f"no flop of the {'baseline' if not before else 'layout'} matches {gate['registers']} of {name}")
-        before_bits = {flop.split("$")[0] for flop in before}
-        after_bits = {flop.split("$")[0] for flop in after}
+        before_bits = {canonical(flop).split("$")[0] for flop in before}
+        after_bits = {canonical(flop).split("$")[0] for flop in after}
         if before_bits != after_bits:
             only_after = sorted(after_bits - before_bits)
             only_before = sorted(before_bits - after_bits)
