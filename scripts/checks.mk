@@ -47,11 +47,16 @@ PATH_TABLES := func_SS_max_10 shift_SS_max_5 func_FF_min_10 shift_FF_min_5
 
 closure-reports: path-tables hold-cells
 
+# The tables read the flop libraries without the clock gate's "when" condition, as model-compare does,
+# so that the registers behind a gate are clocked in shift mode too.
 path-tables:
 	mkdir -p $(REPORTS_DIR)
-	@for table in $(PATH_TABLES); do \
+	@sequential=$$(mktemp -d) && trap 'rm -rf $$sequential' EXIT && \
+	$(call SEQUENTIAL_COPIES,$$sequential) && \
+	for table in $(PATH_TABLES); do \
 	  set -- $$(echo $$table | tr _ ' '); \
-	  SIGNOFF_DIR=$(REPORTS_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) MODE=$$1 LIBRARY_CORNER=$$2 DELAY_TYPE=$$3 COUNT=$$4 \
+	  SIGNOFF_DIR=$(REPORTS_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) SEQUENTIAL_DIR=$$sequential \
+	    MODE=$$1 LIBRARY_CORNER=$$2 DELAY_TYPE=$$3 COUNT=$$4 \
 	    $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/path_table.tcl > $(REPORTS_DIR)/paths_$$table.log 2>&1 || \
 	    { tail -n 5 $(REPORTS_DIR)/paths_$$table.log; exit 1; }; \
 	  grep -e '^path_table' -e '^[0-9]' -e '	' $(REPORTS_DIR)/paths_$$table.log | grep -v -e '^\[' > $(REPORTS_DIR)/paths_$$table.tsv; \
@@ -89,14 +94,17 @@ MODEL_COMPARE_RUN = SIDE=$(2) MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$
 # OpenSTA passes no clock edge through an ICG whose clock arc carries the kit's "when" condition once scan_en
 # holds SE high, which leaves every gated register untimed in shift mode. Both sides read run-time copies
 # of the flop libraries without that condition, made outside the repository.
+# run-time copies of the kit's flop libraries without that condition, into the folder $(1)
+SEQUENTIAL_COPIES = for library in $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib; do \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $(1)/$$(basename $$library) || exit 1; \
+	done
+
 .PHONY: model-compare
 model-compare:
 	rm -rf $(MODEL_COMPARE_DIR)
 	mkdir -p $(MODEL_COMPARE_DIR)
 	sequential=$$(mktemp -d) && trap 'rm -rf $$sequential' EXIT && \
-	for library in $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib; do \
-	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $$sequential/$$(basename $$library) || exit 1; \
-	done && \
+	$(call SEQUENTIAL_COPIES,$$sequential) && \
 	$(MAKE) --no-print-directory -j $(MODEL_COMPARE_JOBS) MODEL_COMPARE_SEQUENTIAL=$$sequential \
 	  $(foreach case,$(MODEL_COMPARE_CASES),$(MODEL_COMPARE_DIR)/$(case)_model.txt $(MODEL_COMPARE_DIR)/$(case)_flat.txt)
 	$(call MODEL_COMPARE_RUN,,compare)

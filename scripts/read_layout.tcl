@@ -10,7 +10,13 @@ foreach macro $macros {
 foreach vt {LVT RVT SLVT} {
     foreach group [list AO_${vt}_%s_nldm_211120.lib.gz INVBUF_${vt}_%s_nldm_220122.lib.gz OA_${vt}_%s_nldm_211120.lib.gz \
                        SEQ_${vt}_%s_nldm_220123.lib SIMPLE_${vt}_%s_nldm_211120.lib.gz] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $library_corner]
+        set library asap7sc7p5t_[format $group $library_corner]
+        # SEQUENTIAL_DIR, where given, holds run-time copies of the flop libraries (see scripts/checks.mk)
+        if {[string match *_SEQ_* $library] && [info exists ::env(SEQUENTIAL_DIR)] && $::env(SEQUENTIAL_DIR) ne ""} {
+            read_liberty $::env(SEQUENTIAL_DIR)/$library
+        } else {
+            read_liberty $platform/lib/NLDM/$library
+        }
     }
 }
 # the SRAM views are typical only, so every corner uses them
