@@ -18,10 +18,10 @@ register clock at SS (ICGx4, no derate), as the SRAM pins had on their leaf nets
 layout of run r41 the tree step logged::
 
     clock tree: 4 SRAM clock gates taken off
-    clock tree: u_align_buffer.u_ram0.u_macro clock gate on clknet_4_6__f_clk, the input of leaf buffer clkbuf_leaf_72_clk, 28.5 um away
-    clock tree: u_align_buffer.u_ram1.u_macro clock gate on clknet_4_2__f_clk, the input of leaf buffer clkbuf_leaf_40_clk, 12.9 um away
-    clock tree: u_pilot_buffer.u_ram0.u_macro clock gate on clknet_4_10__f_clk, the input of leaf buffer clkbuf_leaf_112_clk, 7.8 um away
-    clock tree: u_pilot_buffer.u_ram1.u_macro clock gate on clknet_4_10__f_clk, the input of leaf buffer clkbuf_leaf_111_clk, 11.9 um away
+    clock tree: u_align_buffer.u_ram0.u_macro clock gate on clknet_5_2__f_clk, the input of leaf buffer clkbuf_leaf_43_clk, 33.2 um away
+    clock tree: u_align_buffer.u_ram1.u_macro clock gate on clknet_5_12__f_clk, the input of leaf buffer clkbuf_leaf_98_clk, 13.1 um away
+    clock tree: u_pilot_buffer.u_ram0.u_macro clock gate on clknet_5_6__f_clk, the input of leaf buffer clkbuf_leaf_68_clk, 8.7 um away
+    clock tree: u_pilot_buffer.u_ram1.u_macro clock gate on clknet_5_6__f_clk, the input of leaf buffer clkbuf_leaf_63_clk, 12.9 um away
 
 The clock report now also checks that every SRAM clock pin is driven through a gate of its own whose clock comes from
 the ungated tree. Its planted fault ``sram_clock_ungated`` hangs the clock pin of pilot SRAM 1 on a plain leaf net of

@@ -35,7 +35,7 @@ the restitch. On the whole release 2.0 layout (run r41) the hook logged::
     scan restitch: chain 0 on clk, 1035 flops
     ...
     scan restitch: chain 8 on hclk, 451 flops
-    scan restitch: 585 of 8722 hops cross leaf nets, 474 change clock gate, 12 repeaters removed
+    scan restitch: 546 of 8722 hops cross leaf nets, 459 change clock gate, 3 repeaters removed
 
 The scan hops are longer, because flops of one leaf net can lie up to 91 um apart and the order inside a leaf net is
 only nearest first: the hop length rose from 14,142 to 22,369 um on the branch build, which is most of its 1.8% more

@@ -1,15 +1,16 @@
 name,figure,value
 pim_canceller,bench_branch_msps,66.42
-pim_canceller,cell_area_um2,8123.76
+pim_canceller,cell_area_um2,7905.12
 pim_canceller,core_area_um2,31694.9
 pim_canceller,die_area_um2,33273.5
-pim_canceller,excepted_endpoints,8618
+pim_canceller,excepted_endpoints,8626
 pim_canceller,exceptions,14
-pim_canceller,hold_slack_ns,0.009677
+pim_canceller,hold_slack_ns,0.008261
+pim_canceller,logic_power_mw,18.4008
 pim_canceller,max_delays_ns,0.941
 pim_canceller,period_ns,0.941
-pim_canceller,power_mw,44.442
-pim_canceller,setup_slack_ns,0.019183
-pim_canceller,synth_cells,46596
-pim_canceller,timed_endpoints,36112
-pim_canceller,wire_length_um,443110
+pim_canceller,power_mw,29.4983
+pim_canceller,setup_slack_ns,0.027864
+pim_canceller,synth_cells,45178
+pim_canceller,timed_endpoints,36176
+pim_canceller,wire_length_um,466027
