@@ -230,7 +230,7 @@ Results
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
 The align_lost run is not part of the release 1.0 sign-off's bench, and the release 1.0 sign-off ran it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
-Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35.
+Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35. Runs r41 and r42 signed off release 2.0 with the same testbench and cases.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,11 @@ Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose b
      - The netlist patch added 135 cells and repair 117 more, 252 in all against the goal of 270, and no cell of release 1.0 was removed, resized or moved. The hold term entered the error flops' clear at three inputs and no gate of the error adder changed, and the frozen, equiv and rtl checks passed. The error flops keep 103.4 ps of setup slack at SS (103.5 ps before), and the new status net is 9.5 um long, because the output unit's control and the register file sit together at the north end of the datapath (r22).
    * - 21
      - On the fresh layout of the folded sources the crossing check passes, each reset select is one gate (AO22 on ``clk``, AOI21 on ``hclk``), and the excepted endpoints are 8,618 against 13,748 before the fix (r31, r32, r33, crossings and record).
+   * - 22
+     - The tree step hung each SRAM gate on the net into a leaf buffer of ungated registers, 8.7 to 33.2 um from it, and the clock report found every SRAM clock pin behind its own gate on the ungated tree. Insertion and skew at SS are 252.5 ps and 42.8 ps over registers and SRAM pins, under the aims of 300 ps and 60 ps. The SRAM pins are the latest sinks (244.5 to 252.5 ps against a register mean of 221.6 ps), and the pilot read path keeps 85.3 ps at SS, against 105.7 ps in r32. The planted fault ``sram_clock_ungated`` fails the clock report (r39, r41, final-checks and faults).
+   * - 23
+     - The routed design of release 2.0 has no spare cells: every cell outside the units of the function is top-level logic of synthesis or a clock tree, repair, port, hold, fill or tap cell, and the power report places every instance in one of these classes or a unit (r41, ``make power-report``).
+   * - 24
+     - The 28 register gates are built, the two input head gates among them after the placed trial (r38), and the sign-off meets both goals: ``power_mw`` 29.498 mW (at most 31.0) and ``logic_power_mw`` 18.401 mW (at most 19.0) (r41, goals).
+   * - 25
+     - The default mutant draw on release 2.0 leaves no survivor in gate logic; its survivors 9, 15, 17 and 93 lie in release 1.0 logic, and mutant 24, set aside, is a term that a kept load multiplexer makes redundant outside scan (r37, r41, mutants). Each of the twelve gate enables held at 0 fails the bench (r41, faults).

@@ -306,7 +306,7 @@ Chains 0 to 7 lie in eight strips from west to east in the order of their ports,
 The flow writes the order of the flops in each chain beside the layout.
 
 In shift, ``scan_en`` and ``scan_mode`` are high, both clocks run at 10 ns and the tester holds ``rst_n`` and ``hresetn`` high.
-``scan_en`` selects the scan inputs of the flops and is also the test enable of the 20 clock gates.
+``scan_en`` selects the scan inputs of the flops and is also the test enable of the clock gates, 20 in releases 1.0 and 1.1 and 52 from release 2.0.
 ``scan_mode`` bypasses the reset synchronizers, so that the synchronized resets equal the reset pins.
 In functional mode both are low.
 The two pins are held constant in each timed mode and carry no budget, so they must settle before the first shift edge and stay constant while the chains shift.
@@ -530,6 +530,63 @@ The figures that release 1.1 changes, from run r22:
 The models of release 1.1 were compared with flat timing of its netlist in both modes and corners, as for release 1.0.
 With setup at SS and hold at FF, as in the table above, every port group is again within 1.0 ps optimistic and 4.5 ps pessimistic, and no group moved by more than 0.1 ps.
 Power and IR drop rest on the typical-only SRAM views and are estimates in both releases.
+
+
+Release 2.0
+-----------
+
+Release 2.0 recovers power at the function of release 1.1, and the chip sees no change of function.
+Every output port of release 2.0 equals that of release 1.1 in every cycle of the twelve test runs, compared in lock-step from the same stimulus, and the register map and the ID value are those of release 1.1.
+The PIM canceller specification, section Scan and clock gating, lists the 28 register groups that now load through clock gates and the gate in each SRAM wrapper.
+
+The block is laid out afresh in the frozen outline of release 1.0.
+The die, the core, the SRAM placement and every pin, with its layer, position and order, are those of release 1.0, and the LEF of release 2.0 equals that of the fresh layout of the release 1.1 sources line for line, so the tables of sections Outline and Pins hold.
+The placement, the clock tree and the routing are new, so every other hand-off view changes, and the views of release 2.0 must not be mixed with those of earlier releases.
+
+Each SRAM now takes its clock through a clock gate of its own, enabled by the chip enable for the coming edge, and the gate takes the place of a leaf buffer of the ``clk`` tree.
+The SRAM clock pins are the latest sinks of the tree, because the gate is slower than the buffer it replaces.
+The port budgets still count from the mean register arrival, which the SDC of the hand-off names by its reference register pin.
+
+The scan ports, the nine chains, their clocks and the role of ``scan_mode`` and ``scan_en`` are unchanged, and ``scan_en`` is also the test enable of every new gate, so that each gate passes the clock in shift.
+The chains are stitched again after the clock tree so that the flops of each leaf net follow each other.
+Chains 0 to 7 hold 1,035 flops each and chain 8 holds 451, so every chain returns the complement of the bit shifted in.
+The order of the flops changes, and the tester takes it from the chain list of the release 2.0 hand-off (``pim_canceller_scan_chains.txt``).
+The shift simulation of the release 2.0 netlist passed every chain in that order, with 9,028 ``scan_out`` bits and 209,544 flop states compared and no mismatch (r41).
+
+The figures that release 2.0 changes, from run r41, against the fresh layout of the release 1.1 sources (r32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1 sources (r32)
+     - Release 2.0 (r41)
+   * - Setup slack, func SS and FF
+     - +19.2 and +237.6 ps
+     - +27.9 and +228.7 ps
+   * - Hold slack, func SS and FF
+     - +23.1 and +9.7 ps
+     - +29.8 and +8.3 ps
+   * - Shift setup slack at SS, shift hold at FF
+     - +171.5 and +9.7 ps
+     - +112.4 and +8.3 ps
+   * - Clock insertion and skew at SS, registers and SRAM clock pins
+     - 225.4 and 22.2 ps
+     - 252.5 and 42.8 ps
+   * - Power on the workload (TT), of it SRAMs (estimate)
+     - 44.44 and 22.00 mW
+     - 29.50 and 11.10 mW
+   * - IR drop from the M9 pins, VDD and VSS
+     - 0.77% and 0.60%
+     - 0.58% and 0.59%
+   * - Routed cells
+     - 54,782
+     - 52,032
+
+The models of release 2.0 were compared with flat timing of its netlist in both modes and corners.
+Every port group is within 0.8 ps optimistic and 5.3 ps pessimistic (r41, ``make model-compare``).
+The power falls most where the SRAMs are idle, and the chip's supply can count on the lower current only as far as the SRAM views, which are abstract, are right.
 
 
 Caveats

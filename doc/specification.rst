@@ -1188,6 +1188,28 @@ They are 213.0 ps and 27.7 ps for release 1.1 (r22) and 212.9 ps and 27.6 ps for
 The limits of 350 ps and 80 ps are judged by the clock script.
 On the sign-off's parasitics the insertion is 6.0 ps later and the skew 1.0 ps larger, which leaves 111 ps and 54 ps of the limits (r22).
 
+In release 2.0 the tree builder did not keep the register gates at level 2.
+Counted in buffers between the ``clk`` pin and the gate, the 48 register gates of run r41 sit below three (33 gates), four (8) or five (7), where the 20 gates of r32 sat below two (4) or three (16).
+The gates with two buffers between them and their registers sit below three buffers, and those with one below four or five, so the tree builder balanced each gate's subtree by the levels above the gate.
+The SRAM gates each take the place of a leaf buffer, below five buffers like it.
+The tree step of run r41 hung the SRAM gates on ``clknet_5_2__f_clk``, ``clknet_5_12__f_clk`` and, for both pilot SRAMs, ``clknet_5_6__f_clk``, 8.7 to 33.2 um from the leaf buffers whose places they take.
+The SRAM gates stay ICGx4, whose delay (about 57 ps at SS) is longer than a leaf buffer's, so the SRAM clock pins are the latest sinks of the tree, 244.5 to 252.5 ps at SS against a register mean of 221.6 ps.
+
+.. list-table:: Clock figures of release 2.0 (run r41, registers and SRAM clock pins)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clock script, insertion and skew
+     - 252.5 and 42.8 ps
+     - 145.7 and 26.9 ps
+   * - sign-off, mean and spread of the register arrivals
+     - 221.6 and 28.1 ps
+     -
+
+Both stay under the aims of 300 ps and 60 ps, and 97.5 ps and 37.2 ps under the limits.
+
 Pilot read path
 ~~~~~~~~~~~~~~~
 
@@ -1195,6 +1217,8 @@ A reference read must reach the DMRS history in one cycle.
 The path is the SRAM clock-to-output (218 ps, 240 ps with its 10% derate), up to 70 um of wire from the far SRAM across the channel and the near SRAM, the buffer select, the SECDED correction and the input select of the history.
 It comes to about 780 ps against the 913 ps left after uncertainty.
 If placement shows that the path cannot close, the correction moves to the next cycle and fixes the history entry in place before the MAC reads it, so that the read still reaches the history in one cycle.
+The path had 93.8 ps of slack at SS in run r19 and 105.7 ps in r32.
+Behind the SRAM clock gates of release 2.0 it keeps 85.3 ps (run r41, from pilot SRAM 1), because the SRAM clocks arrive about 25 ps after the register mean, as section Clock tree gives.
 
 Throughput
 ~~~~~~~~~~
@@ -1274,7 +1298,7 @@ Each SRAM view charges 1.345 pJ on every ``clk`` edge whether its ports are enab
 The datapath is busy in 82.7% of the cycles (MAC columns), and most of its other register groups load in 5% to 21% of them.
 Run record r34 gives the power by unit, the load rate of every register group without a clock gate and of every SRAM port, and how each was counted.
 
-The changes below are derived in run record r34 from these figures and have not been built.
+The changes below were derived in run record r34 from these figures, and release 2.0 built the first three.
 
 .. list-table:: Power changes proposed for release 2.0, estimated from r32
    :header-rows: 1
@@ -1296,7 +1320,61 @@ The changes below are derived in run record r34 from these figures and have not 
      - 0.07 mW at most
      - About 3.5 ps of hold slack left at sign-off. It removes mostly the cells that the restitch removes, so it waits for that.
 
-Release 2.0 should take the first three, which bring the sign-off's ``power_mw`` to about 29.1 mW, or about 40.0 mW without the SRAM gates.
+Release 2.0 takes the first three, with 28 register gates instead of 31, because the three MAC multiply stages stay ungated (PIM canceller design review, finding 17).
+``HOLD_SLACK_MARGIN`` stays at 10 ps.
+Release 2.0 draws 29.50 mW on the workload (run r41), of which the SRAMs 11.10 mW (estimate), which leaves 18.40 mW for the logic, against goals of 31.0 and 19.0 mW.
+
+.. list-table:: Power by kind on the workload, release 2.0 (r41) against r32, mW at TT
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Kind
+     - Cells
+     - Power
+     - Change
+   * - SRAMs, Liberty views (estimate)
+     - 4
+     - 1.10
+     - -10.91
+   * - SRAMs, stated power (estimate)
+     - 4
+     - 10.00
+     - 0.00
+   * - combinational logic
+     - 40,376
+     - 8.14
+     - -0.18
+   * - flops without a clock gate, ``clk``
+     - 1,856
+     - 3.97
+     - -3.49
+   * - clock buffers
+     - 710
+     - 3.11
+     - -1.12
+   * - flops behind a clock gate
+     - 6,433
+     - 2.72
+     - +0.77
+   * - flops on ``hclk``
+     - 461
+     - 0.23
+     - 0.00
+   * - hold cells
+     - 2,144
+     - 0.10
+     - -0.09
+   * - clock gates
+     - 52
+     - 0.14
+     - +0.07
+   * - total
+     -
+     - 29.50
+     - -14.94
+
+The measured savings follow the estimates: 2.77 mW for the 28 register gates on their groups and gates (2.76 mW estimated without the leaf buffers, whose share appears in the clock buffers), 10.88 mW for the SRAM gates (10.89 mW, both on the abstract views) and 0.135 mW for the restitch (0.13 mW), which left 407 hold cells on scan inputs of 2,144 in all.
+Run record r41 gives each gate's saving beside its estimate.
 
 
 Size
@@ -1474,6 +1552,7 @@ The RTL was frozen at commit bdb2f2e, after the first whole sign-off run passed 
 The outline is frozen with it: a die of 154.818 x 214.920 um and a core of 150.498 x 210.600 um at (2.16, 2.16), which the placed cells, taps and SRAMs fill to 55.8% after routing.
 After the freeze, each change of the RTL needs a reason from a report, a review or a failing test, stated with the change.
 Release 1.1 changed the RTL first as a patch on a copy of the frozen sources, and the sources now hold that RTL, as section Releases describes.
+Release 2.0 changed it for power, with run record r34 as the reason.
 
 
 Releases
@@ -1492,3 +1571,9 @@ The folded RTL equals the patched RTL byte for byte, and equivalence checking pr
 The flow of release 1.0 lays the folded sources out afresh with the frozen outline, as the baseline of the next implementation.
 That layout is not a release, and run record r32 compares it with the ECO layout of release 1.1.
 Its synthesis keeps the border of the reset synchronizers, which release 1.0 did not need (PIM canceller design review, finding 21).
+
+Release 2.0 (commit 97ba353, signed off in the release run r42) recovers power at the function of release 1.1.
+It changes the RTL after the freeze for the reason that run record r34 gives: 28 register clock gates and one gate in each SRAM wrapper, as section Scan and clock gating lists them.
+The flow lays it out afresh in the frozen outline, hangs the SRAM gates in place of leaf buffers and restitches the scan chains by clock leaf net after the tree.
+The testbench and its cases are those of release 1.1, byte for byte, and a lock-step simulation of both RTLs compares every output port in every cycle of the twelve runs.
+The views of release 2.0 replace those of release 1.1, and the chain order of the hand-off changes with the restitch.
