@@ -78,7 +78,7 @@ tables'.
      - 225.4 and 22.2 ps
      - 252.5 and 42.8 ps
    * - Sign-off ``clk`` arrival at SS over the register clock pins, mean and spread
-     - BASE_LATENCY
+     - 211.3 and 20.4 ps
      - 221.6 and 28.1 ps
    * - Clock pin slew at TT
      - 42.0 ps
@@ -106,9 +106,10 @@ tables'.
      - 29.50 mW, 11.10 mW
 
 Setup at SS gained 8.7 ps: the worst path is again a multiply stage of a MAC column
-(``column[2].u_mac_column.sel_ci[16]`` to ``mul_ci_xq_high[24]``). At TT and FF the worst path is now the FFT
-output head's kept load multiplexer from ``fft_tready``, 28.8 ps tighter at TT than the worst path of r32, with its
-budget met by 167 ps. Shift setup lost 59 ps at SS on ``rst_n`` into ``u_registers.response_value``, an input path
+(``column[2].u_mac_column.sel_ci[16]`` to ``mul_ci_xq_high[24]``). At TT and FF the worst path runs, as in r32, from
+``fft_tready`` into the FFT output head, whose load multiplexer stays behind its gate; it is 28.8 ps tighter at TT
+and keeps 167.1 ps. The sign-off's mean register arrival, from which the port budgets count, moved from 211.3 to
+221.6 ps at SS. Shift setup lost 59 ps at SS on ``rst_n`` into ``u_registers.response_value``, an input path
 whose budget is unchanged, and shift hold equals functional hold, as in r32.
 
 The pilot read path lost 20.4 ps. Each SRAM clock now comes through its gate (an ICGx4, about 57 ps at SS) in
