@@ -287,4 +287,4 @@ Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose b
    * - 24
      - The 28 register gates are built, the two input head gates among them after the placed trial (r38), and the sign-off meets both goals: ``power_mw`` 29.498 mW (at most 31.0) and ``logic_power_mw`` 18.401 mW (at most 19.0) (r41, goals).
    * - 25
-     - The default mutant draw on release 2.0 leaves no survivor in gate logic; its survivors 9, 15, 17 and 93 lie in release 1.0 logic, and mutant 24, set aside, is a term that a kept load multiplexer makes redundant outside scan (r37, r41, mutants). Each of the twelve gate enables held at 0 fails the bench (r41, faults).
+     - The default mutant draw on release 2.0 leaves no survivor in gate logic; its survivors 9, 15, 17 and 93 lie in release 1.0 logic, and mutant 24, set aside, is a term that a kept load multiplexer makes redundant outside scan (r37, r41, mutants). Each of the eleven gate enables held at 0 fails the bench (r41, faults).

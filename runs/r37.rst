@@ -88,7 +88,7 @@ keeps its load multiplexer, or in front of an SRAM.
 Planted faults
 --------------
 
-A gate whose enable is held at 0 must fail the testbench. Twelve patches under ``tests/faults`` do this, one in
+A gate whose enable is held at 0 must fail the testbench. Eleven patches under ``tests/faults`` do this, one in
 each unit that gained gates and one for an SRAM gate: basis stage 3, the FFT output head and spare, the alignment
 read data, both input spares, the response register, a response FIFO word, the sequencer's shadow settings, the
 coefficient read-back and alignment SRAM 0. Each failed the bench when applied by hand, the transmit spare in

@@ -35,7 +35,7 @@ r33,2026-12-21,57e5cd2,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,make signoff a
 r34,2026-12-21,57e5cd2,analysis,,,,,,,,,power of r32 (44.44 mW) by unit and kind; load rates of the ungated register groups and SRAM ports on the workload; release 2.0 candidates toward about 29.1 mW (estimate)
 r35,2026-12-21,b1d978d,verification,,,,,,,,,testbench cases for the observable survivors of nine extra mutant draws (seeds 2 3 5-11); every draw passes (seed 6 from 25 to 26 of 30); remaining survivors unobservable; no RTL change
 r36,2026-12-21,b74e5d4,signoff,19.2,0.0,9.7,0,0,54782,8123.8,55.9,make signoff and make handoff from a clean clone with the new testbench cases: SIGNOFF PASS 30 passed; gatesim 24 of 24; record 16 of 16; faults 25 of 25; own checks pass; DEF equal to r33; CI 11 of 11
-r37,2026-12-21,1500350,verification,,,,,,45182,,,release 2.0 RTL: 28 register clock gates and a gate in each SRAM wrapper; bench 16 of 16; lock-step against 46bc387 12 of 12; coverage 98.5% and 96.8%; mutants 27 of 30 and 19 of 20; twelve gate enables held at 0 fail the bench
+r37,2026-12-21,1500350,verification,,,,,,45182,,,release 2.0 RTL: 28 register clock gates and a gate in each SRAM wrapper; bench 16 of 16; lock-step against 46bc387 12 of 12; coverage 98.5% and 96.8%; mutants 27 of 30 and 19 of 20; eleven gate enables held at 0 fail the bench
 r38,2026-12-21,77979b8,placement,,,,,,,,,placed trial of the input head gates: enable slack at SS from tx_tvalid 222.0 ps and rx_tvalid 118.1 ps after the tree; both kept; port buffers put back after global placement (rx_tdata[35] had failed port_buffers)
 r39,2026-12-21,030cc05,cts,,,,,,,,,clock tree hooks hang each SRAM gate in place of a leaf buffer; clock report checks the SRAM gates (fault sram_clock_ungated); branch build pilot read path 101.5 and 103.3 ps
 r40,2026-12-21,767104d,cts,,,,,,52390,,,scan chains restitched by clock leaf net after the tree; branch build hold cells at global route 3833 to 1254 (scan inputs 2927 to 286)
