@@ -47,17 +47,19 @@ history at SS, read by the closure report's risk table (``make path-tables``) on
    * - Pilot read path slack at SS
      - 105.7 ps (93.8 ps in r19)
      - 101.5 ps (SRAM 0), 103.3 ps (SRAM 1)
-     - see run record r41
+     - 85.3 ps (SRAM 1)
    * - Clock script at SS, insertion and skew over registers and SRAM pins
      - 225.4 and 22.2 ps
      - 227.9 and 30.9 ps
-     - see run record r41
+     - 252.5 and 42.8 ps
    * - Sign-off ``clk`` latency and skew at SS, registers
      - 211.3 and 20.4 ps
      - 205.6 and 25.9 ps
-     - see run record r41
+     - 221.6 and 28.1 ps
 
-The SRAM gates stay ICGx4, whose delay (about 57 ps at SS) is longer than a leaf buffer's (about 32 ps). The SRAM
-pins are therefore the latest sinks of the tree, which raised the clock script's skew, but they keep about the
-arrival that the pilot read path had before. A faster gate would bring the SRAM clocks to the register mean and take
-about 20 ps from the pilot read path, and more hold cells would be needed on the SRAM inputs.
+The SRAM gates stay ICGx4, whose delay (about 57 ps at SS) is longer than a leaf buffer's (about 32 ps), so the
+SRAM pins are the latest sinks of the tree, which raised the clock script's skew. On the branch build the pilot read
+path kept about its slack of r32. On the whole layout of r41 the SRAM clocks arrive 22.9 to 30.9 ps after the
+register mean at SS (244.5 to 252.5 ps against 221.6 ps), and the path lost 20.4 ps, to 85.3 ps. A faster gate would
+bring the SRAM clocks toward the register mean and give the path back about 20 ps, at the cost of more hold cells on
+the SRAM inputs; it was not tried.
