@@ -25,8 +25,8 @@ the SRAMs' 11.098 mW, 18.401 mW (at most 19.0). The 38 planted faults include th
 of run record r37, the clock report's ``sram_clock_ungated`` of r39 and the lock-step check's
 ``narrow_reads_outside_valid``, and each was caught.
 
-Equivalence checking proved the final netlist equal to the release 2.0 RTL with scan held off (``make
-equivalence-final``, exit 0, ``Verdict: EQUIVALENT``), and every own check then passed::
+Equivalence checking proved the final netlist equal to the release 2.0 RTL with ``scan_en`` held low (``make
+equivalence-final`` passed), and every own check then passed::
 
     scan_shift: 8731 flops in chains of 1035, 1035, 1035, 1035, 1035, 1035, 1035, 1035, 451
     9028 scan_out bits and 209544 flop states compared, 0 mismatches
