@@ -40,3 +40,4 @@ r38,2026-12-21,77979b8,placement,,,,,,,,,placed trial of the input head gates: e
 r39,2026-12-21,030cc05,cts,,,,,,,,,clock tree hooks hang each SRAM gate in place of a leaf buffer; clock report checks the SRAM gates (fault sram_clock_ungated); branch build pilot read path 101.5 and 103.3 ps
 r40,2026-12-21,767104d,cts,,,,,,52390,,,scan chains restitched by clock leaf net after the tree; branch build hold cells at global route 3833 to 1254 (scan inputs 2927 to 286)
 r41,2026-12-21,74fab85,signoff,27.9,0.0,8.3,0,0,52032,7905.1,55.2,release 2.0 laid out from an empty build: make signoff with --record: SIGNOFF PASS 29 passed; power_mw 29.498 and logic_power_mw 18.401 (goals 31.0 and 19.0); faults 38 of 38; own checks and lock-step pass; hold cells 2144 (407 on scan inputs); pilot read path 85.3 ps
+r42,2026-12-21,97ba353,signoff,27.9,0.0,8.3,0,0,52032,7905.1,55.2,release 2.0: make signoff --release and make handoff RUN=r42 from a clean clone: SIGNOFF PASS 30 passed; lock 3 of 3; record 17 of 17; faults 38 of 38; goals met (power_mw 29.498; logic_power_mw 18.401); own checks and lock-step pass; DEF and netlist equal to r41; CI 12 of 12 in 16 min
