@@ -1,6 +1,8 @@
 DESIGN_NAME ?= pim_canceller
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/$(DESIGN_NAME)
+# flow settings of the layout: the default's, or a derivative's that includes them
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -15,7 +17,8 @@ RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; pr
 SDC := $(PROJECT_DIR)/flow/constraints/$(DESIGN_NAME).sdc
 MACROS := fakeram_256x128 fakeram7_2048x39
 
-SYNTH_DIR := $(BUILD_DIR)/synth
+# a derivative lays out the default's netlist
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN_NAME)/base
 LAYOUT_DIR := $(BUILD_DIR)/layout
@@ -44,10 +47,10 @@ $(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS, so the list is given here.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFHQN*_R DFFHQN*_SL SDFL* SDFH*_R SDFH*_SL ICG*_R ICG*_SL
 ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
-FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
 	scripts/floorplan.tcl scripts/scan_swap.tcl scripts/macro_placement.tcl scripts/pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl global_place_post.tcl port_buffers.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_restitch.tcl scan_enable_repair.tcl)
@@ -245,7 +248,7 @@ equivalence-reference: $(NETLIST)
 
 # least periods of the timing models' session, on the flow's SPEF and on the sign-off's extraction
 LEAST_PERIOD_DIR := $(BUILD_DIR)/checks/least_period
-SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/pim_canceller/parasitics
+SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/parasitics
 
 .PHONY: least-period
 least-period:
@@ -271,3 +274,12 @@ gate-enable-slack:
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/gate_enable_slack.tcl > $(BUILD_DIR)/checks/gate_enable_$(STAGE).log 2>&1 || \
 	  { tail -5 $(BUILD_DIR)/checks/gate_enable_$(STAGE).log; exit 1; }
 	grep -e '^port' -e '^gate_enable_slack' $(BUILD_DIR)/checks/gate_enable_$(STAGE).log
+
+# setup timing, pilot read paths and hold buffers of a stage database at SS (STAGE=3_place, 4_cts or 5_1_grt)
+.PHONY: stage-timing
+stage-timing:
+	mkdir -p $(BUILD_DIR)/checks
+	ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(RESULTS)/$(STAGE).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/stage_timing.tcl > $(BUILD_DIR)/checks/stage_timing_$(STAGE).log 2>&1 || \
+	  { tail -5 $(BUILD_DIR)/checks/stage_timing_$(STAGE).log; exit 1; }
+	grep -e '^stage_timing' -e '^endpoint' -e '^pilot' $(BUILD_DIR)/checks/stage_timing_$(STAGE).log
