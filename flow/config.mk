@@ -28,12 +28,16 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# width of the channel between the two pilot SRAMs
+export PILOT_CHANNEL = 18.9
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/bitslice.tcl
+# density of the slice registers in their bands
+export SLICE_BAND_FILL = 0.5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -58,3 +62,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
+
+# floorplan check: utilization of cells and SRAMs over the core, as a target and the allowance either
+# side of it, and the range of the core's height over its width
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_UTILIZATION_ALLOWANCE = 0.10
+export FLOORPLAN_ASPECT = 1.33 1.47

@@ -136,9 +136,12 @@ proc bitslice::place {} {
 
     # band heights
     # The placer keeps every region to its own group, so a band is only as tall as its fullest column
-    # needs at half density. The rows between the bands, divided in proportion to each slice's
-    # registers, take the multipliers, adders and clock buffers.
-    set fill 0.5
+    # needs at the density SLICE_BAND_FILL. The rows between the bands, divided in proportion to each
+    # slice's registers, take the multipliers, adders and clock buffers.
+    if {![info exists ::env(SLICE_BAND_FILL)]} {
+        error "bitslice: SLICE_BAND_FILL is not set"
+    }
+    set fill $::env(SLICE_BAND_FILL)
     set band_rows {}
     for {set bit 0} {$bit < $slices} {incr bit} {
         set needed 1

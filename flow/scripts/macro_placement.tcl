@@ -39,10 +39,13 @@ lock_macro $lower
 lock_macro $upper
 
 # pilot buffer: east edge, side by side, pins facing west
-# The channel between the two keeps rows of at least 14 um beside the row halos, so that they get tap cells.
+# The channel between the two is the flow setting PILOT_CHANNEL.
 lassign [macro_size fakeram7_2048x39] pilot_width pilot_height
 lassign [macros_of fakeram7_2048x39] inner outer
-set channel 18.9
+if {![info exists ::env(PILOT_CHANNEL)]} {
+    error "macro placement: PILOT_CHANNEL is not set"
+}
+set channel $::env(PILOT_CHANNEL)
 set outer_x [expr {$core_left + floor(($core_right - $core_left - $pilot_width) / $site_step) * $site_step}]
 set inner_x [expr {$core_left + floor(($outer_x - $channel - $pilot_width - $core_left) / $site_step) * $site_step}]
 place_macro -macro_name $inner -location [list $inner_x $core_bottom] -orientation R0
