@@ -1,12 +1,41 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-SIGNOFF_CONFIG := signoff/pim_canceller.toml
+
+# layout configuration
+# OUTLINE is empty for the default layout, or names a derivative whose flow settings are flow/OUTLINE.mk.
+# A derivative lays out the default's synthesized netlist in build/pim_canceller_OUTLINE, signs off with
+# signoff/pim_canceller_OUTLINE.toml and keeps its checks, reports and hand-off in folders of its own.
+OUTLINE ?=
+OUTLINES := compact
+SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+LAYOUT_NAME := pim_canceller$(SUFFIX)
+ifneq ($(OUTLINE),)
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE '$(OUTLINE)' is none of: $(OUTLINES))
+endif
+endif
+FLOW_CONFIG := $(ROOT)/flow/$(if $(OUTLINE),$(OUTLINE),config).mk
+BUILD_DIR := $(ROOT)/build/$(LAYOUT_NAME)
+SYNTH_DIR := $(ROOT)/build/pim_canceller/synth
+LAYOUT := $(BUILD_DIR)/layout
+
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 SIGNOFF_OUT := $(ROOT)/build/signoff
+SIGNOFF_RUN := $(SIGNOFF_OUT)/$(LAYOUT_NAME)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 OPENROAD ?= openroad
 PYTHON ?= python3
-LAYOUT := $(ROOT)/build/pim_canceller/layout
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+# the own checks of the chosen layout
+CHECKS_LAYOUT := $(LAYOUT)
+CHECKS_DIR := $(ROOT)/build/checks$(SUFFIX)
+CHECKS_FLOW_CONFIG := $(FLOW_CONFIG)
+REPORTS_SIGNOFF := $(SIGNOFF_RUN)
+REPORTS_DIR := $(ROOT)/build/reports$(SUFFIX)
+SCAN_LAYOUT := $(LAYOUT)
+SCAN_DIR := $(ROOT)/build/scan_shift$(SUFFIX)
+SIGNOFF_PARASITICS := $(SIGNOFF_RUN)/parasitics
 
 .DEFAULT_GOAL := help
 
@@ -24,6 +53,8 @@ help:
 	@echo "route final views equivalence-final equivalence-reference scan-shift final-checks model-compare least-period"
 	@echo "power-counts power-report"
 	@echo "ci signoff handoff [RUN=rNN]"
+	@echo "OUTLINE=compact selects the compact derivative for the layout targets and their checks"
+	@echo "datapath-fill stage-timing [STAGE=5_1_grt]"
 
 # model and cases
 .PHONY: model-test cases cases-check
@@ -58,26 +89,72 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
 
 # checks on the placed design
-.PHONY: early check-floorplan check-slices
+.PHONY: early check-floorplan check-slices datapath-fill
+# the deciding budget of the outline (PIM canceller specification, section "The compact derivative")
+DATAPATH_FILL_MAX ?= 0.65
 early: $(LAYOUT)/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early$(SUFFIX)
 
 check-floorplan: $(LAYOUT)/place.def
-	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	DEF_FILE=$(LAYOUT)/place.def FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# fill of the datapath rows outside the slice bands, and of the bands, at placement
+datapath-fill: $(LAYOUT)/place.def
+	DEF_FILE=$(LAYOUT)/place.def DATAPATH_FILL_MAX=$(DATAPATH_FILL_MAX) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init scripts/datapath_fill.tcl
 
 check-slices: $(LAYOUT)/place.def
 	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
 
 # whole sign-off from a clean checkout
-.PHONY: signoff
-signoff: final views equivalence-final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/pim_canceller; \
+# Every layout is built and signed off side by side, and runs its own checks; the RTL checks run once.
+# With --record the sign-off runs take turns, since each of them writes runs/signoff.csv. Each
+# layout's output is kept in build/signoff/make_LAYOUT.log and printed at the end.
+SIGNOFF_LAYOUTS := default $(OUTLINES)
+RECORDING := $(filter --record,$(SIGNOFF_FLAGS))
+outline_arg = OUTLINE=$$(test $(1) = default || echo $(1))
+
+.PHONY: signoff signoff-build signoff-layout
+signoff: synth
+	@started=$$(date +%s); status=0; mkdir -p $(SIGNOFF_OUT); \
+	pids=""; for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-build > $(SIGNOFF_OUT)/make_$$layout.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	pids=""; for layout in $(SIGNOFF_LAYOUTS); do \
+	  if [ -n "$(RECORDING)" ]; then \
+	    $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-layout >> $(SIGNOFF_OUT)/make_$$layout.log 2>&1 || status=1; \
+	  else \
+	    $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-layout >> $(SIGNOFF_OUT)/make_$$layout.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  echo "== layout $$layout"; cat $(SIGNOFF_OUT)/make_$$layout.log; \
+	done; \
+	echo "== RTL checks"; \
+	$(MAKE) -k xcheck sim taps-sweep lockstep || status=1; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  echo "signoff: $$layout: $$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/make_$$layout.log | tail -n 1)"; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - started )) s, status $$status"; \
+	exit $$status
+
+# the layout, its views and the equivalence of its final netlist
+signoff-build: final views equivalence-final
+
+# the sign-off run of one layout, then its own checks
+signoff-layout: signoff-build
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN); \
 	status=$$?; \
-	$(MAKE) -k scan-shift final-checks model-compare xcheck sim taps-sweep lockstep || status=1; \
+	$(MAKE) -k scan-shift final-checks model-compare || status=1; \
 	exit $$status
 
 # power by unit and kind from the sign-off's power report, with the workload's load counts and the hold cells
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)/pim_canceller
+POWER_SIGNOFF ?= $(SIGNOFF_RUN)
 
 # baseline sign-off folder and its layout folder, for the comparison
 POWER_BASELINE ?=
@@ -98,19 +175,25 @@ power-report: power-counts hold-cells
 	  > $(POWER_DIR)/breakdown.txt || { cat $(POWER_DIR)/breakdown.txt; exit 1; }
 	cat $(POWER_DIR)/breakdown.txt
 
-# hand-off of the signed-off build
-HANDOFF := $(ROOT)/build/handoff
+# hand-off of every signed-off layout, each in a folder of its own
+HANDOFF := $(ROOT)/build/handoff$(SUFFIX)
 RUN ?=
 
-.PHONY: handoff
-handoff: final views
+.PHONY: handoff handoff-layout
+handoff:
+	@for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory $(call outline_arg,$$layout) handoff-layout || exit 1; \
+	done
+
+handoff-layout: final views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(LAYOUT)/final.gds $(HANDOFF)/pim_canceller.gds
 	cp $(LAYOUT)/final.v $(HANDOFF)/pim_canceller.v
 	cp $(addprefix $(LAYOUT)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(HANDOFF)/
 	cp $(LAYOUT)/scan_chains.txt $(HANDOFF)/pim_canceller_scan_chains.txt
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_OUT)/pim_canceller/report.json --run '$(RUN)'
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_RUN)/report.json --run '$(RUN)' \
+	  --layout '$(LAYOUT_NAME) ($(patsubst $(ROOT)/%,%,$(FLOW_CONFIG)))'
 
 # continuous integration
 .PHONY: ci

@@ -16,15 +16,25 @@ proc microns {value} {
 }
 
 # flow settings
-set settings {}
-set config [open $config_file]
-while {[gets $config line] >= 0} {
-    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# A derivative's settings include the default's from the same folder and then set their own values.
+proc read_settings {file settings} {
+    set config [open $file]
+    while {[gets $config line] >= 0} {
+        if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+            set settings [read_settings [file join [file dirname $file] $included] $settings]
+        } elseif {[regexp {^\s*include\s} $line]} {
+            puts stderr "check_floorplan: $file: include that is not in the flow folder: $line"
+            exit 1
+        } elseif {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
+    return $settings
 }
-close $config
-foreach name {DIE_AREA CORE_AREA MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+set settings [read_settings $config_file {}]
+foreach name {DIE_AREA CORE_AREA MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PILOT_CHANNEL
+              FLOORPLAN_UTILIZATION FLOORPLAN_UTILIZATION_ALLOWANCE FLOORPLAN_ASPECT} {
     if {![dict exists $settings $name]} {
         puts stderr "check_floorplan: $name is not set in $config_file"
         exit 1
@@ -76,11 +86,22 @@ foreach {name layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     }
 }
 
+# aspect ratio of the core
+lassign [dict get $settings FLOORPLAN_ASPECT] aspect_min aspect_max
+set aspect [expr {double([$core dy]) / [$core dx]}]
+set text [format "core %.3f um tall and %.3f um wide, aspect ratio %.3f" [microns [$core dy]] [microns [$core dx]] $aspect]
+if {$aspect >= $aspect_min && $aspect <= $aspect_max} {
+    pass "$text"
+} else {
+    miss "$text (allowed $aspect_min to $aspect_max)"
+}
+
 # utilization
-# The core is sized for 54% of cells and SRAMs (PIM canceller specification, section Floorplan). Scan,
-# tap cells and placement repair may add up to ten points by the placed design.
-set target 0.54
-set allowance 0.10
+# The default core is sized for 54% of cells and SRAMs (PIM canceller specification, section Floorplan);
+# scan, tap cells and placement repair may add up to ten points by the placed design. A derivative sets
+# its own target and allowance (section "The compact derivative").
+set target [dict get $settings FLOORPLAN_UTILIZATION]
+set allowance [dict get $settings FLOORPLAN_UTILIZATION_ALLOWANCE]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -175,19 +196,40 @@ if {$intruders} {
     pass "$text clear"
 }
 
-# pilot channel
-# The channel between the pilot SRAMs must be at least 14 um wide so that its rows get tap cells
-# (PIM canceller specification, section Floorplan).
+# macro places
+# The alignment SRAMs stand flush with the west edge of the core, one at its south end and one within
+# a 2.16 um step of its north end. The pilot SRAMs stand at the south edge, the outer one within a
+# site of the east edge and the inner one west of it across the channel that the flow setting
+# PILOT_CHANNEL gives, to within a site (PIM canceller specification, section Floorplan).
+set step [expr {round(2.16 * $units)}]
+set alignment [lsort -integer -index 1 [lmap inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    list $inst [[$inst getBBox] yMin]
+}]]
 set pilot [lsort -integer -index 1 [lmap inst $macros {
     if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
     list $inst [[$inst getBBox] xMin]
 }]]
-if {[llength $pilot] == 2} {
-    set channel [expr {[[[lindex $pilot 1 0] getBBox] xMin] - [[[lindex $pilot 0 0] getBBox] xMax]}]
-    if {$channel >= 14 * $units} {
-        pass "pilot SRAM channel [microns $channel] um"
+if {[llength $alignment] == 2} {
+    lassign [lmap pair $alignment { [lindex $pair 0] getBBox }] lower upper
+    set text "alignment SRAMs at x = [microns [$lower xMin]] um, y = [microns [$lower yMin]] and [microns [$upper yMin]] um"
+    if {[$lower xMin] == [$core xMin] && [$upper xMin] == [$core xMin] && [$lower yMin] == [$core yMin] &&
+        [$upper yMax] <= [$core yMax] && [$core yMax] - [$upper yMax] < $step} {
+        pass "$text, at the west corners of the core"
     } else {
-        miss "pilot SRAM channel [microns $channel] um, at least 14 um needed"
+        miss "$text, not flush with the west corners of the core"
+    }
+}
+if {[llength $pilot] == 2} {
+    lassign [lmap pair $pilot { [lindex $pair 0] getBBox }] inner outer
+    set channel [expr {[$outer xMin] - [$inner xMax]}]
+    set expected [expr {round([dict get $settings PILOT_CHANNEL] * $units)}]
+    set text "pilot SRAMs at x = [microns [$inner xMin]] and [microns [$outer xMin]] um, channel [microns $channel] um"
+    if {[$inner yMin] == [$core yMin] && [$outer yMin] == [$core yMin] && [$outer xMax] <= [$core xMax] &&
+        [$core xMax] - [$outer xMax] < $site_width && abs($channel - $expected) < $site_width} {
+        pass "$text, at the south-east corner of the core"
+    } else {
+        miss "$text, expected flush with the south and east edges of the core and a channel of [dict get $settings PILOT_CHANNEL] um"
     }
 }
 

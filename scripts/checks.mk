@@ -3,6 +3,7 @@ CHECKS_LAYOUT ?= $(CHECKS_ROOT)/build/pim_canceller/layout
 CHECKS_DEF ?= $(CHECKS_LAYOUT)/final.def
 CHECKS_NETLIST ?= $(CHECKS_LAYOUT)/final.v
 CHECKS_DIR ?= $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW_CONFIG ?= $(CHECKS_ROOT)/flow/config.mk
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 CHECKS_OPENROAD ?= openroad
 CHECKS_PYTHON ?= python3
@@ -30,7 +31,7 @@ vt-share:
 
 # utilization, macros, keep-outs, pins and chains of the routed layout
 final-floorplan:
-	DEF_FILE=$(CHECKS_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	DEF_FILE=$(CHECKS_DEF) FLOW_CONFIG=$(CHECKS_FLOW_CONFIG) PLATFORM_DIR=$(CHECKS_PLATFORM) \
 	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_floorplan.tcl
 
 # every slice register still inside its region after routing
@@ -76,7 +77,7 @@ hold-cells:
 	  
 
 # timing models against flat timing of the final netlist, at both corners of both modes
-MODEL_COMPARE_DIR ?= $(CHECKS_ROOT)/build/checks/model_compare
+MODEL_COMPARE_DIR ?= $(CHECKS_DIR)/model_compare
 MODEL_COMPARE_JOBS ?= 4
 MODEL_COMPARE_CASES := func_slow func_fast shift_slow shift_fast
 MODEL_COMPARE_SDC_func := $(CHECKS_ROOT)/flow/constraints/pim_canceller.sdc

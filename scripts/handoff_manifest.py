@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--layout", default="pim_canceller")
     arguments = parser.parse_args()
     root = git(os.path.dirname(os.path.abspath(__file__)), "rev-parse", "--show-toplevel")
 
@@ -79,6 +80,7 @@ def main():
         "",
         "commit     %s (%s)" % (git(root, "rev-parse", "HEAD"), git(root, "describe", "--always", "--tags", "--dirty")),
         "tree       " + ("clean" if not status else "%d uncommitted changes" % len(status.splitlines())),
+        "layout     " + arguments.layout,
         "run        " + (arguments.run or "unrecorded"),
         *signoff_lines(root, arguments.report),
         "written    " + utc(datetime.datetime.now().timestamp()),
