@@ -2,40 +2,13 @@
 # the worst path from each pilot SRAM, and the counts of hold buffers and cells. Wires are estimated
 # from placement, so the figures compare stages and floorplans, not sign-off.
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
-set library_corner SS
 
 proc stop {text} {
     puts stderr "stage_timing: $text"
     exit 1
 }
 
-foreach file [list $::env(ODB_FILE) $::env(SDC_FILE)] {
-    if {![file exists $file]} {
-        stop "$file does not exist"
-    }
-}
-
-read_db $::env(ODB_FILE)
-foreach vt {LVT RVT SLVT} {
-    foreach group [list AO_${vt}_%s_nldm_211120.lib.gz INVBUF_${vt}_%s_nldm_220122.lib.gz OA_${vt}_%s_nldm_211120.lib.gz \
-                       SEQ_${vt}_%s_nldm_220123.lib SIMPLE_${vt}_%s_nldm_211120.lib.gz] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $library_corner]
-    }
-}
-foreach macro {fakeram_256x128 fakeram7_2048x39} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-source $platform/setRC.tcl
-set tree_built [expr {[llength [get_cells -hierarchical clkbuf_*]] > 0}]
-if {$tree_built} {
-    set ::clock_tree_built 1
-    set_wire_rc -clock -layer M5
-}
-read_sdc $::env(SDC_FILE)
-if {$tree_built} {
-    set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
+source [file join [file dirname [info script]] read_stage.tcl]
 
 set block [ord::get_db_block]
 set hold 0
