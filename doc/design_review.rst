@@ -224,13 +224,54 @@ The plan of the power recovery of release 2.0 was reviewed in the same way.
      - Only gates in front of stages that reload their own held value (basis stages, ``sum_*``, ``narrow_*``), in front of groups that keep their load multiplexer, and in front of SRAMs are power-only. Open-gate mutants elsewhere must be caught by the testbench.
      - the mutant run of release 2.0, with each survivor in gate logic classified by this rule (r37, r41)
 
+Review of release 2.1, the compact derivative
+---------------------------------------------
+
+The plan of the compact derivative was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - A 70% core hides a datapath about 80% full. At a 133 by 187 um core with the present macro arrangement the rows between the alignment SRAM halo and the inner pilot SRAM halo are about 52.6 um wide; with the slice bands at 50% the datapath cells would fill the remaining rows to about 82%, past what the placer spreads at a density of 0.60.
+     - high
+     - The outline is derived from the fill of the datapath rows outside the bands, at most 65% at placement, with the bands at 75%, and logic may move into the channel and above the pilot SRAMs where placement shows that it helps.
+     - the measurement on release 2.0 and the seven placed trials (r43), the specification's derivation from them, and ``make datapath-fill`` on both layouts in CI
+   * - 27
+     - The derivative departs from the 54% starting utilization. Any core smaller than the default's 31,718 um² is more than 54% full with 17,128 um² of cells and SRAMs, so the floorplan check would fail on the derivative, and resetting its target without saying so would relax a stated target unseen.
+     - high
+     - The departure is stated in the specification, the README and the integration notes with the derivative's own target (75% +/- 5 points and an aspect ratio of 1.33 to 1.47); the default keeps its 54% +/- 10 points.
+     - the floorplan check of each layout on its placed database (CI) and routed database (r44, r45)
+   * - 28
+     - Pilot SRAMs on both sides save nothing. A pilot SRAM on the west side faces the alignment SRAMs, whose pins face east, so either its back or its pins face an SRAM 4 um away, and without a channel the 128-bit alignment data would cross it.
+     - medium
+     - Dropped: the macros keep their sides and orientations, and the pilot channel is made as narrow as its rows and their logic allow (14.04 um after trials at 18.9, 10.8 and 8.64 um).
+     - the floorplan check's macro places and orientations on the derivative (r44, r45), and the channel trials (r43)
+   * - 29
+     - The derivative's checks and faults would run on the default's database. The fault scripts and the make targets that they call read or edit ``build/pim_canceller/layout``, so copied into a second configuration they would be planted and caught in the default's database; the derivative's timing models would go unchecked.
+     - medium
+     - Every layout target and own check follows the make variable ``OUTLINE``, and each fault script takes the layout folder. The derivative's configuration plants the eight layout faults in its own build, and not the RTL faults; its models are compared with flat timing and its hand-off is built in a folder of its own.
+     - the derivative's faults check, each layout fault caught on its own database, and its model comparison (r44, r45)
+   * - 30
+     - CI either misses a broken derivative or overruns. With CI placing only the default, a shared-script change that breaks the derivative lands unseen; repeating the whole CI flow for it takes about 24 minutes.
+     - medium
+     - CI places both layouts side by side from one synthesis and runs the floorplan, slice, datapath fill and early checks of each, the early runs side by side too.
+     - the CI log of the release commit (r45)
+
+
 Results
 -------
 
 Each finding has a test run or a flow run that covers it, and the table gives what that run showed.
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
 The align_lost run is not part of the release 1.0 sign-off's bench, and the release 1.0 sign-off ran it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
-Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35. Runs r41 and r42 signed off release 2.0 with the same testbench and cases.
+Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35. Runs r41 and r42 signed off release 2.0 with the same testbench and cases. Run r43 placed the trial outlines of the compact derivative of release 2.1, and run r44 signed the derivative off with the same testbench and cases.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +329,13 @@ Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose b
      - The 28 register gates are built, the two input head gates among them after the placed trial (r38), and the sign-off meets both goals: ``power_mw`` 29.498 mW (at most 31.0) and ``logic_power_mw`` 18.401 mW (at most 19.0) (r41, goals).
    * - 25
      - The default mutant draw on release 2.0 leaves no survivor in gate logic; its survivors 9, 15, 17 and 93 lie in release 1.0 logic, and mutant 24, set aside, is a term that a kept load multiplexer makes redundant outside scan (r37, r41, mutants). Each of the eleven gate enables held at 0 fails the bench (r41, faults).
+   * - 26
+     - Release 2.0 placed its datapath rows outside the slice bands at 42.8% (5,260 um² of cells) beside bands of 2,487 um² at 50.1%, under the review's estimate of 6,200 um² at 48%. Of seven placed outlines, two placed the datapath over 65% (70.5% and 65.0%), and the chosen one placed it at 64.2% with no overflow beyond one edge with free tracks, 18.6 ps of estimated setup slack and 2,047 hold buffers at global route. The placer moved 660 to 1,410 um² of logic into the channel and the rows above the pilot SRAMs in the smaller cores (r43, datapath fill and stage timing). The routed derivative fills the datapath rows to 67.2% (r44).
+   * - 27
+     - The floorplan check holds the derivative to 75% +/- 5 points and an aspect ratio of 1.33 to 1.47, and passed at 75.3% placed (CI) and 76.1% routed; the default's check keeps 54% +/- 10 points and passed at 55.2% (r44, r41). The check failed on a derivative's database read with an aspect range of 1.0 to 1.2 and a channel of 18.9 um, and on the default's routed database read with the derivative's settings (die, core and utilization) (r43).
+   * - 28
+     - The derivative's macros keep their sides and orientations, and its floorplan check finds them at the west corners and the south-east corner of the core with a channel of 14.068 um (r44). The channel trials at 10.8 and 8.64 um raised the congestion at the inner pilot SRAM's pins or the datapath fill past its budget (r43). The planted fault ``compact_pilot_sram_mirrored`` fails the derivative's floorplan check (r44, faults).
+   * - 29
+     - The derivative's sign-off plants its eight layout faults in ``build/pim_canceller_compact`` and each is caught by the check it targets there, 8 of 8 (r44, faults). Its model comparison covers its own four models (r44, ``make model-compare OUTLINE=compact``), and its hand-off is written to ``build/handoff_compact`` with its manifest (r44).
+   * - 30
+     - CI placed both layouts side by side from one synthesis in 123 s and ran the floorplan, slice, datapath fill and early checks of each, the two early runs side by side in 387 s, 16 of 16 steps in 17 min 7 s on a clean clone of a85c006 with an empty HOME (r44).

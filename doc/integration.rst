@@ -5,8 +5,8 @@ The PIM canceller (``pim_canceller``) is delivered as a flat ASAP7 hard macro wi
 It is timed for ``clk`` at 941 ps (1.0625 GHz) and ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C), and for hold at the FF corner (0.77 V, 0 C).
 These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
-The notes apply to release 1.1, which differs from release 1.0 as section Release 1.1 gives.
-The views that ``make handoff`` collects from the current sources come from a fresh layout of the release 1.1 function, which is not a release, and are not for integration.
+The notes apply to release 2.0 and to the compact derivative of release 2.1, which differ from release 1.0 as sections Release 1.1, Release 2.0 and Release 2.1 give.
+``make handoff`` collects the views of both layouts from the current sources, each in a folder of its own: ``build/handoff`` for the default layout of release 2.0 and ``build/handoff_compact`` for the derivative. Both carry the macro name ``pim_canceller``, so a chip uses one of them.
 
 Each figure names the run that made it.
 Run r17 is the first whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
@@ -587,6 +587,172 @@ The figures that release 2.0 changes, from run r41, against the fresh layout of 
 The models of release 2.0 were compared with flat timing of its netlist in both modes and corners.
 Every port group is within 0.8 ps optimistic and 5.3 ps pessimistic (r41, ``make model-compare``).
 The power falls most where the SRAMs are idle, and the chip's supply can count on the lower current only as far as the SRAM views, which are abstract, are right.
+
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+Release 2.1 adds a second layout of release 2.0 in a smaller outline, for a chip that can give the block less area.
+The RTL, the function, the register map, the constraints, the port budgets, the clocks, the scan chains' ports and
+roles, and the locked limits are those of release 2.0. Both layouts carry the macro name ``pim_canceller``, so a chip
+uses one of them, and the views of one must not be mixed with those of the other. The default layout stays that of
+release 2.0, byte for byte, and the sections before this one describe it.
+
+The derivative departs on purpose from the 54% starting utilization of the default: its core is 75.3% full at
+placement, derived from the fill of its datapath rows (PIM canceller specification, section "The compact
+derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Compact derivative
+   * - die
+     - 132.138 x 183.600 um (24,260.5 um²), origin at its lower left corner
+   * - core
+     - 127.818 x 179.280 um at (2.16, 2.16), 664 rows of 0.27 um and 2,367 sites of 0.054 um
+   * - margin
+     - 2.16 um on each side, which holds no cell
+   * - SRAMs
+     - alignment SRAMs at (2.16, 2.16) and (2.16, 97.20), MY; pilot SRAMs at (75.222, 2.16) and (109.620, 2.16), R0
+   * - routing layers
+     - as the default: signals on M2 to M7, supply on M1, M2 and M5 to M9
+   * - abstract
+     - ``CLASS BLOCK``, ``SIZE 132.138 BY 183.6``, obstructing M1 to M9 over the whole outline
+
+Pins keep the edges, layers, order, shapes and tracks of section Pins, spread over the derivative's edges 4 um clear
+of the corners. Centres along the edge, from the south end of the west and east edges and from the west end of the
+north and south edges (r44):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 38 8 14 11 11
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Centres (um)
+     - Spacing (um)
+     - Mean (um)
+   * - west
+     - M6
+     - receive stream, ``rx_tdata[0]`` first
+     - 133
+     - 4.304 to 87.504
+     - 0.576, 0.640
+     - 0.630
+   * - west
+     - M6
+     - ``rst_n``, ``clk``
+     - 2
+     - 89.808, 93.776
+     - 3.968
+     -
+   * - west
+     - M6
+     - transmit stream, ``tx_tdata[0]`` first
+     - 131
+     - 96.144 to 179.280
+     - 0.576, 0.640
+     - 0.640
+   * - east
+     - M6
+     - output stream, ``fft_tdata[0]`` first
+     - 133
+     - 4.688 to 178.960
+     - 1.280, 1.344
+     - 1.320
+   * - north
+     - M5
+     - AHB-Lite inputs, ``ahb_haddr[0]`` first
+     - 56
+     - 4.524 to 61.548
+     - 1.008, 1.056
+     - 1.037
+   * - north
+     - M5
+     - ``hresetn``, ``hclk``
+     - 2
+     - 64.092, 68.076
+     - 3.984
+     -
+   * - north
+     - M5
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``
+     - 35
+     - 70.908 to 127.308
+     - 1.632, 1.680
+     - 1.659
+   * - south
+     - M5
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+     - 7.116 to 125.052
+     - 6.192, 6.240
+     - 6.207
+
+The west pins stand closer than in the default, 0.630 and 0.640 um apart on average against 0.748 and 0.759 um.
+
+``VDD`` and ``VSS`` pins are the derivative's M9 straps, six for each net, 1.6 um wide and 21.6 um apart, at the
+default's x positions: ``VDD`` at 18.36, 39.96, 61.56, 83.16, 104.76 and 126.36 um and ``VSS`` at 7.56, 29.16, 50.76,
+72.36, 93.96 and 115.56 um, each from y = 2.151 to 181.449 um (r44).
+
+The derivative's figures that differ from those of release 2.0, from its recorded sign-off run r44 (run record
+r44 sets them side by side):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0 (r41)
+     - Compact derivative (r44)
+   * - Setup slack, func SS and FF
+     - +27.9 and +228.7 ps
+     - +22.6 and +223.7 ps
+   * - Hold slack, func SS and FF
+     - +29.8 and +8.3 ps
+     - +30.3 and +9.5 ps
+   * - Shift setup slack at SS, shift hold at FF
+     - +112.4 and +8.3 ps
+     - +106.5 and +9.5 ps
+   * - Clock insertion and skew at SS, registers and SRAM clock pins
+     - 252.5 and 42.8 ps
+     - 248.8 and 37.8 ps
+   * - Power on the workload (TT), of it SRAMs (estimate)
+     - 29.50 and 11.10 mW
+     - 29.15 and 11.09 mW
+   * - Routed cells
+     - 52,032
+     - 51,647
+
+Static IR drop is held to 3% of the supply on each rail for the block and the chip together, as for the default.
+The derivative's own drop, judged with each M9 strap held at the supply along its whole length, leaves the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Budget
+     - Block's own drop (r44)
+     - Left for the chip
+   * - ``VDD``
+     - 3% (21 mV)
+     - 0.64% (4.45 mV)
+     - at most 2.36% (16.5 mV)
+   * - ``VSS``
+     - 3% (21 mV)
+     - 0.66% (4.60 mV)
+     - at most 2.34% (16.4 mV)
+
+The models of the derivative were compared with flat timing of its netlist in both modes and corners: every port
+group is within 2.0 ps of flat timing or on the pessimistic side (r44, ``make model-compare OUTLINE=compact``). Its
+chain list (``pim_canceller_scan_chains.txt`` of its hand-off) holds the same nine chains of 1,035 and 451 flops in
+another order, and the shift simulation passed every chain in that order (r44). The tester and the chip take the
+chain list, the timing models and the abstract from the hand-off of the layout they use.
 
 
 Caveats

@@ -1037,6 +1037,134 @@ The M6 to M7 and M8 to M9 vias are placed with a cut pitch of 0.078 um and 0.114
 Signals are routed on M2 to M7, and power alone uses M8 and M9.
 
 
+The compact derivative
+----------------------
+
+Release 2.1 adds a second layout of the same block for a chip that can give it less area: the RTL, testbench,
+constraints, clocks, modes, port budgets and locked limits of release 2.0, laid out by the same scripts in a smaller
+outline with its own sign-off configuration (``signoff/pim_canceller_compact.toml``) and hand-off. Both layouts carry
+the macro name ``pim_canceller``; a chip uses one of them. The default layout keeps the 54% outline of section
+Outline, its floorplan check and its records, and comes out of the flow byte for byte as in run r41.
+
+The derivative departs on purpose from the 54% starting utilization of the default, which no core smaller than
+the default's 31,718 um² can meet with 17,128 um² of cells and SRAMs. Its outline is derived from the budget below,
+and its floorplan check holds it to its own utilization and aspect ratio.
+
+Outline derivation
+~~~~~~~~~~~~~~~~~~
+
+The budget that decides the outline is the fill of the datapath rows, the full core height between the row halo
+of the alignment SRAMs and that of the inner pilot SRAM, outside the slice bands: at most 65% at placement. Run r43
+measured it on the layout of release 2.0 (r41) with ``make datapath-fill``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the r41 core
+     - Area
+     - Cells at placement
+     - Fill (placed / routed)
+   * - slice bands
+     - 2,486.6 um²
+     - 1,244.7 um²
+     - 50.1% / 50.7%
+   * - datapath rows outside the bands, 70.16 um wide
+     - 12,289.5 um²
+     - 5,259.7 um²
+     - 42.8% / 44.4%
+   * - pilot channel, 18.9 um
+     - 2,487.0 um²
+     - 207.5 um²
+     - 8.3% / 9.2%
+   * - rows above the pilot SRAMs
+     - 2,587.9 um²
+     - 639.5 um²
+     - 24.7% / 25.8%
+
+With the bands at 75% (1,660 um²) and the rows outside them at 65% (8,092 um²) the datapath needs about
+9,750 um². With the present macro arrangement it is W - 61.38 - c um wide for a core W um wide and a channel of c
+um, so a core 1.4 times as tall as wide with the 18.9 um channel is 132.8 um wide, and the plan's estimate of
+6,200 um² of datapath cells gave 138 x 193 um. The placer does not keep r41's distribution in a smaller core: it
+moves datapath logic into the channel and above the pilot SRAMs, so the outline was chosen from placed trials
+(r43):
+
+- with the 18.9 um channel, a core of 132.8 x 185.8 um placed the datapath at 56.8% and one of 127.8 x 179.3 um at
+  65.0%, just over the budget; the output sums, spread across the wide channel, were the worst paths;
+- a 14.04 um channel, rows of about 10 um beside the 2 um halos with tap cells at both ends, widened the datapath
+  and held 660 to 940 um² of output and pilot buffer logic; 10.8 um and 8.64 um raised the congestion at the inner
+  pilot SRAM's pins or the datapath fill past the budget;
+- the core of 127.8 x 179.3 um with the 14.04 um channel placed the datapath at 64.2%, within the budget, with the
+  least wire, the fewest hold buffers and the best estimated setup slack of the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Default (release 2.0)
+     - Compact derivative
+   * - die
+     - 154.818 x 214.920 um, 33,273.5 um²
+     - 132.138 x 183.600 um, 24,260.5 um² (goal at most 28,280 um²)
+   * - core at (2.16, 2.16)
+     - 150.498 x 210.600 um, 2,787 sites by 780 rows
+     - 127.818 x 179.280 um, 2,367 sites by 664 rows
+   * - aspect ratio (core height over width)
+     - 1.399
+     - 1.403 (goal 1.33 to 1.47)
+   * - pilot channel
+     - 18.9 um
+     - 14.04 um
+   * - slice band fill
+     - 50%
+     - 75%
+   * - placement density
+     - 0.60
+     - 0.70
+   * - utilization target of the floorplan check
+     - 54% +/- 10 points
+     - 75% +/- 5 points
+   * - datapath fill outside the bands at placement
+     - 42.8%
+     - 64.2% (at most 65%)
+   * - utilization at placement
+     - 54.6%
+     - 75.3%
+
+The derivative was signed off in run r44 with a die of 24,260.5 um², 29.150 mW on the workload and 18.057 mW of
+logic power, against its goals of 28,280 um², 31.0 mW and 19.0 mW, with the datapath rows 67.2% full and the core
+76.1% full after routing.
+
+The die is 2.16 um larger than the core on each side, the core's width is a whole number of sites and its height a
+multiple of 2.16 um. The derivative's datapath fill is within its budget with little to spare: a netlist that grows
+needs the outline derived again.
+
+Macros, pins and grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their sides and orientations (section Macros): the alignment SRAMs at the west corners of the core,
+mirrored with their pins facing east, and the pilot SRAMs at the south-east corner with their pins facing west, the
+outer one flush with the east edge of the core and the inner one 14.04 um west of it (14.068 um on the site grid).
+The macro placement script finds these places from the queried macro sizes and the flow setting
+``PILOT_CHANNEL``; with them the alignment SRAMs stand at (2.16, 2.16) and (2.16, 97.20) and the pilot SRAMs at
+x = 75.222 and 109.620 um. Pins keep their edges, layers and order (section Pins), spread by the same script over the
+new edges 4 um clear of the corners. The power grid keeps its layers, widths, pitches and offsets (section Power
+grid and layers), so the derivative has six M9 straps of each supply.
+
+How both are built
+~~~~~~~~~~~~~~~~~~
+
+One set of scripts lays out both outlines. The outline and what follows from it (die and core, pilot channel, slice
+band fill, placement density, and the floorplan check's utilization target, allowance and aspect range) are flow
+settings: ``flow/config.mk`` holds the default's and ``flow/compact.mk`` includes it and sets the derivative's. The
+macro places, pin stretches, slice bands and supply straps are derived from queried sizes. The make variable
+``OUTLINE=compact`` selects the derivative for every layout target and own check; it lays out the default's
+synthesized netlist in ``build/pim_canceller_compact`` and keeps its checks, reports and hand-off in folders of their
+own. ``make signoff`` builds and signs off both layouts side by side, and ``make handoff`` writes a hand-off folder
+for each.
+
+
 Timing budgets
 --------------
 
@@ -1577,3 +1705,7 @@ It changes the RTL after the freeze for the reason that run record r34 gives: 28
 The flow lays it out afresh in the frozen outline, hangs the SRAM gates in place of leaf buffers and restitches the scan chains by clock leaf net after the tree.
 The testbench and its cases are those of release 1.1, byte for byte, and a lock-step simulation of both RTLs compares every output port in every cycle of the twelve runs.
 The views of release 2.0 replace those of release 1.1, and the chain order of the hand-off changes with the restitch.
+
+Release 2.1 adds the compact derivative of section "The compact derivative": the sources, testbench and default layout
+of release 2.0, and a second layout of them in an outline of 24,260.5 um², signed off in run r44 with its own
+configuration and handed over in a folder of its own. The RTL did not change.

@@ -41,3 +41,11 @@ r39,2026-12-21,030cc05,cts,,,,,,,,,clock tree hooks hang each SRAM gate in place
 r40,2026-12-21,767104d,cts,,,,,,52390,,,scan chains restitched by clock leaf net after the tree; branch build hold cells at global route 3833 to 1254 (scan inputs 2927 to 286)
 r41,2026-12-21,74fab85,signoff,27.9,0.0,8.3,0,0,52032,7905.1,55.2,release 2.0 laid out from an empty build: make signoff with --record: SIGNOFF PASS 29 passed; power_mw 29.498 and logic_power_mw 18.401 (goals 31.0 and 19.0); faults 38 of 38; own checks and lock-step pass; hold cells 2144 (407 on scan inputs); pilot read path 85.3 ps
 r42,2026-12-21,97ba353,signoff,27.9,0.0,8.3,0,0,52032,7905.1,55.2,release 2.0: make signoff --release and make handoff RUN=r42 from a clean clone: SIGNOFF PASS 30 passed; lock 3 of 3; record 17 of 17; faults 38 of 38; goals met (power_mw 29.498; logic_power_mw 18.401); own checks and lock-step pass; DEF and netlist equal to r41; CI 12 of 12 in 16 min
+r43,2026-12-21,99734ac,global route,15.2,,,1,,52301,,65.1,compact trial A: 138.024 x 192.240 core; channel 18.9; density 0.60; datapath fill 51.4%; setup slack estimated from placement; 2227 hold buffers
+r43,2026-12-21,99734ac,global route,5.1,,,0,,52190,,69.9,compact trial B: 132.786 x 185.760 core; channel 18.9; density 0.65; datapath fill 56.8%; setup slack estimated from placement; 2183 hold buffers
+r43,2026-12-21,99734ac,global route,6.2,,,0,,51882,,78.6,compact trial C: 125.496 x 174.960 core; channel 8.64; density 0.75; datapath fill 70.5% (over 65%); setup slack estimated from placement; 2093 hold buffers
+r43,2026-12-21,99734ac,global route,9.9,,,0,,51685,,75.2,compact trial D: 127.818 x 179.280 core; channel 18.9; density 0.70; datapath fill 65.0% (over 65%); setup slack estimated from placement; 2069 hold buffers
+r43,2026-12-21,99734ac,global route,14.4,,,0,,51695,,70.0,compact trial E: 132.786 x 185.760 core; channel 14.04; density 0.65; datapath fill 57.0%; routed: setup 17.2 ps in the flow; partial sign-off missed a port buffer and shift setup by 11.2 ps; setup slack estimated from placement; 2093 hold buffers
+r43,2026-12-21,99734ac,global route,18.6,,,1,,51647,,75.3,compact trial F: 127.818 x 179.280 core; channel 14.04; density 0.70; datapath fill 64.2%; routed: setup 14.7 ps in the flow; chosen; setup slack estimated from placement; 2047 hold buffers
+r43,2026-12-21,99734ac,global route,-4.5,,,2,,52071,,70.1,compact trial G: 132.786 x 185.760 core; channel 10.8; density 0.65; datapath fill 56.2%; congestion at the inner pilot SRAM; setup slack estimated from placement; 2168 hold buffers
+r44,2026-12-21,a85c006,signoff,22.6,0.0,9.5,1,0,51647,7849.4,76.1,compact derivative (die 24260.5 um2) from an empty build folder: make signoff-layout OUTLINE=compact with --record: SIGNOFF PASS 29 passed; die_area_um2 24260.5; power_mw 29.150 and logic_power_mw 18.057 (goals 28280; 31.0; 19.0); faults 8 of 8; own checks pass; hold cells 2047 (383 on scan inputs); pilot read path 101.3 ps
