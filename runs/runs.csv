@@ -49,3 +49,4 @@ r43,2026-12-21,99734ac,global route,14.4,,,0,,51695,,70.0,compact trial E: 132.7
 r43,2026-12-21,99734ac,global route,18.6,,,1,,51647,,75.3,compact trial F: 127.818 x 179.280 core; channel 14.04; density 0.70; datapath fill 64.2%; routed: setup 14.7 ps in the flow; chosen; setup slack estimated from placement; 2047 hold buffers
 r43,2026-12-21,99734ac,global route,-4.5,,,2,,52071,,70.1,compact trial G: 132.786 x 185.760 core; channel 10.8; density 0.65; datapath fill 56.2%; congestion at the inner pilot SRAM; setup slack estimated from placement; 2168 hold buffers
 r44,2026-12-21,a85c006,signoff,22.6,0.0,9.5,1,0,51647,7849.4,76.1,compact derivative (die 24260.5 um2) from an empty build folder: make signoff-layout OUTLINE=compact with --record: SIGNOFF PASS 29 passed; die_area_um2 24260.5; power_mw 29.150 and logic_power_mw 18.057 (goals 28280; 31.0; 19.0); faults 8 of 8; own checks pass; hold cells 2047 (383 on scan inputs); pilot read path 101.3 ps
+r45,2026-12-21,72181ee,signoff,22.6,0.0,9.5,1,0,51647,7849.4,76.1,release 2.1: make signoff --release and make handoff RUN=r45 from a clean clone: both layouts SIGNOFF PASS 30 passed (default lock 3 of 3; faults 38 of 38; compact lock 2 of 2; faults 8 of 8; record 17 of 17 each); own checks and RTL checks pass; default DEF and netlist equal to r41; compact equal to r44; 4116 s; figures of the compact derivative
