@@ -338,4 +338,4 @@ Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose b
    * - 29
      - The derivative's sign-off plants its eight layout faults in ``build/pim_canceller_compact`` and each is caught by the check it targets there, 8 of 8 (r44, faults). Its model comparison covers its own four models (r44, ``make model-compare OUTLINE=compact``), and its hand-off is written to ``build/handoff_compact`` with its manifest (r44).
    * - 30
-     - CI placed both layouts side by side from one synthesis in 123 s and ran the floorplan, slice, datapath fill and early checks of each, the two early runs side by side in 387 s, 16 of 16 steps in 17 min 7 s on a clean clone of a85c006 with an empty HOME (r44).
+     - CI placed both layouts side by side from one synthesis and ran the floorplan, slice, datapath fill and early checks of each, the two early runs side by side: 16 of 16 steps on clean clones with an empty HOME, in 17 min 7 s at a85c006 beside the record run of r44, and in 14 min 19 s at 83abf14, the release commit 72181ee with its run record, running alone (r44, r45).

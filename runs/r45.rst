@@ -59,3 +59,7 @@ layout, run r45 and a PASS report whose inputs all match the tree (57 for the de
 ``build/handoff`` (layout ``pim_canceller (flow/config.mk)``) and ``build/handoff_compact`` (layout
 ``pim_canceller_compact (flow/compact.mk)``). Each holds the GDS, LEF, final netlist, SPEF, the SS and FF Liberty of
 both modes, both SDC files and the scan chain list.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of 83abf14, which adds only records and the README to 72181ee, with an empty
+HOME, in 14 min 19 s, running alone; the placement of both layouts side by side took 95 s and the two early
+sign-offs side by side 327 s.
