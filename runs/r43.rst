@@ -63,6 +63,29 @@ nearly empty: it holds 208 um² of the output stream and the sequencer.
 The check was seen to fail: with ``DATAPATH_FILL_MAX=0.65`` it failed on trials C (70.5%) and D (65.0%, over 65%)
 below.
 
+Floorplan check on wrong settings
+---------------------------------
+
+The floorplan check now reads a derivative's settings through its include and checks the aspect ratio, the
+utilization target and the macro places. Each new item was seen to fail on a wrong input, with the scripts of
+99734ac, on the placed DEF of outline E below and on r41's routed DEF:
+
+::
+
+    settings with FLOORPLAN_ASPECT = 1.0 1.2 and PILOT_CHANNEL = 18.9:
+    FAIL  core 185.760 um tall and 132.786 um wide, aspect ratio 1.399 (allowed 1.0 to 1.2)
+    FAIL  pilot SRAMs at x = 80.190 and 114.588 um, channel 14.068 um, expected flush with the south and east edges of the core and a channel of 18.9 um
+    the upper alignment SRAM of outline E moved 6.48 um south in the DEF, from y = 103.68 um:
+    FAIL  308 cells inside macro keep-outs of 2.000 by 2.000 um
+    FAIL  alignment SRAMs at x = 2.160 um, y = 2.160 and 97.200 um, not flush with the west corners of the core
+    r41's routed DEF read with the derivative's settings:
+    FAIL  die area 0.000 0.000 154.818 214.920, flow settings 0 0 142.344 196.56
+    FAIL  core area 2.160 2.160 152.658 212.760, flow settings 2.16 2.16 140.184 194.4
+    FAIL  utilization 55.2% against a target of 65% (allowed 60 to 70%)
+
+The first two ran with outline E's settings changed as shown, and the last with outline A's settings, which
+``flow/compact.mk`` held at that point; the default's settings pass on r41's DEF with every item.
+
 Derivation
 ----------
 
