@@ -283,3 +283,15 @@ stage-timing:
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/stage_timing.tcl > $(BUILD_DIR)/checks/stage_timing_$(STAGE).log 2>&1 || \
 	  { tail -5 $(BUILD_DIR)/checks/stage_timing_$(STAGE).log; exit 1; }
 	grep -e '^stage_timing' -e '^endpoint' -e '^pilot' $(BUILD_DIR)/checks/stage_timing_$(STAGE).log
+
+# failing setup endpoints of a stage database at SS by clock and class, with each class's worst path
+# (STAGE=3_place, 4_cts or 5_1_grt; SLACK_LIMIT_PS=108 counts the endpoints that a period 108 ps shorter fails)
+SLACK_LIMIT_PS ?= 0
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	mkdir -p $(BUILD_DIR)/checks
+	ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(RESULTS)/$(STAGE).sdc PLATFORM_DIR=$(PLATFORM_DIR) SLACK_LIMIT_PS=$(SLACK_LIMIT_PS) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/endpoint_classes.tcl > $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log 2>&1 || \
+	  { tail -5 $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log; exit 1; }
+	grep -e "^endpoint_classes" -e "^class" -e "^worst" -e "^    " $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log
