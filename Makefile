@@ -1,22 +1,34 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # layout configuration
-# OUTLINE is empty for the default layout, or names a derivative whose flow settings are flow/OUTLINE.mk.
-# A derivative lays out the default's synthesized netlist in build/pim_canceller_OUTLINE, signs off with
-# signoff/pim_canceller_OUTLINE.toml and keeps its checks, reports and hand-off in folders of its own.
-OUTLINE ?=
-OUTLINES := compact
-SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+# VARIANT is empty for the default layout, or names another layout of the same RTL whose flow settings are
+# flow/VARIANT.mk: the compact derivative (compact, the default's netlist in a smaller outline) or the
+# 1.2 GHz speed grade (fast, its own synthesis at the grade's clk period in the default outline). Each
+# variant builds in build/pim_canceller_VARIANT, signs off with signoff/pim_canceller_VARIANT.toml and
+# keeps its checks, reports and hand-off in folders of its own.
+VARIANT ?=
+VARIANTS := compact fast
+SUFFIX := $(if $(VARIANT),_$(VARIANT))
 LAYOUT_NAME := pim_canceller$(SUFFIX)
-ifneq ($(OUTLINE),)
-ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
-$(error OUTLINE '$(OUTLINE)' is none of: $(OUTLINES))
+ifneq ($(VARIANT),)
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT '$(VARIANT)' is none of: $(VARIANTS))
 endif
 endif
-FLOW_CONFIG := $(ROOT)/flow/$(if $(OUTLINE),$(OUTLINE),config).mk
+FLOW_CONFIG := $(ROOT)/flow/$(if $(VARIANT),$(VARIANT),config).mk
 BUILD_DIR := $(ROOT)/build/$(LAYOUT_NAME)
-SYNTH_DIR := $(ROOT)/build/pim_canceller/synth
 LAYOUT := $(BUILD_DIR)/layout
+
+# clk period in ps of a speed grade, from its flow settings; the constraints read it from the environment,
+# and take 941 ps where it is unset
+PIM_CLK_PERIOD := $(shell sed -n 's/^export PIM_CLK_PERIOD *= *//p' $(FLOW_CONFIG))
+ifeq ($(PIM_CLK_PERIOD),)
+unexport PIM_CLK_PERIOD
+else
+export PIM_CLK_PERIOD
+endif
+# a speed grade has its own synthesis; a derivative lays out the default's netlist
+SYNTH_DIR := $(if $(PIM_CLK_PERIOD),$(BUILD_DIR),$(ROOT)/build/pim_canceller)/synth
 
 SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 SIGNOFF_OUT := $(ROOT)/build/signoff
@@ -53,7 +65,7 @@ help:
 	@echo "route final views equivalence-final equivalence-reference scan-shift final-checks model-compare least-period"
 	@echo "power-counts power-report"
 	@echo "ci signoff handoff [RUN=rNN]"
-	@echo "OUTLINE=compact selects the compact derivative for the layout targets and their checks"
+	@echo "VARIANT=compact or VARIANT=fast selects the compact derivative or the 1.2 GHz grade for the layout targets and their checks"
 	@echo "datapath-fill stage-timing [STAGE=5_1_grt]"
 
 # model and cases
@@ -83,10 +95,10 @@ taps-sweep:
 # sign-off groups while working
 .PHONY: bench mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench$(SUFFIX)
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants$(SUFFIX)
 
 # checks on the placed design
 .PHONY: early check-floorplan check-slices datapath-fill
@@ -108,30 +120,28 @@ check-slices: $(LAYOUT)/place.def
 	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
 
 # whole sign-off from a clean checkout
-# Every layout is built and signed off side by side, and runs its own checks; the RTL checks run once.
-# With --record the sign-off runs take turns, since each of them writes runs/signoff.csv. Each
-# layout's output is kept in build/signoff/make_LAYOUT.log and printed at the end.
-SIGNOFF_LAYOUTS := default $(OUTLINES)
+# Every layout is built side by side, with the cores shared out, and then signed off, two at a time since
+# each sign-off run takes up to a third of the memory, and runs its own checks; the RTL checks run once.
+# With --record the sign-off runs take turns, since each of them writes runs/signoff.csv. Each layout's
+# output is kept in build/signoff/make_LAYOUT.log and printed at the end.
+SIGNOFF_LAYOUTS := default $(VARIANTS)
+SIGNOFF_BUILD_CORES ?= 5
+SIGNOFF_PARALLEL ?= 2
 RECORDING := $(filter --record,$(SIGNOFF_FLAGS))
-outline_arg = OUTLINE=$$(test $(1) = default || echo $(1))
+variant_arg = VARIANT=$$(test $(1) = default || echo $(1))
 
 .PHONY: signoff signoff-build signoff-layout
 signoff: synth
 	@started=$$(date +%s); status=0; mkdir -p $(SIGNOFF_OUT); \
 	pids=""; for layout in $(SIGNOFF_LAYOUTS); do \
-	  $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-build > $(SIGNOFF_OUT)/make_$$layout.log 2>&1 & \
+	  $(MAKE) --no-print-directory $(call variant_arg,$$layout) NUM_CORES=$(SIGNOFF_BUILD_CORES) signoff-build \
+	    > $(SIGNOFF_OUT)/make_$$layout.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	pids=""; for layout in $(SIGNOFF_LAYOUTS); do \
-	  if [ -n "$(RECORDING)" ]; then \
-	    $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-layout >> $(SIGNOFF_OUT)/make_$$layout.log 2>&1 || status=1; \
-	  else \
-	    $(MAKE) --no-print-directory $(call outline_arg,$$layout) signoff-layout >> $(SIGNOFF_OUT)/make_$$layout.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  fi; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_LAYOUTS) | xargs -P $(if $(RECORDING),1,$(SIGNOFF_PARALLEL)) -I LAYOUT sh -c \
+	  '$(MAKE) --no-print-directory $(call variant_arg,LAYOUT) signoff-layout >> $(SIGNOFF_OUT)/make_LAYOUT.log 2>&1' \
+	  || status=1; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  echo "== layout $$layout"; cat $(SIGNOFF_OUT)/make_$$layout.log; \
 	done; \
@@ -182,7 +192,7 @@ RUN ?=
 .PHONY: handoff handoff-layout
 handoff:
 	@for layout in $(SIGNOFF_LAYOUTS); do \
-	  $(MAKE) --no-print-directory $(call outline_arg,$$layout) handoff-layout || exit 1; \
+	  $(MAKE) --no-print-directory $(call variant_arg,$$layout) handoff-layout || exit 1; \
 	done
 
 handoff-layout: final views

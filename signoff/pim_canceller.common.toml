@@ -1,16 +1,6 @@
-# Sign-off settings that every layout of the PIM canceller shares: modes, macros, the power workload and
-# goals, port budgets of the scan ports, crossings, inserted scan and allowed structure. Each layout's
-# configuration includes this file beside the locked limits.
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/pim_canceller.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/pim_canceller_shift.sdc"]
-
+# Sign-off settings that every layout of the PIM canceller shares: macros, the power workload, port
+# budgets of the scan ports, crossings, inserted scan and allowed structure. Each layout's configuration
+# includes this file beside the locked limits, and gives its design file, modes and power goals.
 [[macro]]
 name = "fakeram_256x128"
 
@@ -19,16 +9,6 @@ name = "fakeram7_2048x39"
 
 [power]
 workload = "test=workload"
-
-# power goals of release 2.0, at TT on the workload
-[[goal]]
-figure = "power_mw"
-max = 31.0
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 19.0
 
 # scan ports in func, and every port in shift, where the specification gives no budget
 [[timing.port]]

@@ -1,6 +1,26 @@
 # the default layout of release 2.0
 include = ["signoff/pim_canceller.limits.toml", "signoff/pim_canceller.common.toml"]
 
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pim_canceller.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pim_canceller_shift.sdc"]
+
+# power goals of release 2.0, at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.0
+
 [vars]
 build = "build/pim_canceller"
 

@@ -1,5 +1,15 @@
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+# The clk period in ps is the speed grade's: the 1.2 GHz grade sets PIM_CLK_PERIOD to 833 in its flow
+# settings, synthesis and sign-off configuration, and the 1.0625 GHz layouts leave it unset, at 941.
+if {[info exists ::env(PIM_CLK_PERIOD)]} {
+    set clk_period $::env(PIM_CLK_PERIOD)
+} else {
+    set clk_period 941
+}
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+    error "PIM_CLK_PERIOD '$clk_period' is no period in ps"
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -71,9 +81,9 @@ set_output_delay {*}$hclk_reference -min 0 [get_ports {scan_out[8]}]
 # clk and hclk are asynchronous, and every path between them ends in a synchronizer or in a FIFO word that a
 # synchronized Gray pointer qualifies. Setup is bounded to the faster period so that the bits of a pointer
 # arrive within one clk cycle of each other.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # same bound from the host side
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # no hold relation exists between asynchronous clocks
@@ -85,6 +95,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 # the release must reach every synchronizer within one clk cycle
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n hresetn}]

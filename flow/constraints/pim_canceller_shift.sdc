@@ -47,11 +47,19 @@ set_output_delay {*}$hclk_reference -min 0 $hclk_outputs
 
 # clock domain crossings
 # clk and hclk are asynchronous, and every path between them ends in a synchronizer or in a FIFO word that a
-# synchronized Gray pointer qualifies. The functional bound (the 941 ps clk period) is kept, so that the
-# shift clocks do not relax these paths.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# synchronized Gray pointer qualifies. The functional bound (the clk period of the speed grade, as in the
+# functional constraints: PIM_CLK_PERIOD, else 941 ps) is kept, so that the shift clocks do not relax these paths.
+if {[info exists ::env(PIM_CLK_PERIOD)]} {
+    set clk_period $::env(PIM_CLK_PERIOD)
+} else {
+    set clk_period 941
+}
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+    error "PIM_CLK_PERIOD '$clk_period' is no period in ps"
+}
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # same bound from the host side
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # no hold relation exists between asynchronous clocks
@@ -63,6 +71,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 # the reset must reach every register within one functional clk cycle
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -1,0 +1,7 @@
+# Flow settings of the 1.2 GHz speed grade (release 3.0): the default settings of flow/config.mk, in the
+# default outline, with clk at 833 ps. The PIM canceller specification, section "The 1.2 GHz speed
+# grade", gives the period and budgets. The constraints read the period from PIM_CLK_PERIOD.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clk period in ps
+export PIM_CLK_PERIOD = 833
