@@ -21,9 +21,9 @@ module pim_output #(
     output reg  [7:0]             err_i,
     output reg  [7:0]             err_q,
 
-    output reg  [127:0]           fft_tdata,
-    output reg  [1:0]             fft_tuser,
-    output reg                    fft_tlast,
+    output wire [127:0]           fft_tdata,
+    output wire [1:0]             fft_tuser,
+    output wire                   fft_tlast,
     output reg                    fft_tvalid,
     input  wire                   fft_tready,
     output reg                    beat_done,
@@ -261,24 +261,33 @@ module pim_output #(
     end
 
     // two-entry output buffer
-    reg         spare_valid;
-    reg [127:0] spare_tdata;
-    reg [1:0]   spare_tuser;
-    reg         spare_tlast;
+    // Only the read pointer and the occupancy flags see fft_tready, which arrives late in the cycle.
+    // The entries load on push alone, and the outputs are muxed from the entry under the read pointer.
+    reg         buffer_full;
+    reg         write_pointer;
+    reg         read_pointer;
+    reg [127:0] entry0_tdata;
+    reg [1:0]   entry0_tuser;
+    reg         entry0_tlast;
+    reg [127:0] entry1_tdata;
+    reg [1:0]   entry1_tuser;
+    reg         entry1_tlast;
 
     wire pop = fft_tvalid & fft_tready;
-    wire push = beat_full & ~spare_valid;
+    wire push = beat_full & ~buffer_full;
     wire head_free = ~fft_tvalid | pop;
 
     always @(posedge clk) begin
         if (rst) begin
             beat_full <= 1'b0;
             fft_tvalid <= 1'b0;
-            spare_valid <= 1'b0;
+            buffer_full <= 1'b0;
             beat_done <= 1'b0;
             sum_stage_valid <= 1'b0;
             narrow_valid <= 1'b0;
             narrow_clipped <= 1'b0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
         end else begin
             sum_stage_valid <= sum_valid;
             narrow_valid <= sum_stage_valid;
@@ -290,58 +299,67 @@ module pim_output #(
                 beat_full <= 1'b0;
             end
             if (head_free) begin
-                fft_tvalid <= spare_valid | push;
-                spare_valid <= 1'b0;
+                fft_tvalid <= buffer_full | push;
+                buffer_full <= 1'b0;
             end else if (push) begin
-                spare_valid <= 1'b1;
+                buffer_full <= 1'b1;
+            end
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
             end
         end
     end
 
-    // head and spare keep their load select, because fft_tready is too late for a gate enable
-    wire head_gated_clk;
+    // entries, one gate each
+    wire entry0_gated_clk;
 
-    pim_clock_gate u_head_gate (
+    pim_clock_gate u_entry0_gate (
         .clk         (clk),
-        .enable      (rst | spare_valid | push),
+        .enable      (rst | push & ~write_pointer),
         .test_enable (scan_en),
-        .gated_clk   (head_gated_clk)
+        .gated_clk   (entry0_gated_clk)
     );
 
-    always @(posedge head_gated_clk) begin
+    always @(posedge entry0_gated_clk) begin
         if (rst) begin
-            fft_tdata <= 128'd0;
-            fft_tuser <= 2'd0;
-            fft_tlast <= 1'b0;
-        end else if (head_free) begin
-            if (spare_valid) begin
-                fft_tdata <= spare_tdata;
-                fft_tuser <= spare_tuser;
-                fft_tlast <= spare_tlast;
-            end else if (push) begin
-                fft_tdata <= beat_data;
-                fft_tuser <= beat_tuser;
-                fft_tlast <= beat_tlast;
-            end
+            entry0_tdata <= 128'd0;
+            entry0_tuser <= 2'd0;
+            entry0_tlast <= 1'b0;
+        end else begin
+            entry0_tdata <= beat_data;
+            entry0_tuser <= beat_tuser;
+            entry0_tlast <= beat_tlast;
         end
     end
 
-    wire spare_gated_clk;
+    wire entry1_gated_clk;
 
-    pim_clock_gate u_spare_gate (
+    pim_clock_gate u_entry1_gate (
         .clk         (clk),
-        .enable      (push),
+        .enable      (rst | push & write_pointer),
         .test_enable (scan_en),
-        .gated_clk   (spare_gated_clk)
+        .gated_clk   (entry1_gated_clk)
     );
 
-    always @(posedge spare_gated_clk) begin
-        if (~head_free & push) begin
-            spare_tdata <= beat_data;
-            spare_tuser <= beat_tuser;
-            spare_tlast <= beat_tlast;
+    always @(posedge entry1_gated_clk) begin
+        if (rst) begin
+            entry1_tdata <= 128'd0;
+            entry1_tuser <= 2'd0;
+            entry1_tlast <= 1'b0;
+        end else begin
+            entry1_tdata <= beat_data;
+            entry1_tuser <= beat_tuser;
+            entry1_tlast <= beat_tlast;
         end
     end
+
+    // output head
+    assign fft_tdata = read_pointer ? entry1_tdata : entry0_tdata;
+    assign fft_tuser = read_pointer ? entry1_tuser : entry0_tuser;
+    assign fft_tlast = read_pointer ? entry1_tlast : entry0_tlast;
 
     function [15:0] saturate16;
         input [26:0] value;

@@ -10,6 +10,8 @@ from pathlib import Path
 
 PREFIXES = {"reference": "reference_", "current": "current_"}
 REPORTED_DIFFERENCES = 10
+PAYLOAD = ("tdata", "tuser", "tlast")
+RULES = {"edge": "at every edge", "valid": "while valid", "transfers": "by transfers"}
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
@@ -88,6 +90,59 @@ def top_header(root, design):
     return parameters, ports
 
 
+# a stream is a valid and a ready of opposite directions under one prefix, with the payload beside the valid
+def streams(ports):
+    directions = {name: direction for direction, _, _, name in ports}
+    widths = {name: width for _, _, width, name in ports}
+    found = []
+    for name, direction in directions.items():
+        prefix = name[:-len("tvalid")]
+        ready = prefix + "tready"
+        if not name.endswith("_tvalid") or directions.get(ready, direction) == direction:
+            continue
+        payload = [prefix + field for field in PAYLOAD if directions.get(prefix + field) == direction]
+        found.append({"name": prefix.rstrip("_"), "output": direction == "output", "valid": name, "ready": ready,
+                      "payload": [(widths[port], port) for port in payload]})
+    return found
+
+
+# how each output is compared: at every edge, while its valid is high, or by its stream's transfers
+def rules(ports):
+    rule = {name: "edge" for direction, _, _, name in ports if direction == "output"}
+    for stream in streams(ports):
+        if stream["output"]:
+            rule[stream["valid"]] = "transfers"
+            for _, name in stream["payload"]:
+                rule[name] = "valid"
+        else:
+            rule[stream["ready"]] = "transfers"
+    return rule
+
+
+def stream_item(stream, side):
+    if stream["output"]:
+        return "{" + ", ".join(f"$sampled({side}_{name})" for _, name in stream["payload"]) + "}"
+    return "{" + ", ".join(f"$sampled({name})" for _, name in stream["payload"]) + "}"
+
+
+def transfer_taken(stream, side):
+    if stream["output"]:
+        return f"$sampled({side}_{stream['valid']}) === 1'b1 && $sampled({stream['ready']}) === 1'b1"
+    return f"$sampled({stream['valid']}) === 1'b1 && $sampled({side}_{stream['ready']}) === 1'b1"
+
+
+def edge_compare(width, name, indent):
+    reference = f"$sampled(reference_{name})"
+    current = f"$sampled(current_{name})"
+    return [
+        f"{indent}if ({reference} !== {current})",
+        f'{indent}    differ($sformatf("{name} differs at %0.3f ns on %s: reference %0d\'h%h, current %0d\'h%h",',
+        f"{indent}                     $realtime, edge_name, {width}, {reference}, {width}, {current}));",
+        f"{indent}else if ($isunknown({reference}))",
+        f"{indent}    unknown_bits += $countbits({reference}, 1'bx, 1'bz);",
+    ]
+
+
 def wrapper(top, parameters, ports):
     lines = ["// written by scripts/lockstep_wrapper.py", ""]
     if parameters:
@@ -122,36 +177,113 @@ def wrapper(top, parameters, ports):
     for _, name in outputs:
         lines.append(f"    assign {name} = current_{name};")
 
+    rule = rules(ports)
+    found = streams(ports)
     lines += [
         "",
         "    longint clk_edges = 0;",
         "    longint hclk_edges = 0;",
         "    longint differences = 0;",
         "    longint unknown_bits = 0;",
+        "    longint transfers = 0;",
+        "",
+    ]
+    for stream in found:
+        width = sum(width for width, _ in stream["payload"])
+        for side in PREFIXES:
+            lines.append(f"    longint {side}_{stream['name']}_transfers = 0;")
+            lines.append(f"    logic [{width - 1}:0] {side}_{stream['name']}_waiting[$];")
+        lines.append("")
+    lines += [
+        "    task automatic differ(input string message);",
+        "        differences++;",
+        f"        if (differences <= {REPORTED_DIFFERENCES})",
+        '            $error("lockstep: %s", message);',
+        "    endtask",
         "",
         "    // values settled before the edge, as its flops take them",
         "    task automatic compare(input string edge_name);",
     ]
     for width, name in outputs:
-        reference = f"$sampled(reference_{name})"
-        current = f"$sampled(current_{name})"
+        if rule[name] == "edge":
+            lines += edge_compare(width, name, " " * 8)
+        elif rule[name] == "transfers":
+            lines += [
+                f"        if ($isunknown($sampled(current_{name})) && !$isunknown($sampled(reference_{name})))",
+                f'            differ($sformatf("{name} is unknown at %0.3f ns on %s, reference %b",',
+                f"                             $realtime, edge_name, $sampled(reference_{name})));",
+            ]
+    for stream in found:
+        if not stream["output"]:
+            continue
+        valid = stream["valid"]
         lines += [
-            f"        if ({reference} !== {current}) begin",
-            "            differences++;",
-            f"            if (differences <= {REPORTED_DIFFERENCES})",
-            f'                $error("lockstep: {name} differs at %0.3f ns on %s: '
-            f'reference %0d\'h%h, current %0d\'h%h",',
-            f"                       $realtime, edge_name, {width}, {reference}, {width}, {current});",
-            f"        end else if ($isunknown({reference})) begin",
-            f"            unknown_bits += $countbits({reference}, 1'bx, 1'bz);",
-            "        end",
+            "",
+            f"        // payload of {stream['name']} while both sides show the same beat",
+            f"        if ($sampled(reference_{valid}) === 1'b1 && $sampled(current_{valid}) === 1'b1",
+            f"            && reference_{stream['name']}_transfers == current_{stream['name']}_transfers) begin",
         ]
+        for width, name in stream["payload"]:
+            lines += edge_compare(width, name, " " * 12)
+        lines.append("        end")
+    lines += ["    endtask", ""]
+
+    # transfers of each stream in order, each side's kept until the other side's counterpart arrives
+    lines.append("    task automatic take_transfers();")
+    for stream in found:
+        name = stream["name"]
+        width = sum(width for width, _ in stream["payload"])
+        lines += [f"        logic [{width - 1}:0] {name}_reference;", f"        logic [{width - 1}:0] {name}_current;"]
+    for stream in found:
+        name = stream["name"]
+        lines.append("")
+        for side in PREFIXES:
+            lines += [
+                f"        if ({transfer_taken(stream, side)}) begin",
+                f"            {side}_{name}_waiting.push_back({stream_item(stream, side)});",
+                f"            {side}_{name}_transfers++;",
+                "        end",
+            ]
+        lines += [
+            f"        while (reference_{name}_waiting.size() != 0 && current_{name}_waiting.size() != 0) begin",
+            f"            {name}_reference = reference_{name}_waiting.pop_front();",
+            f"            {name}_current = current_{name}_waiting.pop_front();",
+            "            transfers++;",
+        ]
+        if stream["output"]:
+            low = sum(width for width, _ in stream["payload"])
+            keyword = "if"
+            for width, port in stream["payload"]:
+                high, low = low - 1, low - width
+                field = f"[{high}:{low}]" if width > 1 else f"[{low}]"
+                lines += [
+                    f"            {keyword} ({name}_reference{field} !== {name}_current{field})",
+                    f'                differ($sformatf("{port} differs in transfer %0d at %0.3f ns: '
+                    f'reference {width}\'h%h, current {width}\'h%h",',
+                    f"                                 current_{name}_transfers - current_{name}_waiting.size(), "
+                    f"$realtime,",
+                    f"                                 {name}_reference{field}, {name}_current{field}));",
+                ]
+                keyword = "else if"
+        else:
+            width = sum(width for width, _ in stream["payload"])
+            lines += [
+                f"            if ({name}_reference !== {name}_current)",
+                f'                differ($sformatf("{stream["ready"]} differs in accepted transfer %0d at %0.3f ns: '
+                f'reference took {width}\'h%h, current took {width}\'h%h",',
+                f"                                 current_{name}_transfers - current_{name}_waiting.size(), "
+                f"$realtime,",
+                f"                                 {name}_reference, {name}_current));",
+            ]
+        lines.append("        end")
     lines += [
         "    endtask",
         "",
         "    always @(posedge clk or negedge clk) begin",
         "        clk_edges++;",
         '        compare(clk ? "rising clk" : "falling clk");',
+        "        if (clk)",
+        "            take_transfers();",
         "    end",
         "",
         "    always @(posedge hclk or negedge hclk) begin",
@@ -159,9 +291,21 @@ def wrapper(top, parameters, ports):
         '        compare(hclk ? "rising hclk" : "falling hclk");',
         "    end",
         "",
-        f'    final $display("LOCKSTEP clk_edges %0d hclk_edges %0d ports {len(outputs)} bits {bits} differences %0d '
-        f'unknown_bits %0d",',
-        "                   clk_edges, hclk_edges, differences, unknown_bits);",
+        "    final begin",
+    ]
+    for stream in found:
+        name = stream["name"]
+        port = stream["valid"] if stream["output"] else stream["ready"]
+        lines += [
+            f"        if (reference_{name}_transfers != current_{name}_transfers)",
+            f'            differ($sformatf("{port} differs in its count of transfers: reference %0d, current %0d",',
+            f"                             reference_{name}_transfers, current_{name}_transfers));",
+        ]
+    lines += [
+        f'        $display("LOCKSTEP clk_edges %0d hclk_edges %0d ports {len(outputs)} bits {bits} differences %0d '
+        f'unknown_bits %0d transfers %0d",',
+        "                 clk_edges, hclk_edges, differences, unknown_bits, transfers);",
+        "    end",
         "",
         "endmodule",
     ]
@@ -208,8 +352,12 @@ def main():
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         runs.append(f"{name} {plusargs} +period_ns={period}\n")
     (out / "runs.txt").write_text("".join(runs))
+    rule = rules(headers["current"][1])
+    (out / "rules.txt").write_text("".join(f"{name} {rule[name]}\n" for name in rule))
     print(f"lockstep: reference {arguments.reference}, {len(sources) - 1} source files, "
-          f"{len(headers['current'][1])} ports, {len(runs)} runs")
+          f"{len(headers['current'][1])} ports, {len(runs)} runs, "
+          + ", ".join(f"{sum(1 for kind in rule.values() if kind == name)} outputs compared {words}"
+                      for name, words in RULES.items()))
 
 
 if __name__ == "__main__":

@@ -219,3 +219,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/alignment_sram_gate_closed.patch"
 fails = "bench"
+
+# faults in the two-entry output buffer of release 3.0
+
+[[fault]]
+patch = "tests/faults/output_read_pointer_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_write_pointer_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_entry_loaded_when_full.patch"
+fails = "bench"

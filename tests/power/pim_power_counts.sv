@@ -142,9 +142,9 @@ module pim_power_counts;
     `GATE(out_beat1_gate, u_output, u_beat_data1_gate, "beat_data[63:32]")
     `GATE(out_beat2_gate, u_output, u_beat_data2_gate, "beat_data[95:64]")
     `GATE(out_beat3_gate, u_output, u_beat_data3_gate, "beat_data[127:96]")
-    `GATE(out_head_gate, u_output, u_head_gate, "fft_tdata fft_tuser fft_tlast")
-    `GATE(out_spare_gate, u_output, u_spare_gate, "spare_tdata spare_tuser spare_tlast")
-    `LOADS(out_control, "u_output", "beat_full fft_tvalid spare_valid beat_done sum_stage_valid narrow_valid narrow_clipped", "every cycle", 1'b1)
+    `GATE(out_entry0_gate, u_output, u_entry0_gate, "entry0_tdata entry0_tuser entry0_tlast")
+    `GATE(out_entry1_gate, u_output, u_entry1_gate, "entry1_tdata entry1_tuser entry1_tlast")
+    `LOADS(out_control, "u_output", "beat_full fft_tvalid buffer_full write_pointer read_pointer beat_done sum_stage_valid narrow_valid narrow_clipped", "every cycle", 1'b1)
 
     // coefficient bank
     for (genvar branch = 0; branch < 4; branch++) begin : bank_gate
