@@ -46,7 +46,7 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_post.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_pre.tcl

@@ -79,7 +79,10 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 source [file join [file dirname [info script]] scan_enable_repair.tcl]
 
 # timing repair
+# the repair can take out port buffers, which are put back before legalization
 repair_timing_helper
+set port_buffer_masters {^(BUF|HB|INV|CKINV)}
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,6 +8,11 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+# After a timing repair an inverter that the repair put on the port serves as its buffer, so the hooks
+# after a repair widen the pattern to inverters and put back only buffers that were taken out.
+if {![info exists port_buffer_masters]} {
+    set port_buffer_masters {^(BUF|HB)}
+}
 set restored 0
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
@@ -21,7 +26,7 @@ foreach port [[ord::get_db_block] getBTerms] {
         if {[$port getIoType] eq "INPUT" && [$iterm isOutputSignal]} continue
         if {[$port getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
         lappend loads $iterm
-        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp $port_buffer_masters [[[$iterm getInst] getMaster] getName]]} {
             set buffered 1
         }
     }
