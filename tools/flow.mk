@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scripts/dont_use.tcl scripts/pin_placement.tcl \
 	scripts/floorplan.tcl scripts/scan_swap.tcl scripts/macro_placement.tcl scripts/pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl global_place_post.tcl port_buffers.tcl scan_chains.tcl place_report.tcl cell_summary.tcl)
+PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,bitslice.tcl global_place_post.tcl port_buffers.tcl scan_chains.tcl place_repair_post.tcl place_report.tcl cell_summary.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl scan_restitch.tcl scan_enable_repair.tcl)
 
 .PHONY: floorplan place cts image
@@ -85,7 +85,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/scripts/,global_route_post.tcl scan_enable_repair.tcl)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/scripts/,global_route_post.tcl scan_enable_repair.tcl port_buffers.tcl)
 	$(ORFS) do-grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
