@@ -57,7 +57,15 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FILE)
 
-synthesize -stages $out_dir/stages
+# options of a speed grade's synthesis, from its flow settings
+set synthesis_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    lappend synthesis_options -effort $::env(SYNTH_EFFORT)
+}
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+    lappend synthesis_options -power $::env(SYNTH_POWER_WEIGHT)
+}
+synthesize -stages $out_dir/stages {*}$synthesis_options
 
 write_netlist -flat -paths $out_dir/$top.v
 
