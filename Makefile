@@ -27,6 +27,10 @@ unexport PIM_CLK_PERIOD
 else
 export PIM_CLK_PERIOD
 endif
+# synthesis options of a speed grade, from its flow settings
+SYNTH_EFFORT := $(shell sed -n 's/^export SYNTH_EFFORT *= *//p' $(FLOW_CONFIG))
+SYNTH_POWER_WEIGHT := $(shell sed -n 's/^export SYNTH_POWER_WEIGHT *= *//p' $(FLOW_CONFIG))
+export SYNTH_EFFORT SYNTH_POWER_WEIGHT
 # a speed grade has its own synthesis; a derivative lays out the default's netlist
 SYNTH_DIR := $(if $(PIM_CLK_PERIOD),$(BUILD_DIR),$(ROOT)/build/pim_canceller)/synth
 

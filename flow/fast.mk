@@ -5,3 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clk period in ps
 export PIM_CLK_PERIOD = 833
+
+# synthesis
+# The higher effort gives a netlist that placement repairs with fewer buffers, which keeps the logic power
+# under the grade's goal (run record r47).
+export SYNTH_EFFORT = high
