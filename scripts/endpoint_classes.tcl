@@ -20,6 +20,8 @@ set classes {
     multiply     {* -> column*.u_update_column.*}
     basis        {* -> u_basis.*}
     write_room   {* -> u_align_buffer.write_room*}
+    output_ports {* -> fft_t*}
+    output_ports {* -> *_tready}
 }
 
 proc class_of {start end} {
