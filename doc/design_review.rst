@@ -265,6 +265,53 @@ The plan of the compact derivative was reviewed in the same way.
      - the CI log of the release commit (r45)
 
 
+Review of release 3.0, the 1.2 GHz speed grade
+----------------------------------------------
+
+The plan of the speed grade and of its output buffer was reviewed in the same way.
+Its findings 24 to 28 are rows 31 to 35 here, in the same order, because the rows of this document continue the numbering of the earlier reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - Throughput and power are measured at the wrong clock. The sign-off runs the bench, its throughput figure and the power workload at the ``clk`` period of the design file, which is 941 ps, while the grade's constraints time 833 ps. The grade's throughput would read 66.42 Msample/s and its power would be that of 1.0625 GHz, about 11% under the power at 1.2 GHz, so the power goals would be judged on a figure that is too low.
+     - high
+     - The grade has a design file of its own, ``design_fast.json``, equal to ``design.json`` except for the ``clk`` period and target of 0.833 ns and the flow settings, so its bench, throughput and workload run at 833 ps. Its goals are ``period_ns`` at most 0.833, ``bench_branch_msps`` at least 75.0, and the power goals of release 2.0 scaled by 1.2/1.0625 (35.0 mW and 21.5 mW). A check script fails on any other difference between the two design files.
+     - the design-file check and the grade's bench in CI, and the goals of the grade's sign-off (r48, r49)
+   * - 32
+     - The pilot read fix falls short and its placement step breaks the slices. The path has 85.3 ps in r41 and needs about 23 ps more at 833 ps. Moving the first DMRS history stage beside the read pins moves slice registers out of their bands, which fails the slice check, and the read edges of the two pilot SRAMs lie about 39 um apart, so no flop sits beside both. The SECDED decoder needs all 39 bits before it corrects one, so its wire from the pins stays.
+     - high
+     - The DMRS words stay at the east end of their bands, the SRAM clock gates hang no later than the leaf buffers they replaced, and the decoding is placed in the channel on fast cells. Only if the placed grade still shows the path short does the read move one cycle earlier, with a register beside the pins ahead of the decoder. The placed trial at 833 ps met the path (+3.2 ps at global route, r46), so no register was added and the slices stay as they are.
+     - the pilot read class of the placed trial (r46), and the slack and slice checks of the sign-off runs (r48, r49)
+   * - 33
+     - The failing endpoints do not add up. Of the 887 ``clk`` endpoints of r41 under 108 ps, the plan's classes held 576 + 155 + 124 + 5 + 1 = 861, so 26 had no class and no fix.
+     - medium
+     - The 26 are the output sums, from the MAC accumulators into ``sum_estimate_*``, ``sum_pilot_*`` and ``beat_data``, and join the multiply class. ``make endpoint-classes`` sorts every failing endpoint of a stage database by clock and class, with the output sums as a class of their own, and the grade's first placed trial reports them again.
+     - the run record of the placed trial (r46)
+   * - 34
+     - The lock-step check fails once the output head changes. It compares every output port with release 1.1 at every edge, and the buffer of release 3.0 shows another entry on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` between transfers, which the stream protocol allows. Each of the twelve runs then fails on ``fft_tdata`` between transfers.
+     - medium
+     - Stream payloads are compared while both sides have the valid high, and by their transfers in order. The stream valids and readies are compared by their transfers, and the other ports at every edge. An unknown current value against a known reference is a difference under every rule, and a run that compares no edge or no transfer fails.
+     - ``make lockstep`` in the RTL checks of the sign-off runs (r48, r49), with the planted fault ``narrow_reads_outside_valid``
+   * - 35
+     - The 1.0625 GHz layouts cannot stay byte for byte. The output buffer is an RTL change that every layout shares, so the default's netlist and DEF can no longer equal those of r41, nor the derivative's those of r44, and a release run that expects them to would fail.
+     - medium
+     - The default layout and the compact derivative are laid out again from the release 3.0 RTL and signed off again with ``--record``, which replaces their recorded figures. The derivative keeps its outline unless its datapath fill at placement passes 65%.
+     - the three layouts of the release 3.0 RTL (r47), their sign-offs with ``--record`` (r48) and the release run (r49)
+
+Two weaknesses of the locked testbench came to light with release 3.0, and neither is fixed, because the testbench is locked.
+Its ahb run fails at 833 ps on the RTL of release 2.1 as on that of release 3.0, because at a ratio of 3.0012 between the ``hclk`` and ``clk`` periods the clip-race calibration of the STATUS clear cannot settle.
+The run passes at 941 ps and 900 ps and fails at 830, 832, 833, 834 and 836 ps.
+The grade's configuration therefore lists its ahb bench item, its coverage check and its mutant check as pending, the gate-level simulation of that run at 833 ps is pending as well, and the default's configuration runs coverage and mutants on the same RTL at 941 ps.
+A mutant planted by hand, ``rst`` removed from the enable of ``u_entry1_gate``, passes the bench and the four-state check, because its power-up value shows only between transfers, where the stream rules allow any value.
+
 Results
 -------
 
@@ -272,6 +319,7 @@ Each finding has a test run or a flow run that covers it, and the table gives wh
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
 The align_lost run is not part of the release 1.0 sign-off's bench, and the release 1.0 sign-off ran it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
 Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35. Runs r41 and r42 signed off release 2.0 with the same testbench and cases. Run r43 placed the trial outlines of the compact derivative of release 2.1, and run r44 signed the derivative off with the same testbench and cases.
+Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of release 3.0. Run r47 lays out the release 3.0 RTL in the three layouts, run r48 signs the three off with ``--record``, and run r49 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +387,13 @@ Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose b
      - The derivative's sign-off plants its eight layout faults in ``build/pim_canceller_compact`` and each is caught by the check it targets there, 8 of 8 (r44, faults). Its model comparison covers its own four models (r44, ``make model-compare OUTLINE=compact``), and its hand-off is written to ``build/handoff_compact`` with its manifest (r44).
    * - 30
      - CI placed both layouts side by side from one synthesis and ran the floorplan, slice, datapath fill and early checks of each, the two early runs side by side: 16 of 16 steps on clean clones with an empty HOME, in 17 min 7 s at a85c006 beside the record run of r44, and in 14 min 19 s at 83abf14, the release commit 72181ee with its run record, running alone (r44, r45).
+   * - 31
+     - The grade's design file equals ``design.json`` except for the ``clk`` period and target of 0.833 ns and the flow settings ``flow/fast.mk``, so its bench, throughput and workload run at 833 ps. Run record r48 gives the grade's ``period_ns``, ``bench_branch_msps``, ``power_mw`` and ``logic_power_mw`` against its goals of 0.833, 75.0, 35.0 mW and 21.5 mW, and run record r49 gives the design-file check and the grade's bench in CI on the release commit.
+   * - 32
+     - With the release 2.1 RTL at 833 ps the pilot read has 13 endpoints within 50 ps at global route, the worst at +3.2 ps, and none failing, with no register ahead of the decoder. Routed, the trial met setup at SS by +6.8 ps and passed the sign-off's slack checks, 42 of 42 (r46). Run record r48 gives the pilot read slack and the slice check of the grade on the release 3.0 RTL.
+   * - 33
+     - At 941 ps r41 has 887 ``clk`` endpoints within 108 ps: 576 in the multiply stages, 155 in the basis generator, 124 from ``fft_tready``, 26 output sums, 5 on the pilot read (worst 85.3 ps) and 1 on ``write_room``. The netlist synthesized at 833 ps fails 20 endpoints at global route, 15 output sums and 5 MAC accumulators, the worst at -16.9 ps with a total of -152 ps, and has 870 within 50 ps. Routing closed them to +6.8 ps at SS without an RTL change (r46).
+   * - 34
+     - On the release 3.0 RTL (commit b31657f) 12 of 12 lock-step runs pass against release 1.1, with 132,303 transfers compared in order and 504 bit-edges unknown on both sides, against 3,720 before. The planted fault ``narrow_reads_outside_valid`` fails with "first fft_tdata differs". Run record r48 gives the lock-step result of the sign-off's RTL checks.
+   * - 35
+     - Run record r47 gives the three layouts of the release 3.0 RTL with the derivative's datapath fill at placement, run record r48 gives their recorded sign-off figures beside those of r41 and r44, and run record r49 gives the release run against those records.

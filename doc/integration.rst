@@ -2,11 +2,12 @@ PIM canceller integration notes
 ===============================
 
 The PIM canceller (``pim_canceller``) is delivered as a flat ASAP7 hard macro with four SRAMs.
-It is timed for ``clk`` at 941 ps (1.0625 GHz) and ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C), and for hold at the FF corner (0.77 V, 0 C).
+The default layout and the compact derivative are timed for ``clk`` at 941 ps (1.0625 GHz), and the speed grade of release 3.0 for ``clk`` at 833 ps (1.2 GHz), all with ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C) and for hold at the FF corner (0.77 V, 0 C).
 These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
-The notes apply to release 2.0 and to the compact derivative of release 2.1, which differ from release 1.0 as sections Release 1.1, Release 2.0 and Release 2.1 give.
-``make handoff`` collects the views of both layouts from the current sources, each in a folder of its own: ``build/handoff`` for the default layout of release 2.0 and ``build/handoff_compact`` for the derivative. Both carry the macro name ``pim_canceller``, so a chip uses one of them.
+The notes apply to the three layouts of release 3.0, which differ from release 1.0 as sections Release 1.1, Release 2.0, Release 2.1 and Release 3.0 give.
+``make handoff`` collects the views of the three layouts from the current sources, each in a folder of its own: ``build/handoff`` for the default layout, ``build/handoff_compact`` for the compact derivative and ``build/handoff_fast`` for the 1.2 GHz speed grade.
+All three carry the macro name ``pim_canceller``, so a chip uses one of them.
 
 Each figure names the run that made it.
 Run r17 is the first whole sign-off from a clean checkout, and its figures were recorded by r18 on the same build.
@@ -445,6 +446,7 @@ The ``hclk`` figures come from the AHB slave's state registers into the command 
 
 The block is signed off at 941 ps and 2.5 ns only.
 The least periods give no room to run either clock faster, because the port budgets and the SRAM views are judged at these periods alone.
+The 1.2 GHz grade of release 3.0 is a layout of its own, synthesized and signed off at 833 ps, and the views of the 1.0625 GHz layouts must not be used at that period.
 A chip timer that reads a model checks ``clk`` against the model's figure, and release 1.1 meets it with 12.3 ps to spare at SS.
 That margin is the one to use in chip-level timing with the models, and 917.9 ps (r22) is the sign-off's least period for the block's own paths.
 The models are left as they are written, so that they and the SPEF view describe the same parasitics.
@@ -753,6 +755,110 @@ group is within 2.0 ps of flat timing or on the pessimistic side (r44, ``make mo
 chain list (``pim_canceller_scan_chains.txt`` of its hand-off) holds the same nine chains of 1,035 and 451 flops in
 another order, and the shift simulation passed every chain in that order (r44). The tester and the chip take the
 chain list, the timing models and the abstract from the hand-off of the layout they use.
+
+
+Release 3.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 3.0 adds a third layout of the block, the 1.2 GHz speed grade, for a chip that runs ``clk`` at 833 ps.
+The function, the register map, the ports and their external delays, and the locked limits are those of the other two layouts.
+A chip picks one of the three layouts and takes every view from that layout's hand-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 14 16
+
+   * - Layout
+     - ``clk``
+     - Die
+     - Per branch
+     - Hand-off
+   * - default
+     - 941 ps (1.0625 GHz)
+     - 154.818 x 214.920 um
+     - 66.4 Msample/s
+     - ``build/handoff``
+   * - compact derivative
+     - 941 ps (1.0625 GHz)
+     - 132.138 x 183.600 um
+     - 66.4 Msample/s
+     - ``build/handoff_compact``
+   * - 1.2 GHz grade
+     - 833 ps (1.2 GHz)
+     - 154.818 x 214.920 um
+     - 75.0 Msample/s
+     - ``build/handoff_fast``
+
+The compact derivative is for a chip that has less area and runs at 1.0625 GHz, and the grade for a chip that needs 1.2 GHz and can give the block the default's outline.
+The derivative keeps the outline of section "Release 2.1: the compact derivative" as long as its datapath fill at placement stays within 65%, and run record r47 gives that fill on the release 3.0 RTL.
+The grade is synthesized on its own at 833 ps and laid out with the default's flow settings, only the ``clk`` period changed, so the die, the core, the SRAM places, the pins and the supply straps of sections Outline, Pins and Supply hold for it.
+Its placement, clock tree, routing and scan chain order are its own.
+
+Output stream in all three layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 changes one thing at the ports, in all three layouts.
+While ``fft_tvalid`` is low, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` show the entry of the output buffer that the next beat will be written to, where releases 1.0 to 2.1 held the last beat transferred.
+The transfers, their order and the cycles in which ``fft_tvalid`` rises and falls are unchanged, so an FFT that samples these ports only with ``fft_tvalid`` high sees no difference.
+The PIM canceller interface, section Output between transfers, gives the rule.
+Because the RTL changed, the default layout and the compact derivative are laid out again from the release 3.0 RTL, so every hand-off view of both changes and the views of release 2.x must not be mixed with them.
+Run record r48 gives the sign-off figures of the three layouts of release 3.0 beside those of r41 and r44, and the figures in the sections above are those of the releases that they name.
+
+Clocks and constraints of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's SDC files in ``build/handoff_fast`` have ``clk`` at 833 ps.
+The bounds between ``clk`` and ``hclk`` and on the release of the reset ports are 833 ps as well, in the ``func`` and the ``shift`` file, where the other layouts have 941 ps.
+``hclk`` stays at 2.5 ns and both clocks shift at 10 ns.
+The uncertainties, the derates and the limits of 350 ps of insertion and 80 ps of skew on ``clk`` are those of the other layouts.
+
+The external delays of the ports keep their values in picoseconds (PIM canceller interface, section Ports), so the chip keeps its share of each port path and the block's share is 108 ps shorter, as the PIM canceller specification, section "The 1.2 GHz speed grade", derives.
+The chip's registers at the other end of a stream port must therefore meet the same input and output delays at 833 ps as at 941 ps.
+
+``clk`` and ``hclk`` stay asynchronous, and the block needs no phase relation between them.
+At 833 ps one ``hclk`` period is 3.0012 ``clk`` periods, a ratio at which the clip-race calibration of the testbench's ahb run cannot settle.
+That run, and the coverage and mutant checks that need it, are pending for the grade, as the PIM canceller specification, section "The 1.2 GHz speed grade", gives.
+
+Views and figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``build/handoff_fast`` holds the same views as the other hand-offs, with its manifest: the GDS, the LEF, the final netlist, the SPEF, the SS and FF timing models of both modes, both SDC files and the scan chain list.
+The views fit the grade's layout only.
+The scan ports, the nine chains, their clocks and the role of ``scan_mode`` and ``scan_en`` are those of section Scan and section Release 2.0, and the tester takes the chain order from the grade's chain list.
+
+The grade's power goals are 35.0 mW on the workload and 21.5 mW for the logic, the goals of release 2.0 scaled by 1.2/1.0625, so the chip's supply is planned for up to 13% more power than with the 1.0625 GHz layouts.
+Static IR drop is held to 3% of the supply on each rail for the block and the chip together, as for the other layouts.
+
+The grade's figures at sign-off (run record r48, repeated by the release run r49):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Default of release 3.0 (941 ps)
+     - 1.2 GHz grade (833 ps)
+   * - Setup slack, func SS / TT / FF
+     - +25.4 / +223.8 / +265.8 ps
+     - +18.2 / +129.3 / +181.5 ps
+   * - Hold slack, func SS / TT / FF
+     - +29.5 / +16.2 / +8.3 ps
+     - +27.0 / +15.9 / +7.9 ps
+   * - Mean ``clk`` arrival at the registers and skew at SS
+     - 218.2 and 31.4 ps
+     - 214.9 and 25.3 ps
+   * - Power on the workload (TT), logic power
+     - 29.583 mW, 18.485 mW
+     - 32.005 mW, 20.844 mW
+   * - IR drop from the M9 pins, VDD and VSS
+     - 0.54% and 0.52%
+     - 0.63% and 0.63%
+   * - Cells routed, SLVT share
+     - 52,391, 9.3%
+     - 52,684, 18.9%
+
+The grade's IR drop leaves the chip 2.37% of the supply on each rail.
+Its timing models agree with flat timing of its final netlist within 2.0 ps or on the pessimistic side, and the shift simulation passes through its nine chains in their own order.
 
 
 Caveats

@@ -5,9 +5,11 @@ The PIM canceller has three AXI4-Stream ports on ``clk`` (transmit in, receive i
 This document gives what can be seen at these ports and in the registers, fully enough to verify the block from it.
 The function behind them is given in the PIM canceller specification.
 
-This document describes release 1.1.
-Release 1.1 adds the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
+This document describes release 3.0.
+Release 1.1 added the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
 The ports, their timing, the ID value and every other register and behaviour are those of release 1.0, in which these three bits read as zero and ignore writes.
+Releases 2.0 and 2.1 changed nothing at the ports.
+Release 3.0 changes only what the data ports of the output stream show between transfers (section Output between transfers), and its 1.2 GHz speed grade runs ``clk`` at 833 ps with the same external delays.
 
 
 Ports
@@ -35,7 +37,7 @@ Inputs are driven by ``BUFx2_ASAP7_75t_L``, the clock inputs by ``BUFx8_ASAP7_75
      -
      - west
      - M6
-     - 941 ps period
+     - 941 ps period, 833 ps in the 1.2 GHz grade
      - core clock
    * - ``rst_n``
      - in
@@ -316,12 +318,32 @@ After ``align_lost`` and before the next resynchronization or reset of ``clk``, 
 Its ``fft_tuser`` and ``fft_tlast``, the order and timing of the output beats and STATUS stay as given here.
 With the pipeline idle and ``fft_tready`` high, ``fft_tvalid`` of the output beat rises at the 34th rising edge of ``clk`` after the edge that transferred the receive beat.
 The block starts one receive beat each 16 cycles at most.
-With ``fft_tready`` high it sustains 66.4 Mbeat/s at 1062.5 MHz, and the receive buffer takes short bursts faster.
+With ``fft_tready`` high it sustains 66.4 Mbeat/s at 1062.5 MHz, or 75.0 Mbeat/s in the 1.2 GHz grade, and the receive buffer takes short bursts faster.
 ``rx_tready`` falls only when both entries of the receive buffer are full, which happens when beats arrive faster than one each 16 cycles or when the FFT holds ``fft_tready`` low and the output buffer and the pipeline are full.
 
 The receive stream must mark symbols with ``rx_tuser[0]`` on each cyclic-prefix beat, ``rx_tuser[1]`` on each beat of a DMRS symbol and ``rx_tlast`` on the last beat of a symbol.
 A DMRS symbol has 2048 body beats and at least four cyclic-prefix beats.
 Other framing is passed through and flagged as described in the PIM canceller specification, section Symbols and the reference.
+
+Output between transfers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``fft_tvalid`` is high, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` hold the beat on offer until it is transferred, and ``fft_tvalid`` does not depend on ``fft_tready``.
+The sequence of beats and the cycles in which ``fft_tvalid`` rises and falls are the same in every release.
+While ``fft_tvalid`` is low the data ports show a value that depends on the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Release
+     - ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low
+   * - 1.0 to 2.1
+     - the last beat transferred, or zero after a reset
+   * - 3.0
+     - the entry of the output buffer that the next beat will be written to, which holds the beat transferred before the last one, or zero while fewer than two beats have been transferred since a reset
+
+A receiver must therefore sample ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` only in a cycle with ``fft_tvalid`` high.
 
 Transmit
 ~~~~~~~~

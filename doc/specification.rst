@@ -9,6 +9,7 @@ From release 1.1 the host can also hold the adaptation of a branch on receive sa
 Release 1.1 was made as a functional ECO of the signed-off layout of release 1.0, and every behaviour that names no release is the same in both. The sources hold the function of release 1.1 (section Releases).
 
 The block is a flat ASAP7 hard macro of about 49,000 cells and four SRAMs, built for 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C).
+From release 3.0 it also comes as a speed grade at 1.2 GHz (833 ps), given in section "The 1.2 GHz speed grade".
 The level, the top module and the sign-off configuration share the name ``pim_canceller``.
 There are no hardened partitions, because a partition would add abstract views, flat timing and a split IR budget without a gain in timing or run time.
 
@@ -57,7 +58,7 @@ The host writes the reference of each DMRS symbol into the pilot buffer over AHB
      - COLUMNS complex multiply-accumulate columns, 18x16 into 40-bit accumulators, shared by the branches.
    * - canceller output
      - ``pim_output``
-     - Narrows the PIM estimate, subtracts it from the receive sample, forms the error and assembles the output beat in a two-entry output buffer. From release 1.1 it also flags clipped receive samples.
+     - Narrows the PIM estimate, subtracts it from the receive sample, forms the error and assembles the output beat. Hands each beat to a two-entry output buffer, whose entries are written in turn and read under a pointer from release 3.0. From release 1.1 it also flags clipped receive samples.
    * - update columns
      - ``pim_update_column``
      - COLUMNS columns that form e·conj(x), shift by the step of the term, narrow and add into the coefficient.
@@ -705,10 +706,12 @@ Each register group outside the MAC columns whose saving in run record r34 is 0.
 The enable is the group's load condition, or, for a pipeline stage that loaded on every edge, the valid of the stage before it.
 Behind the gate the group loads on every gated edge, so its load multiplexer is removed.
 A stage gated by a valid holds its value while that valid is low, and each of its readers is qualified by the same valid, so no reader sees a value that release 1.1 would not have shown it.
-Three groups keep their load multiplexer behind a wider enable made from registers, because their own load condition starts at a port: the spare entries of both inputs (head valid and ready) and the head and spare of the FFT output (``push`` or a full spare).
+The spare entries of both inputs keep their load multiplexer behind a wider enable made from registers (head valid and ready), because their own load condition starts at a port.
+In release 2.0 the head and spare of the FFT output did the same, behind ``push`` or a full spare.
+Release 3.0 replaces them with two output entries that load on ``push`` alone, without a load multiplexer (section "The 1.2 GHz speed grade").
 The MAC columns stay ungated, because they load in 83% of the cycles.
 
-.. list-table:: Register groups behind the gates of release 2.0 (load rate of r34 on the workload)
+.. list-table:: Register groups behind the gates of release 2.0, with the output entries of release 3.0 (load rate of r34 on the workload)
    :header-rows: 1
    :widths: 14 22 7 25 24 8
 
@@ -794,20 +797,20 @@ The MAC columns stay ungated, because they load in 83% of the cycles.
      - ``beat_data``, one gate for each 32-bit quarter k
      - 4 x 32
      - ``out_load | sum_stage_valid & sum_stage_branch == k``
-     - the branch select and the FFT head and spare, under ``push``
+     - the branch select and the output entries, under ``push``
      - 0.103
    * - ``u_output``
-     - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - ``entry0_tdata``, ``entry0_tuser``, ``entry0_tlast`` (release 3.0)
      - 131
-     - ``rst | spare_valid | push`` (load multiplexer kept)
-     - output ports
-     - 0.052
+     - ``rst | push & ~write_pointer``
+     - output ports, under ``fft_tvalid`` with ``read_pointer`` 0
+     - 0.026
    * - ``u_output``
-     - ``spare_tdata``, ``spare_tuser``, ``spare_tlast``
+     - ``entry1_tdata``, ``entry1_tuser``, ``entry1_tlast`` (release 3.0)
      - 131
-     - ``push`` (load multiplexer kept)
-     - head, under ``head_free & spare_valid``
-     - 0.000
+     - ``rst | push & write_pointer``
+     - output ports, under ``fft_tvalid`` with ``read_pointer`` 1
+     - 0.026
    * - ``u_coefficient_bank``
      - ``coef_rd_i``, ``coef_rd_q``
      - 36
@@ -832,6 +835,10 @@ The MAC columns stay ungated, because they load in 83% of the cycles.
      - ``wr_accept & wr_bin[0] == k``
      - ``hclk`` side, once the synchronized write pointer shows the word written
      - 0.001
+
+In release 2.0 the two output rows were the head (``fft_tdata``, ``fft_tuser``, ``fft_tlast``, enabled by ``rst | spare_valid | push``, load rate 0.052) and the spare (``spare_tdata``, ``spare_tuser``, ``spare_tlast``, enabled by ``push``, load rate 0.000), both with their load multiplexer kept.
+Each entry of release 3.0 takes every second beat, so its rate is half that of ``push``, which r41 counted at 0.052.
+The number of register gates stays 28.
 
 The gated words of the response FIFO are registers of their own (``gated.word[k].storage``) and not an array, because an array written on two gated clocks is no single-clock memory.
 The command FIFO on ``hclk`` keeps its eight words ungated, since each saves only 0.03 mW.
@@ -1159,10 +1166,373 @@ One set of scripts lays out both outlines. The outline and what follows from it 
 band fill, placement density, and the floorplan check's utilization target, allowance and aspect range) are flow
 settings: ``flow/config.mk`` holds the default's and ``flow/compact.mk`` includes it and sets the derivative's. The
 macro places, pin stretches, slice bands and supply straps are derived from queried sizes. The make variable
-``OUTLINE=compact`` selects the derivative for every layout target and own check; it lays out the default's
-synthesized netlist in ``build/pim_canceller_compact`` and keeps its checks, reports and hand-off in folders of their
-own. ``make signoff`` builds and signs off both layouts side by side, and ``make handoff`` writes a hand-off folder
-for each.
+``VARIANT=compact`` (``OUTLINE=compact`` in release 2.1) selects the derivative for every layout target and own
+check. It lays out the default's synthesized netlist in ``build/pim_canceller_compact`` and keeps its checks, reports
+and hand-off in folders of their own. From release 3.0 ``make signoff`` and ``make handoff`` cover three layouts, as
+section "The 1.2 GHz speed grade" gives.
+
+
+The 1.2 GHz speed grade
+-----------------------
+
+Release 3.0 adds a third layout of the block for a chip that clocks the streams at 1.2 GHz.
+The grade has the function, ports, outline, locked limits and external port delays of the default layout, and ``clk`` runs at 833 ps at SS (0.63 V, 100 C).
+A beat still takes 16 cycles, so each branch carries 75.03 Msample/s, against 66.42 Msample/s at 941 ps, which is a margin of 22.1% over the line rate of 61.44 Msample/s.
+The grade is synthesized on its own at 833 ps and laid out in the default outline (die 154.818 x 214.920 um, floorplan check target 54%), with its own sign-off configuration (``signoff/pim_canceller_fast.toml``) and hand-off.
+All three layouts carry the macro name ``pim_canceller``, and a chip uses one of them.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 1.0625 GHz layouts
+     - 1.2 GHz grade
+   * - ``clk`` period at SS
+     - 941 ps
+     - 833 ps
+   * - ``hclk`` period
+     - 2.5 ns
+     - 2.5 ns
+   * - scan shift, both clocks
+     - 10 ns
+     - 10 ns
+   * - setup and hold uncertainty
+     - 28 ps and 8 ps
+     - 28 ps and 8 ps
+   * - on-chip variation
+     - 5% on cells and nets, 10% on the SRAM views
+     - 5% on cells and nets, 10% on the SRAM views
+   * - logic in a stage (section Clock period)
+     - about 776 ps
+     - about 668 ps
+   * - pilot read path, time left after uncertainty
+     - 913 ps
+     - 805 ps
+   * - bounds between ``clk`` and ``hclk`` and from the reset ports
+     - 941 ps
+     - 833 ps
+   * - ``clk`` insertion delay and skew at SS
+     - at most 350 ps and 80 ps
+     - at most 350 ps and 80 ps
+   * - SLVT cells after routing
+     - at most 32%
+     - at most 32%
+   * - static IR drop on each rail
+     - at most 3%
+     - at most 3%
+   * - top signal layer
+     - M7
+     - M7
+
+The external delays of the ports keep their values in picoseconds, so every port path on ``clk`` loses the whole 108 ps of the shorter period.
+The ``hclk`` ports keep their budgets because ``hclk`` stays at 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - External delay
+     - Left at 941 ps
+     - Left at 833 ps
+   * - ``tx_tdata``, ``tx_tuser``, ``tx_tvalid`` (in)
+     - 330 ps
+     - 583 ps
+     - 475 ps
+   * - ``rx_tdata``, ``rx_tuser``, ``rx_tlast``, ``rx_tvalid`` (in)
+     - 375 ps
+     - 538 ps
+     - 430 ps
+   * - ``tx_tready``, ``rx_tready`` (out)
+     - 470 ps
+     - 443 ps
+     - 335 ps
+   * - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``, ``fft_tvalid`` (out), ``fft_tready`` (in)
+     - 470 ps
+     - 443 ps
+     - 335 ps
+   * - AHB-Lite and ``irq``, each way
+     - 1.25 ns
+     - 1,222 ps
+     - 1,222 ps
+
+The least is 335 ps, on the FFT stream and on the ready outputs.
+The input of ``fft_tready`` is the reason for the RTL change below.
+
+How the period reaches the tools
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints read the ``clk`` period in ps from the environment variable ``PIM_CLK_PERIOD`` and take 941 where it is unset.
+Every bound that follows the period follows the variable, in the functional and in the shift constraints: the ``set_max_delay`` bounds from ``clk`` to ``hclk`` and back, and the bound on the release of the reset ports.
+The grade's flow settings (``flow/fast.mk``) include those of the default (``flow/config.mk``) and set only ``PIM_CLK_PERIOD`` to 833, which the top Makefile exports to synthesis and layout.
+The grade therefore has a synthesis of its own in ``build/pim_canceller_fast/synth``, while the two 1.0625 GHz layouts leave the variable unset and share one netlist.
+The make variable ``VARIANT`` (empty, ``compact`` or ``fast``) selects the layout for every layout target and own check, in place of the ``OUTLINE`` variable of release 2.1.
+
+The grade's sign-off configuration sets the variable in both modes.
+Its design file, ``design_fast.json``, equals ``design.json`` except for the ``clk`` period and target of 0.833 ns and the flow settings ``flow/fast.mk``.
+The sign-off's bench, its throughput figure and the power workload therefore run with ``clk`` at 833 ps (``+period_ns=0.833``), and ``period_ns`` is taken from that file.
+``scripts/check_design_files.py`` fails on any other difference between the two design files, and CI runs it.
+
+Power goals
+~~~~~~~~~~~
+
+The grade keeps the energy per sample of release 2.0, so its power goals are those of release 2.0 scaled by the ratio of the clocks, 1.2/1.0625 = 1.1294.
+``power_mw`` becomes 31.0 x 1.1294 = 35.01 mW, set as 35.0 mW, and ``logic_power_mw`` (``power_mw`` less ``macro_power_mw``) becomes 19.0 x 1.1294 = 21.46 mW, set as 21.5 mW, which is 0.04 mW above the scaled figure.
+
+.. list-table:: Goals of the grade's sign-off
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0625 GHz layouts
+     - 1.2 GHz grade
+   * - ``period_ns``
+     - none
+     - at most 0.833
+   * - ``bench_branch_msps``
+     - at least 66.4
+     - at least 75.0
+   * - ``power_mw``
+     - at most 31.0
+     - at most 35.0
+   * - ``logic_power_mw``
+     - at most 19.0
+     - at most 21.5
+
+The locked limits add their goals to every layout, at least 66.4 Msample/s per branch and a die of at most 33,274 um².
+The modes and the power goals are set in each layout's configuration and not in the settings that the layouts share, because included files add up and cannot override a goal.
+
+FFT output buffer
+~~~~~~~~~~~~~~~~~
+
+The output unit hands each finished beat to a two-entry buffer in front of the FFT stream.
+The entries (``entry0_*`` and ``entry1_*``, each of 128 data bits, two TUSER bits and TLAST) are written in turn.
+A beat is pushed when it is full and the buffer is not full (``push = beat_full & ~buffer_full``), into the entry that ``write_pointer`` selects.
+``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` are driven by a multiplexer of the two entries under ``read_pointer``, which steps on every transfer.
+The occupancy follows the rule of release 2.0, so ``beat_full``, ``fft_tvalid`` and the back-pressure towards the inputs keep their cycle timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 42 16
+
+   * - Register
+     - Bits
+     - Loads on
+     - Reads ``fft_tready``
+   * - ``entry0_tdata``, ``entry0_tuser``, ``entry0_tlast``
+     - 131
+     - ``push`` with ``write_pointer`` 0, behind ``u_entry0_gate``
+     - no
+   * - ``entry1_tdata``, ``entry1_tuser``, ``entry1_tlast``
+     - 131
+     - ``push`` with ``write_pointer`` 1, behind ``u_entry1_gate``
+     - no
+   * - ``write_pointer``
+     - 1
+     - every ``push``
+     - no
+   * - ``read_pointer``
+     - 1
+     - every transfer (``fft_tvalid & fft_tready``)
+     - yes
+   * - ``fft_tvalid``
+     - 1
+     - set while the buffer holds one beat or two
+     - yes
+   * - ``buffer_full``
+     - 1
+     - set while the buffer holds two beats
+     - yes
+   * - ``beat_done``
+     - 1
+     - the transfer, one cycle later, towards the sequencer
+     - yes
+
+In a cycle in which ``fft_tvalid`` is low or a transfer takes place, ``fft_tvalid`` takes ``buffer_full | push`` and ``buffer_full`` clears.
+In any other cycle a push sets ``buffer_full``.
+A push never writes the entry on the outputs while ``fft_tvalid`` is high, because with one beat waiting the write pointer is one entry ahead of the read pointer, and with two beats waiting no push takes place.
+At reset ``fft_tvalid``, ``buffer_full`` and both pointers clear, and both entries load zero.
+Between transfers the data ports show the entry that the next beat will be written to, as the PIM canceller interface, section Output between transfers, gives.
+
+The buffer replaces the head and spare of release 2.0 to take ``fft_tready`` off the load selects of the data bits.
+With its input delay of 470 ps, ``fft_tready`` reached the next-state logic of 265 flops in release 2.0, among them the load selects of the 262 bits of head and spare.
+At 941 ps these paths gave 124 endpoints within 108 ps of the limit, the worst with 48 ps of slack (r41).
+In the placed trial at 833 ps they still held 100 endpoints within 50 ps at global route, the worst at +14.7 ps (r46).
+The grade's target is that no load enable of a data bit depends on a port within the cycle.
+In release 3.0 ``fft_tready`` reaches only ``read_pointer``, ``fft_tvalid``, ``buffer_full`` and ``beat_done``.
+The entry gates are enabled by ``rst | push & ~write_pointer`` and ``rst | push & write_pointer``, made from registers only, and the entries have no load multiplexer.
+The output paths now pass through the entry multiplexer, whose select drives 131 bits.
+The change holds for all three layouts.
+
+Closure at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Run record r46 synthesized the release 2.1 RTL at 833 ps and placed and routed it in the default outline (commit 370d97e), to find the stages that need RTL work at the grade's period.
+Setup at global route is estimated from placement.
+
+.. list-table:: Placed trial of the release 2.1 RTL at 833 ps (r46)
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - cells after synthesis
+     - 47,081 (45,182 at 941 ps)
+   * - SLVT share after synthesis, at global route
+     - 26.5%, 14.9%
+   * - failing ``clk`` endpoints at global route
+     - 20, worst -16.9 ps, total -152 ps
+   * - of them
+     - 15 output sums (``beat_data`` from ``sum_stage_branch``), 5 MAC accumulators (``acc_q``)
+   * - cells and hold buffers at global route
+     - 53,638 and 2,015
+   * - overflow at global route
+     - none at the end, one edge short by a track before the last incremental pass
+   * - routed setup slack at SS, in the flow and at sign-off
+     - +6.8 ps and +14.2 ps
+   * - routed hold slack at FF, in the flow and at sign-off
+     - +10.1 ps and +9.9 ps
+   * - routing violations, utilization routed
+     - 0, 55.7%
+   * - sign-off slack, electrical and clock checks on the routed trial
+     - 42 of 42, 13 of 13 and 16 of 16 passed
+
+No failing endpoint starts at ``fft_tready``, lies on the pilot read or lies in the basis generator.
+The five failing endpoints of the multiply class are MAC accumulators.
+The table sets the endpoints near the limit by class beside those of release 2.0, counted by ``make endpoint-classes``.
+The column of r41 holds the endpoints within 108 ps at 941 ps, which would fail at 833 ps with the netlist of 941 ps.
+
+.. list-table:: ``clk`` endpoints near the limit by class of logic
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - r41, within 108 ps at 941 ps
+     - r46, failing at global route
+     - r46, within 50 ps at global route
+   * - multiply stages (MAC and update columns)
+     - 576
+     - 5
+     - 553
+   * - basis generator
+     - 155
+     - 0
+     - 109
+   * - output head, from ``fft_tready``
+     - 124
+     - 0
+     - 100, worst +14.7 ps
+   * - output sums and ``beat_data``
+     - 26
+     - 15
+     - 89
+   * - pilot read
+     - 5, worst 85.3 ps
+     - 0
+     - 13, worst +3.2 ps
+   * - ``write_room``
+     - 1
+     - 0
+     - 1
+   * - other
+     - 0
+     - 0
+     - 5
+   * - total
+     - 887
+     - 20
+     - 870
+
+Synthesis and placement at 833 ps closed the multiply stages, the output sums and the pilot read with their cells alone, and the routed trial met setup at SS.
+No stage was rebalanced.
+The pilot read stays in one cycle with no register ahead of the SECDED decoder, so the fallback of section Pilot read path is not taken, and the bit slices stay as section Bit slices gives.
+The only class that the trial left near the limit for a reason in the RTL is the output head, which the buffer above removes.
+The trial ran the release 2.1 RTL.
+
+On the release 3.0 RTL the grade's first sign-off missed two items (run record r47).
+The timing repair after placement had taken the buffer of ``rx_tvalid`` out, so the port met logic directly, and the flow now puts back every port buffer that a repair takes out, after the repairs of placement, of the tree stage and of global route.
+An inverter that the repair puts on a port counts as its buffer, so the 1.0625 GHz layouts are unchanged by this.
+The logic power was 21.54 mW, and 21.73 mW with the port buffer back, against the goal of 21.5 mW, with the setup repair buffers as the largest excess over the default layout scaled by the clocks.
+Synthesis at high effort gives a netlist of 45,507 cells that placement repairs with 582 fewer buffers, and takes the logic power to 20.84 mW, so the grade is synthesized that way (``SYNTH_EFFORT`` in ``flow/fast.mk``).
+A power recovery after global route changed no cell, and a price on switching power in synthesis gave 20.96 mW for 1,173 more cells.
+Run record r48 gives the grade's sign-off figures.
+
+Lock-step against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock-step run (``make lockstep``) places the release 1.1 RTL (commit 46bc387) and the current RTL under the testbench, which sees only the current outputs.
+Release 2.0 matched release 1.1 on every output port at every edge.
+The buffer of release 3.0 shows another value on the data ports between transfers, which the stream protocol allows, so each output port is now compared by one of three rules:
+
+- A port compared at every edge must equal the reference at each rising and falling edge of ``clk`` and ``hclk``, with the values settled before the edge.
+- A stream payload port is compared at those edges only while both sides have the valid high and have made the same number of transfers.
+- A port compared by transfers is judged on the ordered list of the transfers that it takes part in, at the rising edges of ``clk``, and on the count of those transfers at the end of the run.
+
+For the output stream the list holds ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` of each cycle with ``fft_tvalid`` and ``fft_tready`` high.
+For an input stream it holds the input beat of each cycle in which the valid and that side's ready are high, so a ready that rises a cycle apart passes as long as both sides take the same beats in the same order.
+A current port that is unknown where the reference is known is a difference under every rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port
+     - Rule
+   * - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - while valid, and by transfers
+   * - ``fft_tvalid``
+     - by transfers of the output stream
+   * - ``rx_tready``
+     - by transfers of ``rx_tdata``, ``rx_tuser`` and ``rx_tlast``
+   * - ``tx_tready``
+     - by transfers of ``tx_tdata`` and ``tx_tuser``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``, ``scan_out``
+     - every edge
+
+A payload difference is reported as "``fft_tdata`` differs at ... ns" while valid, or as "``fft_tdata`` differs in transfer N" in the transfer list, so the first difference of a run names the port.
+A run fails when it compares no clock edge or no transfer.
+On the release 3.0 RTL (commit b31657f) 12 of 12 runs pass with 132,303 transfers compared in order, and 504 bit-edges are unknown on both sides, against 3,720 before, because the output payload is no longer compared before the first beat.
+The planted fault ``narrow_reads_outside_valid`` still fails it with "first fft_tdata differs".
+
+Verification at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sign-off runs the locked testbench with ``clk`` at 833 ps, and its workload run must print a ``branch_msps`` of at least 75.0.
+The ahb run fails at 833 ps on every RTL, that of release 2.1 as well as that of release 3.0, because its clip-race calibration of the STATUS clear cannot settle.
+``hclk`` (2,500 ps) is 3.0012 ``clk`` periods, so every host write of a clear trial meets the ``clk`` edges at the same phase, and the window of three candidate ``clk`` edges never narrows.
+The run passes at 941 ps and 900 ps and fails at 830, 832, 833, 834 and 836 ps.
+This is a limit of the locked testbench at this ratio of the clocks, not a fault of the RTL, and the testbench stays locked.
+The grade's configuration therefore lists three items as pending (``tb/pending``), each with this reason:
+
+- the bench item of the ahb run (``run/test=ahb``),
+- the coverage check, which takes every run,
+- the mutant check, which needs every run to pass with no mutant in place.
+
+The gate-level simulation of the ahb run at 833 ps is pending for the same reason.
+The default's configuration runs coverage and the mutants on the same RTL at 941 ps, and run record r48 gives their results for release 3.0.
+
+Three planted faults of the new buffer must fail the bench: ``output_read_pointer_stuck`` (the read pointer does not step on a transfer), ``output_write_pointer_stuck`` (the write pointer does not step on a push) and ``output_entry_loaded_when_full`` (the second entry loads whenever a beat is full).
+The faults ``output_head_gate_stuck`` and ``output_spare_gate_stuck`` keep their names and now hold the gate of the first and of the second entry closed.
+A mutant planted by hand, ``rst`` removed from the enable of ``u_entry1_gate``, passes the bench and the four-state check.
+Its power-up value shows on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low, which the stream rules allow, so no check asks for it.
+It is a weakness of the locked testbench and stays open.
+
+Layouts, sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the RTL changed, the default layout and the compact derivative are laid out again from the release 3.0 RTL and signed off again with ``--record``, so neither stays byte for byte that of release 2.1.
+The derivative keeps its outline unless its datapath fill at placement passes 65% (section Outline derivation).
+``make signoff`` builds the three layouts side by side with five threads each and then signs them off two at a time, because a sign-off run takes up to a third of the memory.
+Each layout runs its own checks after its sign-off, and the RTL checks run once.
+``make handoff`` writes ``build/handoff``, ``build/handoff_compact`` and ``build/handoff_fast``.
+The grade's sign-off plants its eight layout faults (``fast_*``) in its own build, and the RTL faults stay in the default's configuration.
+CI places the three layouts side by side, the grade from its own synthesis, and runs the floorplan, slice, datapath fill and early checks of each.
+It also checks the equivalence of the default and the grade and runs the grade's bench beside the default's.
+Run record r47 lays out the release 3.0 RTL in the three layouts, and run record r48 gives their sign-off figures beside those of r41 and r44.
 
 
 Timing budgets
@@ -1669,9 +2039,11 @@ On the release 2.0 RTL the draw catches 27 of 30 and 19 of 20 (run record r37).
 The accumulator mutant is now proved to change no output, and the command address mutant is gone with the load multiplexer behind its gate.
 The survivors are those of ``since_shift``, ``upd_shifted``, the response FIFO's read pointer and ``upd_count`` in the table above.
 The sign-off sets two more aside without proof: an inverted address bit of pilot SRAM 0, and ``push`` stuck at 1 in the load select of the FFT output spare, which stands behind a gate enabled by ``push`` and so changes nothing unless ``scan_en`` is high.
+Release 3.0 removes the spare and its load select, so the second of these has no counterpart in its RTL.
 No survivor lies in the enable of a gate.
 A gate held open in front of a stage that reloads its own held value (the basis stages, ``sum_*``, ``narrow_*``), in front of a group that keeps its load multiplexer or in front of an SRAM changes only power, and such a mutant is unobservable.
 A gate held open in front of any other group reloads that group from its sources on every edge, which the stall runs must catch.
+The output entries of release 3.0 are such groups, because they have no load multiplexer.
 
 RTL freeze
 ----------
@@ -1681,6 +2053,7 @@ The outline is frozen with it: a die of 154.818 x 214.920 um and a core of 150.4
 After the freeze, each change of the RTL needs a reason from a report, a review or a failing test, stated with the change.
 Release 1.1 changed the RTL first as a patch on a copy of the frozen sources, and the sources now hold that RTL, as section Releases describes.
 Release 2.0 changed it for power, with run record r34 as the reason.
+Release 3.0 changed the FFT output buffer for the timing of the 1.2 GHz grade, with run records r41 and r46 as the reason (section "The 1.2 GHz speed grade").
 
 
 Releases
@@ -1709,3 +2082,10 @@ The views of release 2.0 replace those of release 1.1, and the chain order of th
 Release 2.1 adds the compact derivative of section "The compact derivative": the sources, testbench and default layout
 of release 2.0, and a second layout of them in an outline of 24,260.5 um², signed off in run r44 with its own
 configuration and handed over in a folder of its own. The RTL did not change.
+
+Release 3.0 adds the 1.2 GHz speed grade of section "The 1.2 GHz speed grade", a third layout of the block with
+``clk`` at 833 ps in the default outline, synthesized on its own, signed off with its own configuration and handed
+over in a folder of its own. Its one RTL change, the two-entry FFT output buffer, holds for every layout, so the
+default layout and the compact derivative are laid out and signed off again from the release 3.0 RTL. Run record r46
+is the placed trial at 833 ps with the release 2.1 RTL, run record r47 lays out the release 3.0 RTL in all three
+layouts, run record r48 signs the three off with ``--record``, and run record r49 is the release run.

@@ -50,3 +50,13 @@ r43,2026-12-21,99734ac,global route,18.6,,,1,,51647,,75.3,compact trial F: 127.8
 r43,2026-12-21,99734ac,global route,-4.5,,,2,,52071,,70.1,compact trial G: 132.786 x 185.760 core; channel 10.8; density 0.65; datapath fill 56.2%; congestion at the inner pilot SRAM; setup slack estimated from placement; 2168 hold buffers
 r44,2026-12-21,a85c006,signoff,22.6,0.0,9.5,1,0,51647,7849.4,76.1,compact derivative (die 24260.5 um2) from an empty build folder: make signoff-layout OUTLINE=compact with --record: SIGNOFF PASS 29 passed; die_area_um2 24260.5; power_mw 29.150 and logic_power_mw 18.057 (goals 28280; 31.0; 19.0); faults 8 of 8; own checks pass; hold cells 2047 (383 on scan inputs); pilot read path 101.3 ps
 r45,2026-12-21,72181ee,signoff,22.6,0.0,9.5,1,0,51647,7849.4,76.1,release 2.1: make signoff --release and make handoff RUN=r45 from a clean clone: both layouts SIGNOFF PASS 30 passed (default lock 3 of 3; faults 38 of 38; compact lock 2 of 2; faults 8 of 8; record 17 of 17 each); own checks and RTL checks pass; default DEF and netlist equal to r41; compact equal to r44; 4116 s; figures of the compact derivative
+r46,2026-12-21,370d97e,global route,-16.9,-152.0,,0,,53638,,55.6,1.2 GHz grade trial: release 2.1 RTL at 833 ps in the default outline; 20 failing clk endpoints (15 output sums; 5 MAC accumulators); none from fft_tready or on the pilot read; setup estimated from placement; 2015 hold buffers
+r46,2026-12-21,370d97e,signoff,14.2,0.0,9.9,0,0,53638,,55.7,1.2 GHz grade trial routed: signoff --only slack electrical clocks: 42 of 42; 13 of 13; 16 of 16; flow setup +6.8 ps; SLVT 14.9%
+r47,2026-12-21,645df89,global route,4.3,0.0,,0,,53977,,55.1,release 3.0 RTL (two-entry output buffer) at 833 ps: output head 1 endpoint under 50 ps (r46: 100); default +10.9 ps and compact +11.9 ps at 941 ps; compact datapath fill 63.9%
+r47,2026-12-21,645df89,signoff,18.6,0.0,8.0,0,0,53977,8110.5,55.8,1.2 GHz grade first sign-off: port_buffers failed (rx_tvalid) and logic_power_mw 21.541 over 21.5; faults 8 of 8
+r47,2026-12-21,297f380,signoff,19.9,0.0,7.9,0,0,53990,8113.9,55.8,grade with port buffers put back after each repair: electrical 13 of 13; power_mw 32.889 (logic 21.73); signoff --only electrical slack power
+r47,2026-12-21,297f380+,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,grade synthesized at high effort: power_mw 32.005 (logic 20.84); chosen (8c76f0a)
+r47,2026-12-21,297f380+,signoff,29.8,0.0,9.4,0,0,55163,8251.0,56.3,grade synthesized with a power weight of 1: power_mw 32.125 (logic 20.96); not chosen
+r48,2026-12-21,645df89,signoff,25.4,0.0,8.3,0,0,52391,7936.5,55.3,release 3.0 default with --record: SIGNOFF PASS 29 passed; faults 41 of 41; power_mw 29.583; logic 18.485
+r48,2026-12-21,645df89,signoff,22.6,0.0,7.4,0,0,52205,7894.5,76.3,release 3.0 compact derivative with --record: SIGNOFF PASS 29 passed; faults 8 of 8; power_mw 29.302; logic 18.209; die 24260.5 um2
+r48,2026-12-21,8c76f0a,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.0 1.2 GHz grade with --record: SIGNOFF OPEN 25 passed (bench; coverage; mutants; gatesim open on the locked bench's ahb run at 833 ps); faults 8 of 8; power_mw 32.005; logic 20.844
