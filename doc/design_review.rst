@@ -299,7 +299,7 @@ Its findings 24 to 28 are rows 31 to 35 here, in the same order, because the row
      - The lock-step check fails once the output head changes. It compares every output port with release 1.1 at every edge, and the buffer of release 3.0 shows another entry on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` between transfers, which the stream protocol allows. Each of the twelve runs then fails on ``fft_tdata`` between transfers.
      - medium
      - Stream payloads are compared while both sides have the valid high, and by their transfers in order. The stream valids and readies are compared by their transfers, and the other ports at every edge. An unknown current value against a known reference is a difference under every rule, and a run that compares no edge or no transfer fails.
-     - ``make lockstep`` in the RTL checks of the sign-off runs (r48, r49), with the planted fault ``narrow_reads_outside_valid``
+     - ``make lockstep`` in CI and in the RTL checks of the release run (r49), with the planted fault ``narrow_reads_outside_valid``
    * - 35
      - The 1.0625 GHz layouts cannot stay byte for byte. The output buffer is an RTL change that every layout shares, so the default's netlist and DEF can no longer equal those of r41, nor the derivative's those of r44, and a release run that expects them to would fail.
      - medium
@@ -388,12 +388,12 @@ Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of 
    * - 30
      - CI placed both layouts side by side from one synthesis and ran the floorplan, slice, datapath fill and early checks of each, the two early runs side by side: 16 of 16 steps on clean clones with an empty HOME, in 17 min 7 s at a85c006 beside the record run of r44, and in 14 min 19 s at 83abf14, the release commit 72181ee with its run record, running alone (r44, r45).
    * - 31
-     - The grade's design file equals ``design.json`` except for the ``clk`` period and target of 0.833 ns and the flow settings ``flow/fast.mk``, so its bench, throughput and workload run at 833 ps. Run record r48 gives the grade's ``period_ns``, ``bench_branch_msps``, ``power_mw`` and ``logic_power_mw`` against its goals of 0.833, 75.0, 35.0 mW and 21.5 mW, and run record r49 gives the design-file check and the grade's bench in CI on the release commit.
+     - The grade's design file equals ``design.json`` except for the ``clk`` period and target of 0.833 ns and the flow settings ``flow/fast.mk``, so its bench, throughput and workload run at 833 ps. Run record r48 gives the grade's ``period_ns``, ``bench_branch_msps``, ``power_mw`` and ``logic_power_mw`` against its goals of 0.833, 75.0, 35.0 mW and 21.5 mW, and CI ran the design-file check and the grade's bench on 15b1fa4, after the release commit (22 of 22 steps passed). The release run r49 repeated the recorded figures (17 of 17 for each layout).
    * - 32
      - With the release 2.1 RTL at 833 ps the pilot read has 13 endpoints within 50 ps at global route, the worst at +3.2 ps, and none failing, with no register ahead of the decoder. Routed, the trial met setup at SS by +6.8 ps and passed the sign-off's slack checks, 42 of 42 (r46). Run record r48 gives the pilot read slack and the slice check of the grade on the release 3.0 RTL.
    * - 33
      - At 941 ps r41 has 887 ``clk`` endpoints within 108 ps: 576 in the multiply stages, 155 in the basis generator, 124 from ``fft_tready``, 26 output sums, 5 on the pilot read (worst 85.3 ps) and 1 on ``write_room``. The netlist synthesized at 833 ps fails 20 endpoints at global route, 15 output sums and 5 MAC accumulators, the worst at -16.9 ps with a total of -152 ps, and has 870 within 50 ps. Routing closed them to +6.8 ps at SS without an RTL change (r46).
    * - 34
-     - On the release 3.0 RTL (commit b31657f) 12 of 12 lock-step runs pass against release 1.1, with 132,303 transfers compared in order and 504 bit-edges unknown on both sides, against 3,720 before. The planted fault ``narrow_reads_outside_valid`` fails with "first fft_tdata differs". Run record r48 gives the lock-step result of the sign-off's RTL checks.
+     - On the release 3.0 RTL (commit b31657f) 12 of 12 lock-step runs pass against release 1.1, with 132,303 transfers compared in order and 504 bit-edges unknown on both sides, against 3,720 before. The planted fault ``narrow_reads_outside_valid`` fails with "first fft_tdata differs". The release run r49 repeated it in its RTL checks, 12 of 12.
    * - 35
      - Run record r47 gives the three layouts of the release 3.0 RTL with the derivative's datapath fill at placement, run record r48 gives their recorded sign-off figures beside those of r41 and r44, and run record r49 gives the release run against those records.
