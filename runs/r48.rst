@@ -98,10 +98,10 @@ Figures are the sign-off's unless marked. r41 is the recorded run of release 2.0
      - +112.4 / +371.6 / +506.5 ps
      - +150.9 / +404.1 / +537.1 ps
      - +84.4 / +313.3 / +437.0 ps
-   * - Hold slack, shift SS / FF
-     - +29.8 / +8.3 ps
-     - +29.5 / +8.3 ps
-     - +27.0 / +7.9 ps
+   * - Hold slack, shift SS / TT / FF
+     - +29.8 / not recorded / +8.3 ps
+     - +29.5 / +16.2 / +8.3 ps
+     - +27.0 / +15.9 / +7.9 ps
    * - Failing ``clk`` endpoints by class
      - 887 under 108 ps: 576 multiply, 155 basis, 124 from ``fft_tready``, 26 output sums, 5 pilot read, 1
        ``write_room``
