@@ -233,3 +233,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/output_entry_loaded_when_full.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/output_entry1_reset_dropped.patch"
+fails = "bench"
