@@ -58,6 +58,18 @@ R34_SRAMS = {
 R34_SCAN_HOLD_KEPT = 524
 R34_SCAN_SAVING_MW = 0.132
 
+# Release 3.0 replaced the output head and spare of release 2.0 by the two entries of the FFT output buffer. The
+# entry gates are compared with the two gates they replace as one group, and the registers of those are named here,
+# because the counts name the registers of the current RTL only.
+REPLACED_GATES = {
+    ("u_output.u_entry0_gate", "u_output.u_entry1_gate"): {
+        "u_output.u_head_gate": "fft_tdata fft_tuser fft_tlast",
+        "u_output.u_spare_gate": "spare_tdata spare_tuser spare_tlast",
+    },
+}
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+
 
 def fail(text):
     print(f"power_breakdown: {text}", file=sys.stderr)
@@ -256,6 +268,51 @@ def gate_instance(gate):
     return f"{gate['unit']}.{gate['gate']}.u_icg"
 
 
+# the register gates of run record r34 as groups of the counts' gates, with the registers of gates they replace
+def gate_groups(by_name):
+    groups = []
+    for name in R34_GATES:
+        if name in by_name:
+            groups.append(([name], [name], {}))
+            continue
+        current = next((gates for gates, replaced in REPLACED_GATES.items() if name in replaced), None)
+        if current is None:
+            fail(f"the counts hold no enable of {name}")
+        absent = [gate for gate in current if gate not in by_name]
+        if absent:
+            fail(f"the counts hold no enable of {name} nor of {', '.join(absent)}, which replace it")
+        if not any(group[1] == list(current) for group in groups):
+            groups.append((list(REPLACED_GATES[current]), list(current), REPLACED_GATES[current]))
+    return groups
+
+
+# a group's flops on one side, by the current registers or else by those of the gates replaced, and the gates found
+def side_group(side, label, current, replaced, by_name):
+    unit = by_name[current[0]]["unit"]
+    flops = {flop for name in current for flop in group_flops(side, unit, by_name[name]["registers"])}
+    icgs = [gate_instance(by_name[name]) for name in current]
+    if not flops and replaced:
+        flops = {flop for registers in replaced.values() for flop in group_flops(side, unit, registers)}
+        icgs = [f"{name}.u_icg" for name in replaced]
+    if not flops:
+        fail(f"no flop of the {label} matches the registers of {' and '.join(current)}")
+    icgs = [icg for icg in icgs if icg in side.gate_total]
+    behind = {flop for flop, value in side.flops.items() if value[2] in icgs}
+    if icgs and behind != flops:
+        fail(f"{' and '.join(icgs)} of the {label} clock {len(behind)} flops, of which {len(behind & flops)} are among the "
+             f"{len(flops)} of their group")
+    return sorted(flops), icgs
+
+
+# field and bit of each flop without the register's own prefix, so that the entries meet the head and spare
+def register_fields(flops, unit):
+    fields = collections.Counter()
+    for flop in flops:
+        register, bit = register_of(canonical(flop), unit)
+        fields[(register.split("_", 1)[-1], bit)] += 1
+    return fields
+
+
 def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
     report = json.load(open(f"{folder}/report.json"))
     figures = report.get("figures", {})
@@ -276,6 +333,8 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
     srams = {}
     hold = collections.defaultdict(lambda: [0, 0.0])
     leaf = collections.defaultdict(lambda: [0.0, 0])
+    by_vt = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    hclk_dynamic = collections.defaultdict(float)
     gate_power = {}
     gate_total = {}
     for name, cell, internal, switching, leakage, total in rows:
@@ -288,6 +347,15 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
         entry[2] += switching
         entry[3] += leakage
         entry[4] += total
+
+        if not (cell.startswith(MACRO_PREFIX) or FILL_CELL.match(cell)):
+            vt = VT_SUFFIX.search(cell)
+            if vt is None:
+                fail(f"cell {cell} of {name} names no threshold voltage")
+            vt_entry = by_vt[VT_NAMES[vt.group(1)]]
+            vt_entry[0] += 1
+            vt_entry[1] += internal + switching
+            vt_entry[2] += leakage
 
         if cell.startswith(MACRO_PREFIX):
             kind = "SRAMs, Liberty view"
@@ -331,6 +399,8 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
                 fail(f"flop {name} has no clock pin")
             state, source = clock_source(clock_net, drivers, pins)
             flops[name] = (cell, state, source, internal, total, clock_net)
+            if state == "free" and source == "hclk":
+                hclk_dynamic[unit] += internal + switching
             kind = "flops behind an RTL clock gate" if state == "gated" else f"flops on {source}, no gate"
         else:
             kind = "combinational logic"
@@ -377,7 +447,7 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
     return types.SimpleNamespace(name=report.get("name"), figures=figures, rows=rows, by_unit=by_unit, by_kind=by_kind,
                                  flops=flops, srams=srams, hold=hold, leaf=leaf, gate_power=gate_power,
                                  gate_total=gate_total, stated=stated, total_mw=total_mw, same=same, other=other,
-                                 chain_leaves=chain_leaves)
+                                 chain_leaves=chain_leaves, by_vt=by_vt, hclk_dynamic=hclk_dynamic)
 
 
 def main():
@@ -434,6 +504,12 @@ def breakdown(s, stated_mw):
     kind_rows.append(("SRAMs, stated power for IR", len(s.srams), s.stated, 0.0, s.stated))
     kind_rows.append(("total", len(s.rows), sum(row[2] for row in kind_rows), sum(row[3] for row in kind_rows), s.total_mw))
     table("Power by kind (mW)", ["kind", "cells", "dynamic", "leakage", "total"], kind_rows, [44, 7, 9, 9, 9])
+
+    vt_rows = [(vt, count, dynamic, leakage, dynamic + leakage) for vt, (count, dynamic, leakage) in sorted(s.by_vt.items())]
+    vt_rows.append(("total", sum(row[1] for row in vt_rows), sum(row[2] for row in vt_rows), sum(row[3] for row in vt_rows),
+                    sum(row[4] for row in vt_rows)))
+    table("Standard cells by threshold voltage, without fill and tap cells (mW)",
+          ["threshold voltage", "cells", "dynamic", "leakage", "total"], vt_rows, [44, 7, 9, 9, 9])
 
     sram_rows = [(name, cell, internal, total, stated_mw[cell]) for name, (cell, internal, total, _) in sorted(s.srams.items())]
     sram_rows.append(("total", "", sum(row[2] for row in sram_rows), sum(row[3] for row in sram_rows), s.stated))
@@ -579,75 +655,81 @@ def compare(base, subject, gates):
           rows, [44, 7, 7, 9, 9, 9])
 
     by_name = {f"{gate['unit']}.{gate['gate']}": gate for gate in gates}
-    missing = [name for name in list(R34_GATES) + [sram.replace(".u_macro", ".u_clock_gate") for sram in R34_SRAMS]
-               if name not in by_name]
+    missing = [sram.replace(".u_macro", ".u_clock_gate") for sram in R34_SRAMS
+               if sram.replace(".u_macro", ".u_clock_gate") not in by_name]
     if missing:
         fail(f"the counts hold no enable of {', '.join(missing)}")
 
-    # register gates: the group's flops before, and after with the gate
+    # register gates: the group's flops and gates before and after
     power, sinks = base.leaf.get("clk", [0.0, 0])
     leaf_per_sink = power / sinks if sinks else 0.0
     rows = []
-    for name, (r34_rate, r34_saving) in R34_GATES.items():
-        gate = by_name[name]
-        before = group_flops(base, gate["unit"], gate["registers"])
-        after = group_flops(subject, gate["unit"], gate["registers"])
-        if not before or not after:
-            fail(f"no flop of the {'baseline' if not before else 'layout'} matches {gate['registers']} of {name}")
-        before_bits = {canonical(flop).split("$")[0] for flop in before}
-        after_bits = {canonical(flop).split("$")[0] for flop in after}
-        if before_bits != after_bits:
-            only_after = sorted(after_bits - before_bits)
-            only_before = sorted(before_bits - after_bits)
-            fail(f"the flops of {name} differ from the baseline's: {len(only_after)} only here ({', '.join(only_after[:4])}), "
-                 f"{len(only_before)} only in the baseline ({', '.join(only_before[:4])})")
-        icg = gate_instance(gate)
-        if icg in subject.gate_total:
-            behind = {flop for flop, value in subject.flops.items() if value[2] == icg}
-            if behind != set(after):
-                fail(f"{icg} clocks {len(behind)} flops, of which {len(behind & set(after))} are among the "
-                     f"{len(after)} of {gate['registers']}")
-            gate_mw = subject.gate_total[icg]
+    groups = gate_groups(by_name)
+    for names, current, replaced in groups:
+        before, base_gates = side_group(base, "baseline", current, replaced, by_name)
+        after, gates_here = side_group(subject, "layout", current, replaced, by_name)
+        unit = by_name[current[0]]["unit"]
+        if replaced:
+            before_bits, after_bits = register_fields(before, unit), register_fields(after, unit)
         else:
-            gate_mw = None
+            before_bits = collections.Counter(canonical(flop).split("$")[0] for flop in before)
+            after_bits = collections.Counter(canonical(flop).split("$")[0] for flop in after)
+        if before_bits != after_bits:
+            only_after = sorted(str(bit) for bit in (after_bits - before_bits).elements())
+            only_before = sorted(str(bit) for bit in (before_bits - after_bits).elements())
+            fail(f"the flops of {' and '.join(current)} differ from the baseline's: {len(only_after)} only here "
+                 f"({', '.join(only_after[:4])}), {len(only_before)} only in the baseline ({', '.join(only_before[:4])})")
         before_mw = sum(base.flops[flop][4] for flop in before)
         after_mw = sum(subject.flops[flop][4] for flop in after)
-        saving = before_mw - after_mw - (gate_mw or 0.0)
-        rows.append((name, len(after), gate["rate"], r34_rate, before_mw, after_mw, "none" if gate_mw is None else gate_mw,
-                     saving, r34_saving, (1.0 - r34_rate) * len(before) * leaf_per_sink))
-    found = sum(1 for row in rows if row[6] != "none")
-    rows.append((f"total, {found} of {len(rows)} gates in this layout", sum(row[1] for row in rows), "", "",
-                 sum(row[4] for row in rows), sum(row[5] for row in rows),
-                 sum((row[6] for row in rows if row[6] != "none"), 0.0), sum(row[7] for row in rows),
-                 sum(row[8] for row in rows), sum(row[9] for row in rows)))
-    table("Register clock gates of release 2.0: the group's flops in the baseline against its flops and gate here (mW)",
-          ["gate", "flops", "enable", "r34 rate", "baseline", "here", "gate", "saving", "estimate", "of it leaf"], rows,
-          [46, 5, 6, 8, 8, 8, 7, 7, 8, 10])
-    print(f"  The saving covers the group's flops and its gate. The estimate of run record r34 also holds the leaf buffers "
-          f"of the tree ({leaf_per_sink * 1e3:.2f} uW a sink in the baseline), whose change is in the clock buffers row above.")
-    register_saving, register_estimate = rows[-1][7], rows[-1][8]
+        base_gate_mw = sum(base.gate_total[icg] for icg in base_gates) if base_gates else None
+        gate_mw = sum(subject.gate_total[icg] for icg in gates_here) if gates_here else None
+        saving = before_mw + (base_gate_mw or 0.0) - after_mw - (gate_mw or 0.0)
+        r34_rate = sum(R34_GATES[name][0] for name in names)
+        leaf_estimate = sum(1.0 - R34_GATES[name][0] for name in names) * len(before) / len(names) * leaf_per_sink
+        label = " and ".join([current[0]] + [name.split(".")[-1] for name in current[1:]])
+        rows.append((label, len(after), sum(by_name[name]["rate"] for name in current), r34_rate, before_mw,
+                     "none" if base_gate_mw is None else base_gate_mw, after_mw, "none" if gate_mw is None else gate_mw,
+                     saving, sum(R34_GATES[name][1] for name in names), leaf_estimate, len(gates_here), len(current)))
+    found, count = sum(row[11] for row in rows), sum(row[12] for row in rows)
+    rows = [row[:11] for row in rows]
+    rows.append((f"total, {found} of {count} gates in this layout", sum(row[1] for row in rows), "", "",
+                 sum(row[4] for row in rows), sum((row[5] for row in rows if row[5] != "none"), 0.0),
+                 sum(row[6] for row in rows), sum((row[7] for row in rows if row[7] != "none"), 0.0),
+                 sum(row[8] for row in rows), sum(row[9] for row in rows), sum(row[10] for row in rows)))
+    table("Register clock gates of release 2.0 and their successors: the group's flops and gate in the baseline "
+          "against its flops and gate here (mW)",
+          ["gate", "flops", "enable", "r34 rate", "baseline", "its gate", "here", "gate", "saving", "estimate", "of it leaf"],
+          rows, [46, 5, 6, 8, 8, 8, 8, 7, 7, 8, 10])
+    print(f"  The saving covers the group's flops and its gate on either side. The estimate of run record r34 also holds "
+          f"the leaf buffers of the tree ({leaf_per_sink * 1e3:.2f} uW a sink in the baseline), whose change is in the "
+          f"clock buffers row above.")
+    for names, current, replaced in groups:
+        if replaced:
+            print(f"  {' and '.join(current)} stand for {' and '.join(names)} of release 2.0, with their r34 estimates, "
+                  f"and are compared with them as one group, field by field.")
+    register_saving, register_estimate = rows[-1][8], rows[-1][9]
 
     # sram gates, estimates on the abstract views
     rows = []
     for macro, (r34_rate, r34_saving) in R34_SRAMS.items():
         gate = by_name[macro.replace(".u_macro", ".u_clock_gate")]
-        if macro not in base.srams or macro not in subject.srams:
-            fail(f"SRAM {macro} is missing from the {'baseline' if macro not in base.srams else 'layout'}")
         icg = gate_instance(gate)
-        gate_mw = subject.gate_total.get(icg)
-        if gate_mw is not None and subject.srams[macro][3] != icg:
-            fail(f"SRAM {macro} is clocked from {subject.srams[macro][3]}, not through {icg}")
-        before_mw = base.srams[macro][1]
-        after_mw = subject.srams[macro][1]
-        saving = before_mw - after_mw - (gate_mw or 0.0)
-        rows.append((macro, gate["rate"], r34_rate, before_mw, after_mw, "none" if gate_mw is None else gate_mw,
-                     saving, r34_saving))
-    rows.append(("total", "", "", sum(row[3] for row in rows), sum(row[4] for row in rows),
-                 sum((row[5] for row in rows if row[5] != "none"), 0.0), sum(row[6] for row in rows), sum(row[7] for row in rows)))
-    table("SRAM clock gates: internal power of the view in the baseline against the view and its gate here "
+        sides = []
+        for side, label in ((base, "baseline"), (subject, "layout")):
+            if macro not in side.srams:
+                fail(f"SRAM {macro} is missing from the {label}")
+            gate_mw = side.gate_total.get(icg)
+            if gate_mw is not None and side.srams[macro][3] != icg:
+                fail(f"SRAM {macro} of the {label} is clocked from {side.srams[macro][3]}, not through {icg}")
+            sides += [side.srams[macro][1], gate_mw]
+        saving = sides[0] + (sides[1] or 0.0) - sides[2] - (sides[3] or 0.0)
+        rows.append((macro, gate["rate"], r34_rate, *("none" if value is None else value for value in sides), saving, r34_saving))
+    rows.append(("total", "", "", *(sum((row[index] for row in rows if row[index] != "none"), 0.0) for index in range(3, 9))))
+    table("SRAM clock gates: internal power of the view and its gate in the baseline against the view and its gate here "
           "(mW, estimates on the abstract views)",
-          ["instance", "enable", "r34 rate", "baseline", "here", "gate", "saving", "estimate"], rows, [32, 6, 8, 8, 8, 7, 7, 8])
-    sram_saving, sram_estimate = rows[-1][6], rows[-1][7]
+          ["instance", "enable", "r34 rate", "baseline", "its gate", "here", "gate", "saving", "estimate"], rows,
+          [32, 6, 8, 8, 8, 8, 7, 7, 8])
+    sram_saving, sram_estimate = rows[-1][7], rows[-1][8]
 
     # scan restitch: hold cells on scan inputs
     base_cells, base_mw = base.hold.get("scan-in pins", [0, 0.0])
@@ -662,9 +744,68 @@ def compare(base, subject, gates):
             ("their power (mW)", base_all[1], all_hold[1], all_hold[1] - base_all[1], "")]
     table("Scan restitch: hold cells on scan inputs", ["", "baseline", "here", "change", "r34 after"], rows, [34, 9, 9, 9, 9])
 
-    print(f"\nMeasured savings against the r34 estimates: register gates {register_saving:.3f} mW ({register_estimate:.3f}), "
-          f"SRAM gates {sram_saving:.3f} mW ({sram_estimate:.3f}, estimate), "
+    print(f"\nSavings against the baseline, with the r34 estimates in brackets: register gates {register_saving:.3f} mW "
+          f"({register_estimate:.3f}), SRAM gates {sram_saving:.3f} mW ({sram_estimate:.3f}, estimate), "
           f"scan restitch {base_mw - mw:.3f} mW ({R34_SCAN_SAVING_MW:.3f})")
+
+    pace(base, subject)
+
+
+# the change split into the pace of clk, leakage and the rest, where the two layouts run clk at other periods
+def pace(base, subject):
+    periods = [side.figures.get("period_clk_ns") for side in (base, subject)]
+    runs = [side.figures.get("workload_ns") for side in (base, subject)]
+    if None in periods or None in runs:
+        print("\nA report gives no period_clk_ns or workload_ns, so the change is not split by the pace of clk")
+        return
+    if periods[0] == periods[1]:
+        print(f"\nBoth layouts run clk at {periods[0]} ns, so the change is not split by the pace of clk")
+        return
+    rate, run = periods[0] / periods[1], runs[0] / runs[1]
+    print(f"\nclk runs at {periods[1]} ns here against {periods[0]} ns, {rate:.4f} times the rate, and the workload run "
+          f"takes {runs[1]:.1f} ns against {runs[0]:.1f} ns, so it runs {run:.4f} times as fast. At the same energy per "
+          f"clk edge the dynamic power on clk grows by the rate, and at the same energy per run by the run's pace. "
+          f"The flops on hclk and the stated SRAM power are held constant.")
+
+    def split(name, before, after, base_clk_dynamic):
+        change = after[0] - before[0]
+        leakage = after[1] - before[1]
+        by_rate, by_run = base_clk_dynamic * (rate - 1), base_clk_dynamic * (run - 1)
+        return (name, before[0], after[0], change, leakage, by_rate, by_run, change - leakage - by_rate, change - leakage - by_run)
+
+    header = ["baseline", "here", "change", "leakage", "at rate", "at pace", "rest", "rest"]
+    rows = []
+    for kind in sorted(set(base.by_kind) | set(subject.by_kind), key=lambda kind: -sum(subject.by_kind[kind][1:])):
+        before, after = base.by_kind[kind], subject.by_kind[kind]
+        clk_dynamic = 0.0 if kind.startswith("flops on hclk") else before[1]
+        rows.append(split(kind, (sum(before[1:]), before[2]), (sum(after[1:]), after[2]), clk_dynamic))
+    rows.append(split("SRAMs, stated power for IR", (base.stated, 0.0), (subject.stated, 0.0), 0.0))
+    rows.append(("total", *(sum(row[index] for row in rows) for index in range(1, 9))))
+    table("Change by kind against the pace of clk (mW; rest at the rate, then at the pace)", ["kind", *header], rows,
+          [44, 9, 9, 8, 8, 8, 8, 8, 8])
+    totals = rows[-1]
+
+    rows = []
+    for unit in sorted(set(base.by_unit) | set(subject.by_unit), key=lambda unit: -subject.by_unit[unit][4]):
+        before, after = base.by_unit[unit], subject.by_unit[unit]
+        rows.append(split(unit, (before[4], before[3]), (after[4], after[3]), before[1] + before[2] - base.hclk_dynamic[unit]))
+    rows.append(split("stated SRAM power", (base.stated, 0.0), (subject.stated, 0.0), 0.0))
+    rows.append(("total", *(sum(row[index] for row in rows) for index in range(1, 9))))
+    table("Change by unit against the pace of clk (mW; rest at the rate, then at the pace)", ["unit", *header], rows,
+          [44, 9, 9, 8, 8, 8, 8, 8, 8])
+    largest = sorted(rows[:-1], key=lambda row: -row[7])[:4]
+
+    vts = sorted(set(base.by_vt) | set(subject.by_vt))
+    rows = [(vt, base.by_vt[vt][0], subject.by_vt[vt][0], base.by_vt[vt][2], subject.by_vt[vt][2],
+             subject.by_vt[vt][2] - base.by_vt[vt][2]) for vt in vts]
+    table("Leakage of the standard cells by threshold voltage (mW)", ["threshold voltage", "cells", "cells", "baseline", "here",
+          "change"], rows, [44, 7, 7, 9, 9, 9])
+
+    print(f"\nOf the change of {totals[3]:+.3f} mW, the rate of clk gives {totals[5]:+.3f} mW (the run's pace "
+          f"{totals[6]:+.3f} mW), leakage {totals[4]:+.3f} mW and the layouts' own differences the rest, "
+          f"{totals[7]:+.3f} mW at the rate or {totals[8]:+.3f} mW at the pace.")
+    print("Largest rests by unit, at the rate and at the pace: "
+          + ", ".join(f"{row[0]} {row[7]:+.3f} and {row[8]:+.3f} mW" for row in largest))
 
 
 def margins(args, rows):
