@@ -295,3 +295,23 @@ endpoint-classes:
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/endpoint_classes.tcl > $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log 2>&1 || \
 	  { tail -5 $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log; exit 1; }
 	grep -e "^endpoint_classes" -e "^class" -e "^worst" -e "^    " $(BUILD_DIR)/checks/endpoint_classes_$(STAGE).log
+
+# the flow's power recovery after global route, tried on a copy of a global route database with the corners of
+# RECOVERY_CORNERS loaded; the flow is not changed
+RECOVERY_ODB ?= $(RESULTS)/5_1_grt.odb
+RECOVERY_CORNERS ?= slow
+RECOVERY_PERCENT ?= 100
+RECOVERY_NAME := $(subst $() ,_,$(strip $(RECOVERY_CORNERS)))
+RECOVERY_DIR := $(BUILD_DIR)/checks/power_recovery_$(RECOVERY_NAME)
+
+.PHONY: power-recovery
+power-recovery:
+	mkdir -p $(RECOVERY_DIR)
+	cp $(RECOVERY_ODB) $(RECOVERY_DIR)/5_1_grt.odb
+	cp $(RECOVERY_ODB:.odb=.sdc) $(RECOVERY_DIR)/5_1_grt.sdc
+	sha256sum $(RECOVERY_ODB) $(RECOVERY_DIR)/5_1_grt.odb
+	ODB_FILE=$(RECOVERY_DIR)/5_1_grt.odb SDC_FILE=$(RECOVERY_DIR)/5_1_grt.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORNERS='$(RECOVERY_CORNERS)' RECOVER_POWER=$(RECOVERY_PERCENT) DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(NUM_CORES) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/power_recovery.tcl > $(RECOVERY_DIR)/recovery.log 2>&1 || \
+	  { tail -5 $(RECOVERY_DIR)/recovery.log; exit 1; }
+	grep -e '^power_recovery' -e 'STA-' $(RECOVERY_DIR)/recovery.log
