@@ -1874,6 +1874,66 @@ Release 2.0 draws 29.50 mW on the workload (run r41), of which the SRAMs 11.10 m
 The measured savings follow the estimates: 2.77 mW for the 28 register gates on their groups and gates (2.76 mW estimated without the leaf buffers, whose share appears in the clock buffers), 10.88 mW for the SRAM gates (10.89 mW, both on the abstract views) and 0.135 mW for the restitch (0.13 mW), which left 407 hold cells on scan inputs of 2,144 in all.
 Run record r41 gives each gate's saving beside its estimate.
 
+Release 3.0 draws 29.583 mW on the workload in the default layout, 0.084 mW more than release 2.0, and 32.005 mW in the 1.2 GHz grade at 833 ps (run r48, repeated byte for byte by the release run r49).
+``make power-report`` compares the two entry gates of the FFT output buffer with the head and spare gates of release 2.0 as one group of 262 flops.
+The buffer draws 0.007 mW less than the head and spare did, because its two gates open on 5.3% of the edges together, where the head and spare gates each opened on 5.2%.
+The default's rise is in the combinational logic (0.177 mW, among it the entry multiplexer), and its clock tree draws 0.085 mW less (run record r51).
+
+.. list-table:: Power by kind on the workload, release 3.0 against release 2.0 (r41), mW at TT (run record r51)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 2.0
+     - Default of 3.0
+     - 1.2 GHz grade
+   * - SRAMs, Liberty views (estimate)
+     - 1.098
+     - 1.098
+     - 1.161
+   * - SRAMs, stated power (estimate)
+     - 10.000
+     - 10.000
+     - 10.000
+   * - combinational logic
+     - 8.137
+     - 8.314
+     - 9.435
+   * - flops without a clock gate, ``clk``
+     - 3.966
+     - 3.950
+     - 4.518
+   * - clock buffers
+     - 3.111
+     - 3.026
+     - 3.361
+   * - flops behind a clock gate
+     - 2.716
+     - 2.694
+     - 3.014
+   * - flops on ``hclk``
+     - 0.230
+     - 0.230
+     - 0.230
+   * - hold cells
+     - 0.103
+     - 0.115
+     - 0.133
+   * - clock gates
+     - 0.137
+     - 0.156
+     - 0.154
+   * - total
+     - 29.498
+     - 29.583
+     - 32.005
+
+The grade's ``clk`` runs 1.1297 times as fast as the default's, while its workload run is only 1.1092 times shorter, because the ``hclk`` parts of the run keep their time.
+At the same energy per ``clk`` edge the faster clock accounts for 2.43 mW of the grade's 2.42 mW more, and at the same energy per run for 2.05 mW.
+The grade's own netlist therefore adds between -0.05 and +0.33 mW of dynamic power, and 0.04 mW of leakage in its SLVT cells (18.9% of the cells against 9.3%).
+Its largest share is the repair buffers, 870 more than in the default, at 0.08 to 0.12 mW beyond the clock, and the clock tree costs no more than the rate of the clock gives.
+The flow's power recovery after global route changed no cell of the grade with the slow corner alone, as with both corners (run record r51).
+
 
 Size
 ----
