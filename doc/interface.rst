@@ -9,13 +9,44 @@ This document describes release 3.0.
 Release 1.1 added the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
 The ports, their timing, the ID value and every other register and behaviour are those of release 1.0, in which these three bits read as zero and ignore writes.
 Releases 2.0 and 2.1 changed nothing at the ports.
-Release 3.0 changes only what the data ports of the output stream show between transfers (section Output between transfers), and its 1.2 GHz speed grade runs ``clk`` at 833 ps with the same external delays.
+Release 3.0 drives the data ports of the output stream through a multiplexer (section Ports), which changes what they show between transfers (section Output between transfers), and its 1.2 GHz speed grade runs ``clk`` at 833 ps with the same external delays.
 
 
 Ports
 -----
 
-Each output comes straight from a flop, and no input reaches an output through logic.
+No input reaches an output through logic.
+Every output comes straight from a flop except ``fft_tdata``, ``fft_tuser`` and ``fft_tlast``, which from release 3.0 pass one multiplexer after their flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Outputs
+     - Clock
+     - Driven by
+   * - ``tx_tready``, ``rx_tready``
+     - ``clk``
+     - a flop of the input buffer of the stream
+   * - ``fft_tvalid``
+     - ``clk``
+     - a flop of the output buffer
+   * - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - ``clk``
+     - a multiplexer of the two entries of the output buffer, selected by the read pointer flop
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     - flops of the AHB-Lite slave
+   * - ``irq``
+     - ``hclk``
+     - a flop behind the synchronizer of the ``clk`` level
+   * - ``scan_out``
+     - both
+     - the last flop of each chain, once the chains are stitched
+
+The data ports can change in the cycle after each transfer, as the read pointer moves, whether ``fft_tvalid`` stays high or falls (section Output between transfers).
+They keep the budget of the other FFT stream ports.
+
 Budgets are the external delays of the ``func`` mode, counted from the mean clock arrival at the registers.
 Inputs are driven by ``BUFx2_ASAP7_75t_L``, the clock inputs by ``BUFx8_ASAP7_75t_L``, and the outputs are loaded with 10 fF.
 
@@ -328,7 +359,7 @@ Other framing is passed through and flagged as described in the PIM canceller sp
 Output between transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``fft_tvalid`` is high, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` hold the beat on offer until it is transferred, and ``fft_tvalid`` does not depend on ``fft_tready``.
+While ``fft_tvalid`` is high, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` hold the beat on offer until it is transferred, and ``fft_tvalid`` does not depend on ``fft_tready`` within the cycle.
 The sequence of beats and the cycles in which ``fft_tvalid`` rises and falls are the same in every release.
 While ``fft_tvalid`` is low the data ports show a value that depends on the release:
 
@@ -341,9 +372,24 @@ While ``fft_tvalid`` is low the data ports show a value that depends on the rele
    * - 1.0 to 2.1
      - the last beat transferred, or zero after a reset
    * - 3.0
-     - the entry of the output buffer that the next beat will be written to, which holds the beat transferred before the last one, or zero while fewer than two beats have been transferred since a reset
+     - the entry of the output buffer that the next beat will be written to, by the rule below
 
-A receiver must therefore sample ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` only in a cycle with ``fft_tvalid`` high.
+From release 3.0 the beats are written into the two entries of the output buffer in turn, and the read pointer steps to the other entry at every transfer.
+Every rising ``clk`` edge at which the ``clk`` reset acts, from the first edge with ``rst_n`` low, clears both entries and sets both pointers to the first entry.
+A reset of ``hclk`` alone leaves them as they are.
+While ``fft_tvalid`` is low the buffer is empty, so the read pointer equals the write pointer.
+Let N be the number of beats transferred on the output stream since the ``clk`` reset last acted, with the first beat after it counted as beat 1.
+In every cycle with ``fft_tvalid`` low, from the first rising ``clk`` edge with ``rst_n`` low, through the reset and after it:
+
+- while N is 0 or 1, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` are zero,
+- once N is 2 or more, they equal beat N-1, the beat transferred before the last one.
+
+The data ports can change only at a rising ``clk`` edge at which a beat is transferred, ``fft_tvalid`` rises or the ``clk`` reset acts.
+After a transfer they show the next beat if ``fft_tvalid`` stays high, and the value of the rule if it falls.
+At the edge at which ``fft_tvalid`` rises they show the new beat.
+Before the first reset of ``clk`` after power-up, and after a scan shift until the next reset of ``clk``, the entries hold unknown or shifted data and the rule does not apply.
+
+A receiver must therefore sample ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` only in a cycle with ``fft_tvalid`` high, as the AXI4-Stream protocol requires.
 
 Transmit
 ~~~~~~~~
