@@ -1368,6 +1368,54 @@ The entry gates are enabled by ``rst | push & ~write_pointer`` and ``rst | push 
 The output paths now pass through the entry multiplexer, whose select drives 131 bits.
 The change holds for all three layouts.
 
+Data ports after the multiplexer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No input of the block reaches an output through logic, and every output but three comes straight from a flop.
+``fft_tvalid`` is the flop of the buffer above, ``tx_tready`` and ``rx_tready`` are flops of the input buffers, and ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq`` are flops of the AHB-Lite slave on ``hclk``.
+``scan_out`` is the last flop of each chain once the chains are stitched.
+``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from the entry multiplexer under the registered ``read_pointer``.
+They can therefore change in the cycle after each transfer, as the pointer moves, also when ``fft_tvalid`` falls at that edge.
+
+In the routed layouts ``read_pointer`` drives the 131 multiplexers through a buffer tree, and ``fft_tdata`` has the least slack of all outputs in each layout.
+The table gives the worst setup slack of the data ports at SS in the ``func`` mode against the output delay of 470 ps, beside that of ``fft_tvalid``.
+The figures come from the sign-off's timing in the release run r49, whose layouts equal those of r48 byte for byte, and every worst path of the data ports starts at ``read_pointer``.
+
+.. list-table:: Output ports of the FFT stream at SS (r49)
+   :header-rows: 1
+   :widths: 22 12 16 30 20
+
+   * - Layout
+     - ``clk``
+     - Left for the path
+     - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - ``fft_tvalid``
+   * - default
+     - 941 ps
+     - 443 ps
+     - +144.8 ps (``fft_tdata[49]``)
+     - +245.4 ps
+   * - compact derivative
+     - 941 ps
+     - 443 ps
+     - +139.2 ps (``fft_tdata[30]``)
+     - +270.5 ps
+   * - 1.2 GHz grade
+     - 833 ps
+     - 335 ps
+     - +72.9 ps (``fft_tdata[58]``)
+     - +156.6 ps
+
+The multiplexer stays, and release 3.1 makes no RTL change to drive these ports from flops.
+A flop on a data port would have to load the next beat at the edge of each transfer, so ``fft_tready`` would again reach the load enables of all 131 bits, with its input delay of 470 ps in front.
+That is the path that release 3.0 removed to close the grade.
+With the buffer, ``fft_tready`` reaches four flops where it reached the next-state logic of 265 in release 2.0, and its endpoints within 50 ps of the limit at global route at 833 ps fell from 100, the worst at +14.7 ps (r46), to one, ``buffer_full`` at +47.9 ps (r47).
+A port flop loaded one cycle after the transfer would keep ``fft_tready`` off the data bits, but it would move the cycles in which ``fft_tvalid`` rises and falls, which every release keeps.
+The multiplexer costs the data ports slack against ``fft_tvalid``, and the grade keeps +72.9 ps on them.
+
+A receiver on the chip must sample ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` only in a cycle with ``fft_tvalid`` high, which the AXI4-Stream protocol requires of it anyway.
+It must not rely on their value between transfers, which differs from that of releases 1.0 to 2.1 (PIM canceller interface, section Output between transfers).
+
 Closure at 833 ps
 ~~~~~~~~~~~~~~~~~
 
@@ -1551,6 +1599,7 @@ Ports
 Port budgets count from the mean clock arrival at the registers.
 Each stream port is registered on both sides and no input reaches an output through logic, and each port path is therefore a wire, at most one buffer and the input select of a buffer entry between a pin and a flop.
 The time left for that path is the period less the external delay and the setup uncertainty.
+From release 3.0 the paths of ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` also pass the entry multiplexer of the FFT output buffer and the buffer tree of its select (section Data ports after the multiplexer).
 
 .. list-table::
    :header-rows: 1
