@@ -222,7 +222,8 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both mode
 Port budgets
 ~~~~~~~~~~~~
 
-Each output comes straight from a flop, and no input reaches an output through logic.
+No input reaches an output through logic.
+Every output comes straight from a flop, except ``fft_tdata``, ``fft_tuser`` and ``fft_tlast``, which from release 3.0 pass the multiplexer of the output buffer after their flops in every layout (section "Output stream in all three layouts").
 The budgets of the ports are external delays counted from the mean clock arrival at the block's registers, not from the clock pin.
 They are given in the PIM canceller interface, section Ports, and derived in the PIM canceller specification, section Timing budgets.
 An input budget is the time from the active edge at the registers' mean arrival to the latest change at the pin.
@@ -797,10 +798,43 @@ Its placement, clock tree, routing and scan chain order are its own.
 Output stream in all three layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 changes one thing at the ports, in all three layouts.
-While ``fft_tvalid`` is low, ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` show the entry of the output buffer that the next beat will be written to, where releases 1.0 to 2.1 held the last beat transferred.
-The transfers, their order and the cycles in which ``fft_tvalid`` rises and falls are unchanged, so an FFT that samples these ports only with ``fft_tvalid`` high sees no difference.
+Release 3.0 changes how the data ports of the output stream are driven, in all three layouts.
+``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from a multiplexer of the two entries of the output buffer, selected by the registered read pointer, where releases 1.0 to 2.1 drove them from flops.
+``fft_tvalid``, the ready outputs, the AHB-Lite outputs, ``irq`` and ``scan_out`` still come straight from flops.
+The data ports can change in the cycle after each transfer, as the pointer moves, and while ``fft_tvalid`` is low they show the entry of the output buffer that the next beat will be written to, where releases 1.0 to 2.1 held the last beat transferred.
+The transfers, their order and the cycles in which ``fft_tvalid`` rises and falls are unchanged, so an FFT that samples these ports only with ``fft_tvalid`` high, as the AXI4-Stream protocol requires, sees no difference.
 The PIM canceller interface, section Output between transfers, gives the rule.
+The data ports can glitch while the multiplexer settles after a ``clk`` edge, so the chip must take them into registers on ``clk`` only.
+
+The data ports keep the output delay of 470 ps of section Port budgets.
+With the multiplexer and the buffer tree of its select in the path, ``fft_tdata`` has the least slack of all outputs in each layout.
+The worst setup slack of the data ports and of ``fft_tvalid`` at SS in the ``func`` mode comes from the sign-off's timing in the release run r49, whose layouts equal those of r48:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 30 16
+
+   * - Layout
+     - ``clk``
+     - Left for the block's path
+     - ``fft_tdata``, ``fft_tuser``, ``fft_tlast``
+     - ``fft_tvalid``
+   * - default
+     - 941 ps
+     - 443 ps
+     - +144.8 ps (r49)
+     - +245.4 ps (r49)
+   * - compact derivative
+     - 941 ps
+     - 443 ps
+     - +139.2 ps (r49)
+     - +270.5 ps (r49)
+   * - 1.2 GHz grade
+     - 833 ps
+     - 335 ps
+     - +72.9 ps (r49)
+     - +156.6 ps (r49)
+
 Because the RTL changed, the default layout and the compact derivative are laid out again from the release 3.0 RTL, so every hand-off view of both changes and the views of release 2.x must not be mixed with them.
 Run record r48 gives the sign-off figures of the three layouts of release 3.0 beside those of r41 and r44, and the figures in the sections above are those of the releases that they name.
 
