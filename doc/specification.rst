@@ -1566,7 +1566,8 @@ The default's configuration runs coverage and the mutants on the same RTL at 941
 Three planted faults of the new buffer must fail the bench: ``output_read_pointer_stuck`` (the read pointer does not step on a transfer), ``output_write_pointer_stuck`` (the write pointer does not step on a push) and ``output_entry_loaded_when_full`` (the second entry loads whenever a beat is full).
 The faults ``output_head_gate_stuck`` and ``output_spare_gate_stuck`` keep their names and now hold the gate of the first and of the second entry closed.
 A mutant planted by hand, ``rst`` removed from the enable of ``u_entry1_gate``, passes the bench and the four-state check.
-Its power-up value shows on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low, which the stream rules allow, so no check asks for it.
+Its power-up value, or the beat that the entry held before the reset, shows on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low and exactly one beat has been transferred since the reset.
+The stream rules allow that value, but the rule of the PIM canceller interface, section Output between transfers, asks for zero there, and the locked testbench does not check that rule.
 It is a weakness of the locked testbench and stays open.
 
 Layouts, sign-off and hand-off
