@@ -57,6 +57,19 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FILE)
 
+# port budgets from the registers' clock
+# A given latency ends gatesyn's tree estimate, and the port delays then count from the same clock arrival as the
+# registers, as in placement and sign-off. Without it the ports count from the clock's source and the registers from
+# the estimated tree, which makes register-to-port paths short by the tree's depth. The value cancels on every path,
+# but it must be above 0, because at 0 the tree behind the clock gates is dropped as well.
+if {[info exists ::env(SYNTH_CLOCK_LATENCY)] && $::env(SYNTH_CLOCK_LATENCY) ne ""} {
+    set clock_latency $::env(SYNTH_CLOCK_LATENCY)
+    if {![string is double -strict $clock_latency] || $clock_latency <= 0} {
+        error "SYNTH_CLOCK_LATENCY '$clock_latency' is no latency in ps above 0"
+    }
+    set_clock_latency $clock_latency [all_clocks]
+}
+
 # options of a speed grade's synthesis, from its flow settings
 set synthesis_options {}
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
