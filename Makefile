@@ -30,7 +30,8 @@ endif
 # synthesis options of a speed grade, from its flow settings
 SYNTH_EFFORT := $(shell sed -n 's/^export SYNTH_EFFORT *= *//p' $(FLOW_CONFIG))
 SYNTH_POWER_WEIGHT := $(shell sed -n 's/^export SYNTH_POWER_WEIGHT *= *//p' $(FLOW_CONFIG))
-export SYNTH_EFFORT SYNTH_POWER_WEIGHT
+SYNTH_CLOCK_LATENCY := $(shell sed -n 's/^export SYNTH_CLOCK_LATENCY *= *//p' $(FLOW_CONFIG))
+export SYNTH_EFFORT SYNTH_POWER_WEIGHT SYNTH_CLOCK_LATENCY
 # a speed grade has its own synthesis; a derivative lays out the default's netlist
 SYNTH_DIR := $(if $(PIM_CLK_PERIOD),$(BUILD_DIR),$(ROOT)/build/pim_canceller)/synth
 
