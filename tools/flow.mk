@@ -40,7 +40,19 @@ define synth_recipe
 	cat $(1)/cells_by_unit.rpt
 endef
 
-$(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl
+# The synthesis options of the flow settings stand in a file that is written only when they change, so that a
+# changed option remakes the netlist.
+SYNTH_OPTIONS := effort=$(SYNTH_EFFORT) power=$(SYNTH_POWER_WEIGHT) clock_latency=$(SYNTH_CLOCK_LATENCY)
+SYNTH_OPTIONS_FILE := $(SYNTH_DIR)/options.txt
+ifneq ($(shell cat $(SYNTH_OPTIONS_FILE) 2>/dev/null),$(SYNTH_OPTIONS))
+.PHONY: $(SYNTH_OPTIONS_FILE)
+endif
+
+$(SYNTH_OPTIONS_FILE):
+	mkdir -p $(dir $@)
+	echo '$(SYNTH_OPTIONS)' > $@
+
+$(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl $(SYNTH_OPTIONS_FILE)
 	$(call synth_recipe,$(SYNTH_DIR),$(RTL_FILES))
 
 # layout
