@@ -10,3 +10,8 @@ export PIM_CLK_PERIOD = 833
 # The higher effort gives a netlist that placement repairs with fewer buffers, which keeps the logic power
 # under the grade's goal (run record r47).
 export SYNTH_EFFORT = high
+
+# The ports are timed from the registers' clock, as in placement and sign-off, so that synthesis spends no effort on
+# register-to-port paths that its own tree estimate makes short by the tree's depth. At global route the grade then
+# has 1 failing endpoint in place of 35 (run record r52). The value cancels on every path.
+export SYNTH_CLOCK_LATENCY = 153
