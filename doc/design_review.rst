@@ -306,11 +306,57 @@ Its findings 24 to 28 are rows 31 to 35 here, in the same order, because the row
      - The default layout and the compact derivative are laid out again from the release 3.0 RTL and signed off again with ``--record``, which replaces their recorded figures. The derivative keeps its outline unless its datapath fill at placement passes 65%.
      - the three layouts of the release 3.0 RTL (r47), their sign-offs with ``--record`` (r48) and the release run (r49)
 
-Two weaknesses of the locked testbench came to light with release 3.0, and neither is fixed, because the testbench is locked.
+Two weaknesses of the locked testbench came to light with release 3.0, and neither was fixed there, because the testbench was locked. Release 3.1 fixes both (rows 36 and 38).
 Its ahb run fails at 833 ps on the RTL of release 2.1 as on that of release 3.0, because at a ratio of 3.0012 between the ``hclk`` and ``clk`` periods the clip-race calibration of the STATUS clear cannot settle.
 The run passes at 941 ps and 900 ps and fails at 830, 832, 833, 834 and 836 ps.
 The grade's configuration therefore lists its ahb bench item, its coverage check and its mutant check as pending, the gate-level simulation of that run at 833 ps is pending as well, and the default's configuration runs coverage and mutants on the same RTL at 941 ps.
 A mutant planted by hand, ``rst`` removed from the enable of ``u_entry1_gate``, passes the bench and the four-state check, because its power-up value shows only between transfers, where the stream rules allow any value.
+
+Review of release 3.1, the grade signed off
+-------------------------------------------
+
+Release 3.0 left the findings below, and release 3.1 takes up each of them.
+From this release the testbench is the project's own, so the first finding is fixed in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 36
+     - The clip-race calibration cannot settle at the grade's ratio of the clocks. At 833 ps one ``hclk`` period is 3.0012 ``clk`` periods, so the eight ``hclk`` periods that a clear trial searched lie within 8 ps of one phase. Reaching the phase would not help either, because the ``hclk`` edges that carry ``irq`` follow the write's own edge, so a window of three or more candidate edges never narrows. The block must work at any ratio, an exact integer one included, so the testbench may not rely on the clocks drifting.
+     - high
+     - The testbench moves ``hclk`` by stretching one low phase, reads each window from the ``hclk`` edges as they came, stretches the low phase after each clear by a step of an eighth of an ``hclk`` period, halves each event window once the train latency is known, and keeps both ``hclk`` edges away from the ``clk`` edges before every race and reset.
+     - the ahb run at 941, 900 and 833 ps and at exact ratios of 2, 3 and 4 to 1, and ``status_clip_clear_wins`` caught at 833 ps by its race (r50); the grade's bench, coverage, mutant and gate-level checks (r53, r54)
+   * - 37
+     - The interface says that each output comes straight from a flop. From release 3.0 ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from the entry multiplexer under ``read_pointer``, so they can change in the cycle after a transfer, and a chip that samples them without ``fft_tvalid`` or times them as flop outputs is misled.
+     - medium
+     - The interface, the specification and the integration notes name the driver of each output port and give the data ports' slack at SS in each layout against the 470 ps budget. The multiplexer stays, because a flop on the data ports would put ``fft_tready`` back on the load enables of 131 bits.
+     - the sign-off timing of each layout (r49, and for the grade of release 3.1 r53 and r54)
+   * - 38
+     - A mutant of the output buffer survives. With ``rst`` taken out of the enable of ``u_entry1_gate``, the second entry keeps its power-up value or a beat from before a ``clk`` reset, which shows on the data ports while ``fft_tvalid`` is low after exactly one transfer, against the rule of the interface, and the testbench never checked that rule.
+     - medium
+     - The testbench checks the rule at every ``clk`` edge from reset on and after each ``clk`` reset, and the mutant becomes the planted fault ``output_entry1_reset_dropped`` of the default's configuration.
+     - the reset_clk run failing on the mutant (r50), and the faults check of the default (r54)
+   * - 39
+     - ``make power-report`` stops on release 3.0, because its gate list still names the output head and spare gates of release 2.0, so the power of the new buffer and of the grade is not broken down.
+     - low
+     - The two entry gates are compared with the head and spare gates as one group of 262 flops, and the report runs on the default of release 3.0 against release 2.0 and on the grade against the default.
+     - the two reports of run record r51, and the report seen to fail on counts with a flop or a gate taken out
+   * - 40
+     - Synthesis reports the register-to-port paths of the new multiplexer 105 to 125 ps short. It counts the ports from the clock's source and the registers from its own tree estimate, while placement and sign-off count both from the mean register arrival, so the estimate may draw effort away from the datapath.
+     - medium
+     - A clock latency given in synthesis makes it count the ports from the registers' clock (``SYNTH_CLOCK_LATENCY``). The grade, synthesized so, fails 1 endpoint at global route in place of 35, so it is adopted for the grade. The default fails none either way and keeps its netlist.
+     - the trial at global route (r52) and the grade's sign-off with ``--record`` (r53)
+   * - 41
+     - The flow's power recovery after global route stops with two corners loaded, so no power is recovered there.
+     - low
+     - None. The step's power report names no corner, which fails with two loaded (STA-0103). With the slow corner alone the step runs and changes no cell on the grade, so the flow keeps the step off.
+     - the recovery on the grade's global route database with one corner and with two (r51)
 
 Results
 -------

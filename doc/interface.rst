@@ -371,7 +371,7 @@ While ``fft_tvalid`` is low the data ports show a value that depends on the rele
      - ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low
    * - 1.0 to 2.1
      - the last beat transferred, or zero after a reset
-   * - 3.0
+   * - 3.0 and 3.1
      - the entry of the output buffer that the next beat will be written to, by the rule below
 
 From release 3.0 the beats are written into the two entries of the output buffer in turn, and the read pointer steps to the other entry at every transfer.
@@ -390,6 +390,7 @@ At the edge at which ``fft_tvalid`` rises they show the new beat.
 Before the first reset of ``clk`` after power-up, and after a scan shift until the next reset of ``clk``, the entries hold unknown or shifted data and the rule does not apply.
 
 A receiver must therefore sample ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` only in a cycle with ``fft_tvalid`` high, as the AXI4-Stream protocol requires.
+From release 3.1 the testbench checks the rule in every run.
 
 Transmit
 ~~~~~~~~

@@ -1549,26 +1549,20 @@ The planted fault ``narrow_reads_outside_valid`` still fails it with "first fft_
 Verification at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's sign-off runs the locked testbench with ``clk`` at 833 ps, and its workload run must print a ``branch_msps`` of at least 75.0.
-The ahb run fails at 833 ps on every RTL, that of release 2.1 as well as that of release 3.0, because its clip-race calibration of the STATUS clear cannot settle.
-``hclk`` (2,500 ps) is 3.0012 ``clk`` periods, so every host write of a clear trial meets the ``clk`` edges at the same phase, and the window of three candidate ``clk`` edges never narrows.
-The run passes at 941 ps and 900 ps and fails at 830, 832, 833, 834 and 836 ps.
-This is a limit of the locked testbench at this ratio of the clocks, not a fault of the RTL, and the testbench stays locked.
-The grade's configuration therefore lists three items as pending (``tb/pending``), each with this reason:
+The grade's sign-off runs the testbench with ``clk`` at 833 ps, and its workload run must print a ``branch_msps`` of at least 75.0.
+Its configuration runs the bench, coverage and mutants at 833 ps on the shared RTL, and the default's runs them at 941 ps.
+In release 3.0 the ahb run failed at 833 ps on every RTL, because its clip-race calibration of the STATUS clear could not settle at 3.0012 ``clk`` periods to one ``hclk`` period, and the grade's bench, coverage, mutant and gate-level items of that run stood as pending.
+Release 3.1 makes the calibration reach the phases that it needs at any ratio (section Verification), so nothing is pending.
+The planted fault ``status_clip_clear_wins``, a clear that wins over an event in its cycle, fails the ahb run at 833 ps on its in-cycle races, as it did at 941 ps (run record r50).
 
-- the bench item of the ahb run (``run/test=ahb``),
-- the coverage check, which takes every run,
-- the mutant check, which needs every run to pass with no mutant in place.
-
-The gate-level simulation of the ahb run at 833 ps is pending for the same reason.
-The default's configuration runs coverage and the mutants on the same RTL at 941 ps, and run record r48 gives their results for release 3.0.
+At 833 ps coverage reaches 98.5% of lines and 97.2% of branches, and the mutants of the draw are caught 27 of 30 and 19 of 20, as at 941 ps (run record r50).
+The survivors are mutants 9, 15, 17 and 93, those of ``since_shift``, ``upd_shifted``, the response FIFO's read pointer and ``upd_count`` in section Verification, and no port can observe them at any ``clk`` period, because the reasons given there hold in cycles.
 
 Three planted faults of the new buffer must fail the bench: ``output_read_pointer_stuck`` (the read pointer does not step on a transfer), ``output_write_pointer_stuck`` (the write pointer does not step on a push) and ``output_entry_loaded_when_full`` (the second entry loads whenever a beat is full).
 The faults ``output_head_gate_stuck`` and ``output_spare_gate_stuck`` keep their names and now hold the gate of the first and of the second entry closed.
-A mutant planted by hand, ``rst`` removed from the enable of ``u_entry1_gate``, passes the bench and the four-state check.
-Its power-up value, or the beat that the entry held before the reset, shows on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low and exactly one beat has been transferred since the reset.
-The stream rules allow that value, but the rule of the PIM canceller interface, section Output between transfers, asks for zero there, and the locked testbench does not check that rule.
-It is a weakness of the locked testbench and stays open.
+A fourth, ``output_entry1_reset_dropped``, removes ``rst`` from the enable of ``u_entry1_gate``.
+Its power-up value, or the beat that the entry held before the reset, then shows on ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` while ``fft_tvalid`` is low and exactly one beat has been transferred since the reset.
+It passed every run of release 3.0, whose testbench did not check the rule of the PIM canceller interface, section Output between transfers, and it fails the reset_clk run from release 3.1 on.
 
 Layouts, sign-off and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2079,6 +2073,16 @@ The testbench assumes neither the latency of the event nor that of the write.
 Calibration trains place both against port edges (the output transfer of the clipped beat and the end of the write's data phase) from the rise and fall of ``irq``, until one edge remains for each.
 Each race then lands the clear one cycle before, in or after the event and expects the bit from the order that it measured, and the run fails unless all three orders are reached.
 The calibration assumes that ``irq`` passes one ``clk`` flop and three ``hclk`` flops, so a change of that path makes the run fail rather than pass unseen.
+
+The two clocks are asynchronous and the block must work at any ratio of their periods, an exact integer one included, so the testbench does not wait for them to drift.
+It moves ``hclk`` against ``clk`` by stretching one low phase, as a free-running clock drifts, and reads the window of each ``irq`` change from the ``hclk`` edges as they came.
+A clear trial ends its write half a ``clk`` period before a ``clk`` edge and stretches the low phase after it by a step of an eighth of an ``hclk`` period, so that the ``hclk`` edges that carry ``irq`` meet the landing edge at every phase.
+The first event trial of a branch starts its train a sixth of an ``hclk`` period after an ``hclk`` edge, and each later one places an ``hclk`` edge between the remaining candidates.
+Before every race, the start race, both resets and the write that races the ``clk`` reset, ``hclk`` is moved so that its rising and falling edges lie as far from the rising ``clk`` edges as they can.
+The ahb run passes with ``clk`` at 941, 900 and 833 ps and ``hclk`` at 2.5 ns, and at exact ratios of 2, 3 and 4 to 1, and every run passes at those ratios (run record r50).
+At 5 to 1 three trials leave an event window of two edges, and the 11-cycle ``clk`` reset of the reset_clk case lasts less than the case, written for ``hclk`` at 2.5 ns, assumes.
+
+While ``fft_tvalid`` is low, every run checks the data ports against the rule of the PIM canceller interface, section Output between transfers, at each rising ``clk`` edge from the reset on and after each ``clk`` reset.
 
 Two cases of the hold are not reached.
 The beats in flight when a resynchronization acts have finished their updates, so a resynchronization between the start of a clipped beat and its updates is not tested, because its cycle depends on the clock crossing.
