@@ -12,7 +12,7 @@ The setting ``SYNTH_CLOCK_LATENCY`` (commit 4a14ce6, exported by the top Makefil
 clock a latency after the constraints are read. Synthesis then ends its tree estimate, and ports and registers count
 from the same clock arrival. Any value above 0 cancels on every path, and 50 ps and 153 ps gave the same netlist.
 Unset, the setting leaves the default's netlist (MD5 aef397b4...) and the grade's (46283f43...) byte for byte as
-they were. No layout's flow settings select it.
+they were. At the time of this record no layout's flow settings selected it.
 
 Every build ran at commit 471a6de at 4 threads, from synthesis on:
 
@@ -262,3 +262,6 @@ Not checked here: routing, the sign-off, the power of the workload (the sign-off
 ``logic_power_mw``, where the grade keeps 0.66 mW to its goal) and the hold of ``u_basis.s4_p3i[32]`` after routing.
 Each of these needs the routed layout and its sign-off before the setting goes into a release. The comparison is one
 layout of each netlist, since the flow repeats exactly and has no placement seed to vary.
+
+The grade adopts the setting (commit 0f4f4f8, ``flow/fast.mk``), and its routed layout is signed off with
+``--record`` in run record r53. The default and the compact derivative keep their netlist.
