@@ -11,7 +11,6 @@ export PIM_CLK_PERIOD = 833
 # under the grade's goal (run record r47).
 export SYNTH_EFFORT = high
 
-# The ports are timed from the registers' clock, as in placement and sign-off, so that synthesis spends no effort on
-# register-to-port paths that its own tree estimate makes short by the tree's depth. At global route the grade then
-# has 1 failing endpoint in place of 35 (run record r52). The value cancels on every path.
-export SYNTH_CLOCK_LATENCY = 153
+# SYNTH_CLOCK_LATENCY stays unset. Timing the ports from the registers' clock took the failing endpoints at global
+# route from 35 to 1, but the signed-off grade then had 4.1 ps less setup slack at SS and 0.30 mW more logic power
+# (run records r52, r53).
