@@ -350,8 +350,8 @@ From this release the testbench is the project's own, so the first finding is fi
    * - 40
      - Synthesis reports the register-to-port paths of the new multiplexer 105 to 125 ps short. It counts the ports from the clock's source and the registers from its own tree estimate, while placement and sign-off count both from the mean register arrival, so the estimate may draw effort away from the datapath.
      - medium
-     - A clock latency given in synthesis makes it count the ports from the registers' clock (``SYNTH_CLOCK_LATENCY``). The grade, synthesized so, fails 1 endpoint at global route in place of 35, so it is adopted for the grade. The default fails none either way and keeps its netlist.
-     - the trial at global route (r52) and the grade's sign-off with ``--record`` (r53)
+     - A clock latency given in synthesis makes it count the ports from the registers' clock (``SYNTH_CLOCK_LATENCY``). The grade, synthesized so, fails 1 endpoint at global route in place of 35, but routed and signed off it keeps 4.1 ps less setup slack at SS and takes 0.30 mW more logic power, so no layout adopts it. The default fails none at global route either way.
+     - the trial at global route (r52) and the routed grade's sign-off (r53)
    * - 41
      - The flow's power recovery after global route stops with two corners loaded, so no power is recovered there.
      - low

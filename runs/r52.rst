@@ -263,5 +263,6 @@ Not checked here: routing, the sign-off, the power of the workload (the sign-off
 Each of these needs the routed layout and its sign-off before the setting goes into a release. The comparison is one
 layout of each netlist, since the flow repeats exactly and has no placement seed to vary.
 
-The grade adopts the setting (commit 0f4f4f8, ``flow/fast.mk``), and its routed layout is signed off with
-``--record`` in run record r53. The default and the compact derivative keep their netlist.
+Commit 0f4f4f8 set it for the grade, and run record r53 routed and signed off that layout. The gain did not reach
+the signed-off layout (4.1 ps less setup slack at SS, 0.30 mW more logic power), so commit e81624d took it out again
+and every layout keeps its netlist of release 3.0.
