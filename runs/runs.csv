@@ -61,7 +61,7 @@ r48,2026-12-21,645df89,signoff,25.4,0.0,8.3,0,0,52391,7936.5,55.3,release 3.0 de
 r48,2026-12-21,645df89,signoff,22.6,0.0,7.4,0,0,52205,7894.5,76.3,release 3.0 compact derivative with --record: SIGNOFF PASS 29 passed; faults 8 of 8; power_mw 29.302; logic 18.209; die 24260.5 um2
 r48,2026-12-21,8c76f0a,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.0 1.2 GHz grade with --record: SIGNOFF OPEN 25 passed (bench; coverage; mutants; gatesim open on the locked bench's ahb run at 833 ps); faults 8 of 8; power_mw 32.005; logic 20.844
 r49,2026-12-22,7779a07,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.0: make signoff --release and make handoff RUN=r49 from a clean clone: default and compact SIGNOFF PASS 30 passed (faults 41 of 41; 8 of 8; record 17 of 17 each); grade SIGNOFF FAIL 26 passed on the four pending items of the locked bench's ahb run at 833 ps alone (faults 8 of 8; goals 6 of 6; record 17 of 17); own checks and RTL checks pass; DEFs and netlists equal to r48; 6377 s; three hand-offs
+r50,2026-12-22,4e61c3d,simulation,,,,,,,,,testbench with the clip-race calibration at any clock ratio: ahb run passes at 941; 900 and 833 ps with hclk 2.5 ns and at exact 2; 3 and 4 to 1 with its six races as aimed; all twelve runs pass there; fails at 5 to 1; status_clip_clear_wins caught at 833 ps by its race; entry1 reset mutant fails reset_clk; coverage 98.5%/97.2% and mutants 27 of 30 and 19 of 20 at 941 and 833 ps
 r51,2026-12-22,0bc8c11,analysis,,,,,,,,,power report of release 3.0 against release 2.0 (r41) and of the 1.2 GHz grade against the default from the r49 sign-offs: default 29.583 mW (+0.084; output buffer -0.007 against head and spare); grade +2.422 mW of which 2.432 at the clk rate or 2.048 at the run pace; SLVT leakage +0.041; repair buffers +0.080 to +0.119 beyond the clock; recovery after global route on the grade changed no cell with the slow corner alone or both (STA-0103 with both); no layout built
 r52,2026-12-22,471a6de,global route,-4.5,-4.5,,0,,52317,,56.0,1.2 GHz grade synthesized with its ports timed from the registers' clock (SYNTH_CLOCK_LATENCY=153): 1 failing clk endpoint against 35 of the present grade (worst -24.2 ps); synthesis estimate of the datapath +3.5 ps (present -67.9 ps); 1958 hold buffers (2316); SLVT 14.4% (18.9%); hold at FF +5.1 ps on one endpoint; setup estimated from placement; not routed
-r50,2026-12-22,4e61c3d,simulation,,,,,,,,,testbench with the clip-race calibration at any clock ratio: ahb run passes at 941; 900 and 833 ps with hclk 2.5 ns and at exact 2; 3 and 4 to 1 with its six races as aimed; all twelve runs pass there; fails at 5 to 1; status_clip_clear_wins caught at 833 ps by its race; entry1 reset mutant fails reset_clk; coverage 98.5%/97.2% and mutants 27 of 30 and 19 of 20 at 941 and 833 ps
 r53,2026-12-22,0f4f4f8,signoff,14.1,0.0,8.8,0,0,52317,8019.9,55.9,1.2 GHz grade synthesized with its ports timed from the registers' clock; routed and signed off with --record: SIGNOFF PASS 29 passed; power_mw 32.306; logic 21.146 (r48: +18.2 ps; 20.844 mW); not adopted (e81624d); the record of r48 stays
