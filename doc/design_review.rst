@@ -365,7 +365,7 @@ Each finding has a test run or a flow run that covers it, and the table gives wh
 The testbench runs passed on the RTL in the sign-off's bench check and on the synthesized and final netlists in its gate-level check (gatesim, 22 of 22 items), in the whole sign-off run r19.
 The align_lost run is not part of the release 1.0 sign-off's bench, and the release 1.0 sign-off ran it in the simulator after the sign-off. Run r20 is the release run of release 1.0, and run r22 the ECO and sign-off of release 1.1, whose bench and gate-level checks ran the patched testbench in the same way. Run r27 signed off release 1.1 again with the cases of its verification closure, in which the ECO configuration's bench holds the align_lost run as its twelfth run.
 Runs r32, r33 and r36 signed off the fresh layout of the folded sources, whose bench holds the same twelve runs, in r36 with the cases of run record r35. Runs r41 and r42 signed off release 2.0 with the same testbench and cases. Run r43 placed the trial outlines of the compact derivative of release 2.1, and run r44 signed the derivative off with the same testbench and cases.
-Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of release 3.0. Run r47 lays out the release 3.0 RTL in the three layouts, run r48 signs the three off with ``--record``, and run r49 is the release run.
+Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of release 3.0. Run r47 lays out the release 3.0 RTL in the three layouts, run r48 signs the three off with ``--record``, and run r49 is the release run. Run r50 tries the testbench of release 3.1 at several ratios of the clocks, run r51 runs the power reports, runs r52 and r53 try the grade's synthesis with its ports timed from the registers' clock, and run r54 is the release run of release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +443,15 @@ Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of 
      - On the release 3.0 RTL (commit b31657f) 12 of 12 lock-step runs pass against release 1.1, with 132,303 transfers compared in order and 504 bit-edges unknown on both sides, against 3,720 before. The planted fault ``narrow_reads_outside_valid`` fails with "first fft_tdata differs". The release run r49 repeated it in its RTL checks, 12 of 12.
    * - 35
      - Run record r47 gives the three layouts of the release 3.0 RTL with the derivative's datapath fill at placement, run record r48 gives their recorded sign-off figures beside those of r41 and r44, and run record r49 gives the release run against those records.
+   * - 36
+     - The ahb run passes at 941, 900 and 833 ps with ``hclk`` at 2.5 ns and at exact ratios of 2, 3 and 4 to 1, and each of its six races lands the clear as aimed, one cycle before, in and after the event, twice each. The clear window settled after 2 to 6 of the twelve calibration trains and each event window by the branch's third train. At 5 to 1 it fails, with event windows of two edges. ``status_clip_clear_wins`` fails at 833 ps and at 833 / 2,499 ps on the in-cycle races, where the old testbench failed it at 833 ps only by the unsettled calibration (r50). The grade's sign-off passes bench, coverage, mutants and gate-level simulation at 833 ps in the release run (r54).
+   * - 37
+     - The data ports' worst setup slack at SS against the 470 ps budget is +144.8 ps in the default, +139.2 ps in the compact derivative and +72.9 ps in the grade, each path from ``read_pointer``, in the sign-off timing of r49, whose layouts r54 repeats byte for byte. The interface, the specification and the integration notes give the driver of each output.
+   * - 38
+     - The mutant fails the reset_clk run at 941 and 833 ps ("fft data between transfers"), and passed every run of the old testbench at 941 ps (r50). As the planted fault ``output_entry1_reset_dropped`` it fails the bench in the default's faults check of the release run (r54).
+   * - 39
+     - The report gives 29.583 mW for the default of release 3.0 against 29.498 mW for release 2.0, with the buffer 0.007 mW under the head and spare, and 2.422 mW more for the grade, of which 2.05 to 2.43 mW is the faster clock. It still gives the savings of r41 on release 2.0 against r32, and it failed on counts with a flop of a gate's group or a gate taken out (r51).
+   * - 40
+     - At global route the grade with its ports timed from the registers' clock failed 1 endpoint at -4.5 ps against 35 at -24.2 ps (r52). Routed, it signed off with +14.1 ps of setup slack at SS and 21.146 mW of logic power, against +18.2 ps and 20.844 mW, so it was not adopted (r53).
+   * - 41
+     - On the grade's global route database the recovery stopped with STA-0103 with both corners loaded, and with the slow corner alone it swapped no cell, with setup slack at +10.1 ps and power at SS unchanged (r51).

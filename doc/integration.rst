@@ -849,9 +849,9 @@ The uncertainties, the derates and the limits of 350 ps of insertion and 80 ps o
 The external delays of the ports keep their values in picoseconds (PIM canceller interface, section Ports), so the chip keeps its share of each port path and the block's share is 108 ps shorter, as the PIM canceller specification, section "The 1.2 GHz speed grade", derives.
 The chip's registers at the other end of a stream port must therefore meet the same input and output delays at 833 ps as at 941 ps.
 
-``clk`` and ``hclk`` stay asynchronous, and the block needs no phase relation between them.
-At 833 ps one ``hclk`` period is 3.0012 ``clk`` periods, a ratio at which the clip-race calibration of the testbench's ahb run cannot settle.
-That run, and the coverage and mutant checks that need it, are pending for the grade, as the PIM canceller specification, section "The 1.2 GHz speed grade", gives.
+``clk`` and ``hclk`` stay asynchronous, and the block needs no phase relation between them, so a chip may derive both from one PLL, at an exact ratio.
+In release 3.0 the testbench's ahb run could not settle its clip-race calibration at 3.0012 ``clk`` periods to one ``hclk`` period, and the grade's verdict stayed open on it.
+From release 3.1 the testbench reaches the phases that it needs at any ratio up to 4, an exact one included, and the grade is signed off (section Release 3.1).
 
 Views and figures of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,6 +893,42 @@ The grade's figures at sign-off (run record r48, repeated by the release run r49
 
 The grade's IR drop leaves the chip 2.37% of the supply on each rail.
 Its timing models agree with flat timing of its final netlist within 2.0 ps or on the pessimistic side, and the shift simulation passes through its nine chains in their own order.
+
+
+Release 3.1: the grade signed off
+---------------------------------
+
+Release 3.1 changes no RTL and no layout, so every view of the three hand-offs equals that of release 3.0 but the
+manifest, and a chip that took release 3.0 keeps its views.
+The 1.2 GHz grade is now signed off: the release run r54 gave SIGNOFF PASS for the default, the compact derivative
+and the grade, and ``build/handoff_fast`` carries a PASS verdict, where release 3.0 left it open on one run of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Layout
+     - Release 3.0 (r49)
+     - Release 3.1 (r54)
+     - Hand-off
+   * - default
+     - PASS
+     - PASS
+     - ``build/handoff``
+   * - compact derivative
+     - PASS
+     - PASS
+     - ``build/handoff_compact``
+   * - 1.2 GHz grade
+     - FAIL under ``--release``, on the testbench's ahb run at 833 ps alone
+     - PASS
+     - ``build/handoff_fast``
+
+The grade's timing, power and figures at sign-off are those of section "Release 3.0: the 1.2 GHz speed grade".
+Its logic power keeps a margin of 0.66 mW to its goal of 21.5 mW, and its supply plan stays that of that section.
+The FFT data ports of every layout come from the output buffer's multiplexer, as section "Output stream in all three
+layouts" gives, and the testbench of release 3.1 checks what they show while ``fft_tvalid`` is low.
 
 
 Caveats

@@ -1509,6 +1509,12 @@ Synthesis at high effort gives a netlist of 45,507 cells that placement repairs 
 A power recovery after global route changed no cell, and a price on switching power in synthesis gave 20.96 mW for 1,173 more cells.
 Run record r48 gives the grade's sign-off figures.
 
+Synthesis counts the port budgets from the clock's source and the registers from its own estimate of the tree, so it reported the grade's paths from ``read_pointer`` to the data ports about 105 ps short, where placement and sign-off, which count both from the mean register arrival, found them met.
+With a clock latency given to synthesis (``SYNTH_CLOCK_LATENCY``), ports and registers count from the same arrival, and the grade's datapath estimate rose from -67.9 ps to +3.5 ps.
+At global route that netlist failed 1 endpoint at -4.5 ps, against 35 at -24.2 ps, with 14.4% SLVT against 18.9% (run record r52).
+Routed and signed off, it kept +14.1 ps of setup slack at SS against +18.2 ps and took 21.146 mW of logic power against 20.844 mW, with a tree 17 ps deeper by the clock script (run record r53).
+The gain at global route did not reach the signed-off layout, and the logic power margin would have halved, so the grade keeps the synthesis of release 3.0 and the setting stays unset.
+
 Lock-step against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1574,8 +1580,9 @@ Each layout runs its own checks after its sign-off, and the RTL checks run once.
 ``make handoff`` writes ``build/handoff``, ``build/handoff_compact`` and ``build/handoff_fast``.
 The grade's sign-off plants its eight layout faults (``fast_*``) in its own build, and the RTL faults stay in the default's configuration.
 CI places the three layouts side by side, the grade from its own synthesis, and runs the floorplan, slice, datapath fill and early checks of each.
-It also checks the equivalence of the default and the grade and runs the grade's bench beside the default's.
+It also checks the equivalence of the default and the grade, runs the grade's bench beside the default's, and runs the coverage and mutants of both side by side, the grade's at 833 ps.
 Run record r47 lays out the release 3.0 RTL in the three layouts, and run record r48 gives their sign-off figures beside those of r41 and r44.
+Release 3.1 keeps the three layouts byte for byte, and its release run r54 signs all three off.
 
 
 Timing budgets
@@ -2203,3 +2210,11 @@ over in a folder of its own. Its one RTL change, the two-entry FFT output buffer
 default layout and the compact derivative are laid out and signed off again from the release 3.0 RTL. Run record r46
 is the placed trial at 833 ps with the release 2.1 RTL, run record r47 lays out the release 3.0 RTL in all three
 layouts, run record r48 signs the three off with ``--record``, and run record r49 is the release run.
+
+Release 3.1 (commit 57452b1) signs the 1.2 GHz grade off with no change to the RTL or to any layout. The testbench
+is the project's own from this release. Its clip-race calibration moves ``hclk`` against ``clk`` and passes at any
+ratio of the periods up to 4, so the grade's bench, coverage, mutant and gate-level checks run at 833 ps, and it checks
+the data ports between transfers, which turns a surviving mutant of the output buffer into a planted fault (run
+record r50). Run record r51 breaks down the power of release 3.0 and of the grade, run records r52 and r53 try the
+grade's synthesis with its ports timed from the registers' clock and keep the synthesis of release 3.0, and run
+record r54 is the release run.
