@@ -898,8 +898,9 @@ Its timing models agree with flat timing of its final netlist within 2.0 ps or o
 Release 3.1: the grade signed off
 ---------------------------------
 
-Release 3.1 changes no RTL and no layout, so every view of the three hand-offs equals that of release 3.0 but the
-manifest, and a chip that took release 3.0 keeps its views.
+Release 3.1 changes no RTL and no layout, so every view of the three hand-offs equals that of release 3.0 byte for
+byte but the manifest and the GDS, whose files differ only in the build time of their library and structure headers
+(run record r54), and a chip that took release 3.0 keeps its views.
 The 1.2 GHz grade is now signed off: the release run r54 gave SIGNOFF PASS for the default, the compact derivative
 and the grade, and ``build/handoff_fast`` carries a PASS verdict, where release 3.0 left it open on one run of the
 testbench.

@@ -65,3 +65,4 @@ r50,2026-12-22,4e61c3d,simulation,,,,,,,,,testbench with the clip-race calibrati
 r51,2026-12-22,0bc8c11,analysis,,,,,,,,,power report of release 3.0 against release 2.0 (r41) and of the 1.2 GHz grade against the default from the r49 sign-offs: default 29.583 mW (+0.084; output buffer -0.007 against head and spare); grade +2.422 mW of which 2.432 at the clk rate or 2.048 at the run pace; SLVT leakage +0.041; repair buffers +0.080 to +0.119 beyond the clock; recovery after global route on the grade changed no cell with the slow corner alone or both (STA-0103 with both); no layout built
 r52,2026-12-22,471a6de,global route,-4.5,-4.5,,0,,52317,,56.0,1.2 GHz grade synthesized with its ports timed from the registers' clock (SYNTH_CLOCK_LATENCY=153): 1 failing clk endpoint against 35 of the present grade (worst -24.2 ps); synthesis estimate of the datapath +3.5 ps (present -67.9 ps); 1958 hold buffers (2316); SLVT 14.4% (18.9%); hold at FF +5.1 ps on one endpoint; setup estimated from placement; not routed
 r53,2026-12-22,0f4f4f8,signoff,14.1,0.0,8.8,0,0,52317,8019.9,55.9,1.2 GHz grade synthesized with its ports timed from the registers' clock; routed and signed off with --record: SIGNOFF PASS 29 passed; power_mw 32.306; logic 21.146 (r48: +18.2 ps; 20.844 mW); not adopted (e81624d); the record of r48 stays
+r54,2026-12-22,57452b1,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.1: make signoff --release and make handoff RUN=r54 from a clean clone: default; compact and 1.2 GHz grade SIGNOFF PASS 30 passed each (faults 42 of 42; 8 of 8; 8 of 8; record 17 of 17 each); grade's bench; coverage; mutants and gatesim pass at 833 ps; own checks and RTL checks pass; DEFs and netlists equal to r48 and r49; 5196 s; three hand-offs PASS; CI 22 of 22 in 15 min 27 s
