@@ -194,6 +194,9 @@ all came from the ahb run at 833 ps. The changes to ``tb/pim_canceller_tb.sv``:
    * - ``start_race``
      - ``center_hclk`` before the write, and the first falling ``hclk`` edge taken from the current time
 
+The changed lines themselves, as ``git diff 3590ada 4e61c3d -- tb tests/cases`` prints them, follow at the end of
+this record, and the table above gives the reason for each group of them.
+
 Sign-off checks of the new testbench
 ------------------------------------
 
@@ -233,3 +236,347 @@ survivor changed. The four lie in release 1.0 logic that the beat schedule leave
 
 Not run here: gate-level simulation of the new testbench, which the grade's sign-off (run record r53) and the
 release run (run record r54) hold.
+
+The changed lines
+-----------------
+
+::
+
+    diff --git a/tb/pending b/tb/pending
+    deleted file mode 100644
+    index 33e60e0..0000000
+    --- a/tb/pending
+    +++ /dev/null
+    @@ -1,5 +0,0 @@
+    -pim_canceller_fast:bench:run/test=ahb  at 833 ps the clip-race calibration of the locked testbench cannot settle: hclk (2.5 ns) is 3.0012 clk periods, so every host write of a clear trial meets the clk edges at the same phase and the window of three candidate edges never narrows (the run passes at 941 ps and at 900 ps, and fails at 830, 833 and 836 ps on the release 2.1 RTL)
+    -pim_canceller_fast:coverage:run  the ahb run of the locked testbench fails at 833 ps for the reason given on its bench row, and coverage takes every run; the default's configuration runs coverage on the same RTL at 941 ps
+    -pim_canceller_fast:mutants:run  the ahb run of the locked testbench fails at 833 ps for the reason given on its bench row, and the mutant check needs every run to pass with no mutant on; the default's configuration runs the mutants on the same RTL at 941 ps
+    -pim_canceller_fast:gatesim:synth/test=ahb  the ahb run of the locked testbench fails at 833 ps for the reason given on its bench row, on the synthesized netlist as on the RTL; every other run passes there
+    -pim_canceller_fast:gatesim:final/test=ahb  the ahb run of the locked testbench fails at 833 ps for the reason given on its bench row, on the final netlist as on the RTL; every other run passes there
+    diff --git a/tb/pim_canceller_tb.sv b/tb/pim_canceller_tb.sv
+    index 35c8543..7fd1a12 100644
+    --- a/tb/pim_canceller_tb.sv
+    +++ b/tb/pim_canceller_tb.sv
+    @@ -75,14 +75,23 @@ module pim_canceller_tb;
+         end
+       end
+     
+    -  // hclk starts at an offset so that its edges rarely meet clk edges
+    +  // hclk starts at an offset so that its edges rarely meet clk edges. A calibration or race moves it against
+    +  // clk by stretching one low phase, as a free-running clock drifts, so that it reaches the phases that it
+    +  // needs at any ratio of the two periods, an exact integer one included.
+    +  longint hclk_stretch_from_ps = 0;
+    +  int hclk_stretch_ps = 0;
+    +
+       initial begin
+         #0.313;
+         forever begin
+           hclk = 1'b1;
+           #(hclk_high_ps / 1000.0);
+           hclk = 1'b0;
+    -      #(hclk_low_ps / 1000.0);
+    +      if (hclk_stretch_ps > 0 && to_ps($realtime) >= hclk_stretch_from_ps) begin
+    +        #((hclk_low_ps + hclk_stretch_ps) / 1000.0);
+    +        hclk_stretch_ps = 0;
+    +      end else
+    +        #(hclk_low_ps / 1000.0);
+         end
+       end
+     
+    @@ -879,6 +888,29 @@ module pim_canceller_tb;
+         end
+       end
+     
+    +  // While fft_tvalid is low, the data ports show the beat transferred before the last one, or zero until two
+    +  // beats have been transferred since the clk reset (PIM canceller interface, section "Output between transfers").
+    +  logic [130:0] fft_taken_last = '0;
+    +  logic [130:0] fft_taken_before = '0;
+    +  int fft_idle_errors = 0;
+    +
+    +  always @(posedge clk) begin
+    +    if (!rst_n) begin
+    +      fft_taken_last <= '0;
+    +      fft_taken_before <= '0;
+    +    end else begin
+    +      if (fft_tvalid === 1'b0 && {fft_tdata, fft_tuser, fft_tlast} !== fft_taken_before && fft_idle_errors < 8) begin
+    +        report_error($sformatf("fft data between transfers: %h %0d %0d, expected %h %0d %0d", fft_tdata, fft_tuser, fft_tlast,
+    +                               fft_taken_before[130:3], fft_taken_before[2:1], fft_taken_before[0]));
+    +        fft_idle_errors <= fft_idle_errors + 1;
+    +      end
+    +      if (fft_tvalid === 1'b1 && fft_tready === 1'b1) begin
+    +        fft_taken_before <= fft_taken_last;
+    +        fft_taken_last <= {fft_tdata, fft_tuser, fft_tlast};
+    +      end
+    +    end
+    +  end
+    +
+       // outputs change only at their own clock edge
+       realtime clk_edge_at = 0.0;
+       realtime hclk_edge_at = 0.0;
+    @@ -886,8 +918,15 @@ module pim_canceller_tb;
+       always @(posedge clk)
+         clk_edge_at = $realtime;
+     
+    -  always @(posedge hclk)
+    +  // the last rising hclk edges before hclk_edge_at, latest first
+    +  realtime hclk_edges_before [3] = '{0.0, 0.0, 0.0};
+    +
+    +  always @(posedge hclk) begin
+    +    hclk_edges_before[2] = hclk_edges_before[1];
+    +    hclk_edges_before[1] = hclk_edges_before[0];
+    +    hclk_edges_before[0] = hclk_edge_at;
+         hclk_edge_at = $realtime;
+    +  end
+     
+       always @(tx_tready or rx_tready or fft_tvalid or fft_tdata or fft_tuser or fft_tlast)
+         if (rst_n && clk_quiet >= 4 && $realtime != clk_edge_at)
+    @@ -1314,6 +1353,7 @@ module pim_canceller_tb;
+     
+       task automatic reset_hclk(input int cycles, input int late_access);
+         settle_writes();
+    +    center_hclk();
+         @(negedge hclk);
+         hresetn = 1'b0;
+         main_waiting = 1'b1;
+    @@ -1333,6 +1373,7 @@ module pim_canceller_tb;
+       task automatic reset_clk(input int cycles);
+         int start;
+         settle_writes();
+    +    center_hclk();
+         @(negedge clk);
+         rst_n = 1'b0;
+         start = clk_cycle;
+    @@ -1354,6 +1395,7 @@ module pim_canceller_tb;
+         int start;
+         realtime ended;
+         settle_writes();
+    +    center_hclk();
+         bus_push(addr, 1'b1, 2, data, '1, EXPECT_OKAY, 1'b0, line);
+         bus_drain();
+         ended = $realtime;
+    @@ -1376,7 +1418,8 @@ module pim_canceller_tb;
+       // place each edge against a port edge (the output transfer of the clipped beat, the end of the write's data phase)
+       // from the rise and fall of irq. irq passes one clk flop and three hclk flops, so each change leaves two or three
+       // candidate edges, and trains at other clock phases narrow them to one. The outcome of a race follows from the
+    -  // order of the two edges as measured in that race.
+    +  // order of the two edges as measured in that race. Each trial moves hclk to the phase that it needs, and the
+    +  // window of an irq change is read from the hclk edges as they came, stretched low phases included.
+       localparam int CANDIDATE_BIAS = 64;
+     
+       logic [127:0] event_candidates [4];
+    @@ -1386,8 +1429,8 @@ module pim_canceller_tb;
+       int train_latency = -1;
+       int race_total = 0;
+       logic [2:0] race_seen = '0;
+    -  realtime irq_rose_at = 0.0;
+    -  realtime irq_fell_at = 0.0;
+    +  realtime irq_rose_window [2] = '{0.0, 0.0};
+    +  realtime irq_fell_window [2] = '{0.0, 0.0};
+     
+       initial
+         for (int branch = 0; branch < 4; branch = branch + 1) begin
+    @@ -1397,12 +1440,13 @@ module pim_canceller_tb;
+     
+       logic irq_before = 1'b0;
+     
+    -  // irq changes only at a rising hclk edge, so a change seen at the falling edge happened at the last rising one
+    +  // irq changes only at a rising hclk edge, so a change seen at the falling edge happened at the last rising one,
+    +  // and the clk flop that drives it changed between the third and the second rising edge before that one
+       always @(negedge hclk) begin
+         if (irq === 1'b1 && irq_before === 1'b0)
+    -      irq_rose_at = hclk_edge_at;
+    +      irq_rose_window = '{hclk_edges_before[2], hclk_edges_before[1]};
+         if (irq === 1'b0 && irq_before === 1'b1)
+    -      irq_fell_at = hclk_edge_at;
+    +      irq_fell_window = '{hclk_edges_before[2], hclk_edges_before[1]};
+         irq_before = irq;
+       end
+     
+    @@ -1429,16 +1473,13 @@ module pim_canceller_tb;
+         return (time_ps - clk_low_ps) / (clk_low_ps + clk_high_ps) + 1;
+       endfunction
+     
+    -  // edges at which STATUS may have changed for an irq change at changed_ps, relative to a reference edge
+    -  function automatic logic [127:0] irq_window(input longint changed_ps, input longint reference);
+    +  // edges at which STATUS may have changed for an irq change, relative to a reference edge
+    +  function automatic logic [127:0] irq_window(input realtime window [2], input longint reference);
+         logic [127:0] mask;
+    -    longint hclk_ps;
+         longint index;
+         longint offset;
+         mask = '0;
+    -    hclk_ps = hclk_low_ps + hclk_high_ps;
+    -    for (index = clk_edge_after(changed_ps - 3 * hclk_ps - 1); clk_edge_ps(index) <= changed_ps - 2 * hclk_ps;
+    -         index = index + 1) begin
+    +    for (index = clk_edge_after(to_ps(window[0]) - 1); clk_edge_ps(index) <= to_ps(window[1]); index = index + 1) begin
+           offset = index - 1 - reference + CANDIDATE_BIAS;
+           if (offset >= 0 && offset < 128)
+             mask[offset] = 1'b1;
+    @@ -1446,6 +1487,23 @@ module pim_canceller_tb;
+         return mask;
+       endfunction
+     
+    +  // the candidate after which an hclk edge splits a window in two, or -1000 for none or too many
+    +  function automatic int split_candidate(input logic [127:0] mask);
+    +    int count;
+    +    int seen;
+    +    count = $countones(mask);
+    +    if (count < 2 || count > 16)
+    +      return -1000;
+    +    seen = 0;
+    +    for (int offset = 0; offset < 128; offset = offset + 1)
+    +      if (mask[offset]) begin
+    +        seen = seen + 1;
+    +        if (seen == count / 2)
+    +          return offset - CANDIDATE_BIAS;
+    +      end
+    +    return -1000;
+    +  endfunction
+    +
+       function automatic int candidate(input logic [127:0] mask);
+         if (!$onehot(mask))
+           return -1000;
+    @@ -1455,13 +1513,30 @@ module pim_canceller_tb;
+         return -1000;
+       endfunction
+     
+    -  function automatic longint phase_distance(input longint phase, input longint target, input longint period);
+    -    longint distance;
+    -    distance = (phase - target) % period;
+    -    if (distance < 0)
+    -      distance = distance + period;
+    -    return (distance > period - distance) ? period - distance : distance;
+    -  endfunction
+    +  // Stretches the low phase after the next rising hclk edge so that the rising edge that ends it falls at
+    +  // anchor_ps plus a whole number of spacing_ps, and returns at that edge. The stretch is shorter than spacing_ps.
+    +  task automatic shift_hclk(input longint anchor_ps, input longint spacing_ps);
+    +    longint earliest;
+    +    longint stretch;
+    +    @(posedge hclk);
+    +    earliest = to_ps($realtime) + hclk_low_ps + hclk_high_ps;
+    +    stretch = (anchor_ps - earliest) % spacing_ps;
+    +    if (stretch < 0)
+    +      stretch = stretch + spacing_ps;
+    +    hclk_stretch_from_ps = to_ps($realtime);
+    +    hclk_stretch_ps = int'(stretch);
+    +    @(posedge hclk);
+    +    if (to_ps($realtime) != earliest + stretch)
+    +      report_error($sformatf("hclk rose at %0d ps after its shift, not %0d", to_ps($realtime), earliest + stretch));
+    +  endtask
+    +
+    +  // Puts the rising and falling hclk edges as far from the rising clk edges as they can be, so that no two edges
+    +  // meet while the ratio of the periods keeps them there, an exact ratio included.
+    +  task automatic center_hclk;
+    +    longint clk_ps;
+    +    clk_ps = clk_low_ps + clk_high_ps;
+    +    shift_hclk(clk_low_ps + (clk_ps - hclk_high_ps % clk_ps) / 2, clk_ps);
+    +  endtask
+     
+       // the receive driver decides at the rising edge before the transfer and drives at the falling edge after it
+       task automatic release_train(input longint transfer_ps, input int first);
+    @@ -1495,6 +1570,7 @@ module pim_canceller_tb;
+         int clipped_count;
+         int event_offset_found;
+         int clear_offset_found;
+    +    int split;
+         int offset;
+         longint clk_ps;
+         longint hclk_ps;
+    @@ -1537,21 +1613,26 @@ module pim_canceller_tb;
+         main_waiting = 1'b0;
+     
+         if (event_mode[index] == 0) begin
+    -      // calibration: three phases of the clip event against hclk, a third of an hclk period apart
+    +      // calibration of the clip event
+           if (irq !== 1'b0)
+             report_error($sformatf("clip race (case line %0d): irq is high before the calibration train", event_line[index]));
+    -      target = ((2 * (event_trials[branch] % 3) + 1) * hclk_ps) / 6;
+    -      best = -1;
+    -      for (start_edge = clk_edge_after(now) + 2; start_edge < clk_edge_after(now) + 10; start_edge = start_edge + 1)
+    -        if (best < 0 || phase_distance(clk_edge_ps(start_edge) - to_ps(hclk_edge_at), target, hclk_ps)
+    -                        < phase_distance(clk_edge_ps(best) - to_ps(hclk_edge_at), target, hclk_ps))
+    -          best = start_edge;
+    +      // The first trial of a branch puts the train's start a sixth of an hclk period after an hclk edge. Once
+    +      // the train's latency is known, a later trial puts an hclk edge half a clk period after the middle
+    +      // candidate, so that the window keeps the candidates on one side of it.
+    +      best = clk_edge_after(now + 3 * hclk_ps) + 2;
+    +      split = split_candidate(event_candidates[branch]);
+    +      if (train_latency >= 0 && split != -1000)
+    +        shift_hclk(clk_edge_ps(best + train_latency + split + 1) + clk_ps / 2, hclk_ps);
+    +      else begin
+    +        target = ((2 * (event_trials[branch] % 3) + 1) * hclk_ps) / 6;
+    +        shift_hclk(clk_edge_ps(best) - target, hclk_ps);
+    +      end
+           release_train(clk_edge_ps(best), first);
+           wait (out_index > r);
+           repeat (64) @(posedge hclk);
+           if (irq !== 1'b1)
+             report_error($sformatf("clip race (case line %0d): irq did not rise", event_line[index]));
+    -      event_candidates[branch] &= irq_window(to_ps(irq_rose_at), out_cycle_mem[r]);
+    +      event_candidates[branch] &= irq_window(irq_rose_window, out_cycle_mem[r]);
+           event_trials[branch] = event_trials[branch] + 1;
+           if (train_latency < 0)
+             train_latency = out_cycle_mem[r] - int'(best);
+    @@ -1559,25 +1640,25 @@ module pim_canceller_tb;
+             report_error($sformatf("clip race (case line %0d): beat %0d of the train left %0d cycles after its start, not %0d",
+                                    event_line[index], r - first, out_cycle_mem[r] - int'(best), train_latency));
+     
+    -      // then the clear, at a phase of the clk edges against its data phase that steps by a quarter clk period
+    +      // Then the clear. Its data phase ends half a clk period before a clk edge, and the low phase after it is
+    +      // stretched by a step of an eighth of an hclk period, so that the hclk edges that take irq across meet the
+    +      // landing edge at every phase. Without the stretch they keep the phase of the data phase against clk, and
+    +      // with an hclk period of three clk periods or more the window of three edges never narrows.
+           wait (out_index >= phase_rx_end[phase_id]);
+           repeat (SETTLE_CYCLES) @(posedge clk);
+    -      target = ((2 * (clear_trials % 4) + 1) * clk_ps) / 8;
+    -      queue_ps = to_ps(hclk_edge_at) + hclk_high_ps;
+    -      best = -1;
+    -      for (longint queue = queue_ps + hclk_ps; queue < queue_ps + 9 * hclk_ps; queue = queue + hclk_ps) begin
+    -        ended_ps = queue + hclk_low_ps + hclk_ps;
+    -        if ((ended_ps - clk_low_ps) % clk_ps != 0
+    -            && (best < 0 || phase_distance(clk_edge_ps(clk_edge_after(ended_ps)) - ended_ps, target, clk_ps)
+    -                            < phase_distance(clk_edge_ps(clk_edge_after(best + hclk_low_ps + hclk_ps))
+    -                                             - (best + hclk_low_ps + hclk_ps), target, clk_ps)))
+    -          best = queue;
+    -      end
+    -      timed_write(best, index, ended_ps);
+    +      target = clk_ps / 2;
+    +      shift_hclk(clk_low_ps - target - 2 * hclk_ps, clk_ps);
+    +      queue_ps = to_ps($realtime) + hclk_high_ps;
+    +      hclk_stretch_from_ps = queue_ps + hclk_low_ps + hclk_ps;
+    +      hclk_stretch_ps = ((2 * (clear_trials % 8) + 1) * hclk_ps) / 16;
+    +      timed_write(queue_ps, index, ended_ps);
+    +      if (clk_edge_ps(clk_edge_after(ended_ps)) - ended_ps != target)
+    +        report_error($sformatf("clip race (case line %0d): write ended %0d ps before a clk edge, not %0d", event_line[index],
+    +                               clk_edge_ps(clk_edge_after(ended_ps)) - ended_ps, target));
+           repeat (64) @(posedge hclk);
+           if (irq !== 1'b0)
+             report_error($sformatf("clip race (case line %0d): irq did not fall after the clear", event_line[index]));
+    -      clear_candidates &= irq_window(to_ps(irq_fell_at), clk_edge_after(ended_ps));
+    +      clear_candidates &= irq_window(irq_fell_window, clk_edge_after(ended_ps));
+           clear_trials = clear_trials + 1;
+           $display("clip race (case line %0d): calibration of branch %0d, event %b, clear %b", event_line[index], branch,
+                    event_candidates[branch][CANDIDATE_BIAS - 32 +: 40], clear_candidates[CANDIDATE_BIAS - 8 +: 24]);
+    @@ -1594,7 +1675,9 @@ module pim_canceller_tb;
+           release_train(clk_edge_ps(clk_edge_after(now) + 2), first);
+           return;
+         end
+    -    queue_ps = to_ps(hclk_edge_at) + hclk_high_ps;
+    +    center_hclk();
+    +    now = to_ps($realtime);
+    +    queue_ps = now + hclk_high_ps - hclk_ps;
+         best = -1;
+         while (best < 0) begin
+           queue_ps = queue_ps + hclk_ps;
+    @@ -1641,9 +1724,10 @@ module pim_canceller_tb;
+         @(negedge clk);
+         clk_ps = clk_low_ps + clk_high_ps;
+         hclk_ps = hclk_low_ps + hclk_high_ps;
+    +    center_hclk();
+         clk_at = to_ps(clk_edge_at);
+         now = to_ps($realtime);
+    -    t0 = to_ps(hclk_edge_at) + hclk_high_ps;
+    +    t0 = now + hclk_high_ps;
+         forever begin
+           h = t0 + hclk_low_ps + hclk_ps;
+           l = clk_at + ((h - clk_at) / clk_ps + WRITE_EDGES) * clk_ps;
