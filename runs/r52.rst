@@ -187,7 +187,7 @@ The one failing endpoint left is ``u_output.beat_data[74]`` at -4.5 ps, from ``b
 with two hold buffers on its D pin. The present grade's figures are those of run record r48 (35 failing, worst
 -24.2 ps), which its routed sign-off found met.
 
-The hold slack at FF and the power were read in a laypnr session on each ``5_1_grt.odb`` that reads the database as
+The hold slack at FF and the power were read in a session of the router on each ``5_1_grt.odb`` that reads the database as
 the stage reports do (``scripts/read_stage.tcl``), with the FF libraries for hold and the library name taken off the
 driving cells of the written constraints. The uniform activity was set with a global activity of 0.1. These sessions
 are not committed scripts, and no stage report gives power. With the activities propagated from the default input
