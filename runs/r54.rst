@@ -94,7 +94,8 @@ the tree.
 CI ran ``.ci/run`` on another clean clone of 57452b1 with an empty HOME, beside the rebuild and gate-level check of
 the grade before this run: 22 passed, 0 failed, in 15 min 27 s. Its longest steps were the coverage and mutants of
 the default and of the grade side by side (320 s), the early sign-offs of the three layouts (262 s) and their
-placements (153 s).
+placements (153 s). Again on 7b7617a, which adds only records and documents to 57452b1, running alone: 22 passed,
+0 failed, in 17 min 4 s.
 
 Unchecked here: nothing beyond the sign-off's own limits (typical-only SRAM views, sampled DRC, no antenna rules or
 LVS deck in the kit), as the README lists.
