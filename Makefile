@@ -210,6 +210,51 @@ handoff-layout: final views
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_RUN)/report.json --run '$(RUN)' \
 	  --layout '$(LAYOUT_NAME) ($(patsubst $(ROOT)/%,%,$(FLOW_CONFIG)))'
 
+# release 3.2 sources
+# The release 3.1 sources stay as they are. A copy of them takes the patches of eco/, and only files
+# whose content changed are replaced, so that later stages see no new dates.
+ECO_DIR := $(ROOT)/build/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_DIR)/patching
+	mkdir -p $(ECO_DIR)/patching/tests $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_DIR)/patching/
+	cp -r tests/cases $(ECO_DIR)/patching/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_DIR)/patching < $$patch || exit 1; done
+	find $(ECO_DIR)/patching \( -name '*.orig' -o -name '*.rej' \) | grep -q . && exit 1 || true
+	cd $(ECO_DIR)/patching && find . -type f | while read -r file; do \
+	  cmp -s $$file $(ECO_SOURCES)/$$file || { mkdir -p $(ECO_SOURCES)/$$(dirname $$file) && cp $$file $(ECO_SOURCES)/$$file; }; \
+	done
+	cd $(ECO_SOURCES) && find . -type f | while read -r file; do test -e $(ECO_DIR)/patching/$$file || rm $$file; done
+	rm -rf $(ECO_DIR)/patching
+
+# editing the patches: make eco-edit copies the patched sources to build/eco/edit once, and
+# make eco-patches writes eco/*.patch back from that copy
+ECO_EDIT ?= $(ECO_DIR)/edit
+
+.PHONY: eco-edit eco-patches
+eco-edit: eco-sources
+	test -d $(ECO_EDIT) || cp -r $(ECO_SOURCES) $(ECO_EDIT)
+
+eco-patches:
+	scripts/eco_patches.sh $(ECO_EDIT)
+
+# release 3.2 model and cases: the patched model's unit tests, then the patched generator run in a copy of the
+# patched sources, whose cases must equal the patched ones, like cases-check for release 3.1
+ECO_CASES_CHECK := $(ECO_DIR)/cases-check
+
+.PHONY: eco-cases-check
+eco-cases-check: eco-sources
+	rm -rf $(ECO_CASES_CHECK)
+	mkdir -p $(ECO_CASES_CHECK)/tests
+	cp -r $(ECO_SOURCES)/model $(ECO_CASES_CHECK)/
+	cd $(ECO_CASES_CHECK) && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	cd $(ECO_CASES_CHECK) && $(PYTHON) model/gen_cases.py
+	diff -r $(ECO_SOURCES)/tests/cases $(ECO_CASES_CHECK)/tests/cases
+
 # continuous integration
 .PHONY: ci
 ci:
