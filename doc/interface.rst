@@ -5,10 +5,12 @@ The PIM canceller has three AXI4-Stream ports on ``clk`` (transmit in, receive i
 This document gives what can be seen at these ports and in the registers, fully enough to verify the block from it.
 The function behind them is given in the PIM canceller specification.
 
-This document describes release 3.0.
+This document describes release 3.2.
 Release 1.1 added the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
 The ports, their timing, the ID value and every other register and behaviour are those of release 1.0, in which these three bits read as zero and ignore writes.
 Releases 2.0 and 2.1 changed nothing at the ports.
+Release 3.2 adds the error power monitor, with ``errpow_en`` and ``errpow_branch`` in CTRL[8:6], ``errpow_done`` in STATUS[10], its enable in IRQ_EN[10], and the registers ERRPOW and ERRPOW_COUNT (section Error power monitor).
+With ``errpow_en`` clear it differs from release 3.1 only in the accesses that section Error power monitor lists.
 Release 3.0 drives the data ports of the output stream through a multiplexer (section Ports), which changes what they show between transfers (section Output between transfers), and its 1.2 GHz speed grade runs ``clk`` at 833 ps with the same external delays.
 
 
@@ -435,7 +437,7 @@ Responses
      - ERROR
    * - ``ahb_haddr[1:0]`` other than 0
      - ERROR
-   * - address outside the map (0x030 to 0x0FC, a COEF index j ≥ NCOEF, 0x200 to 0x1FFC, 0x6000 and above)
+   * - address outside the map (0x038 to 0x0FC, from release 3.2, or 0x030 to 0x0FC in earlier releases, a COEF index j ≥ NCOEF, 0x200 to 0x1FFC, 0x6000 and above)
      - ERROR
    * - any transfer while the ``clk`` domain is in reset, as seen through its synchronizer
      - ERROR
@@ -470,6 +472,8 @@ Each command queued ahead of a transfer adds the time to execute it in the ``clk
      - two ``clk`` cycles, then three or four ``hclk`` edges
    * - receive beat whose first clipped sample is in branch *b*, to ``rx_clipped`` set, pipeline idle
      - rising ``clk`` edge 22+4b after the edge that transferred the beat
+   * - first beat of the symbol after a measured DMRS symbol, to ERRPOW, ERRPOW_COUNT and ``errpow_done``, pipeline idle
+     - rising ``clk`` edge 23 after the edge that transferred the beat
 
 The datapath settings take effect at a symbol boundary, as the PIM canceller specification, section Register writes at a symbol boundary, states.
 Seen from the port, and with the command FIFO empty, a write whose data phase ends at least six ``clk`` cycles before the start beat of a symbol is transferred at the RX port takes effect at that symbol.
@@ -505,7 +509,7 @@ The registers reset to zero, except where the table gives another value.
    * - 0x004
      - CTRL
      - RW
-     - [0] ``cancel_en``, [1] ``adapt_dmrs_en``, [2] ``adapt_empty_en``, [3] ``coef_clear``, [4] ``resync``, [5] ``clip_hold`` (release 1.1)
+     - [0] ``cancel_en``, [1] ``adapt_dmrs_en``, [2] ``adapt_empty_en``, [3] ``coef_clear``, [4] ``resync``, [5] ``clip_hold`` (release 1.1), [6] ``errpow_en``, [8:7] ``errpow_branch`` (release 3.2)
    * - 0x008
      - DELAY
      - RW
@@ -521,11 +525,11 @@ The registers reset to zero, except where the table gives another value.
    * - 0x014
      - STATUS
      - W1C
-     - [0] ``tx_overrun``, [1] ``tx_underrun``, [2] ``ref_missing``, [3] ``ref_stale``, [4] ``active_write``, [5] ``ecc_corrected``, [6] ``ecc_uncorrectable``, [7] ``rx_framing``, [8] ``align_lost``, [9] ``rx_clipped`` (release 1.1)
+     - [0] ``tx_overrun``, [1] ``tx_underrun``, [2] ``ref_missing``, [3] ``ref_stale``, [4] ``active_write``, [5] ``ecc_corrected``, [6] ``ecc_uncorrectable``, [7] ``rx_framing``, [8] ``align_lost``, [9] ``rx_clipped`` (release 1.1), [10] ``errpow_done`` (release 3.2)
    * - 0x018
      - IRQ_EN
      - RW
-     - [9:0] one enable for each STATUS bit ([8:0] in release 1.0)
+     - [10:0] one enable for each STATUS bit ([8:0] in release 1.0, [9:0] in releases 1.1 to 3.1)
    * - 0x01C
      - ECC_MASK
      - RW
@@ -546,6 +550,14 @@ The registers reset to zero, except where the table gives another value.
      - COEF_Q
      - RO
      - Q half of the coefficient last read through COEF, sign-extended from 18 bits
+   * - 0x030
+     - ERRPOW
+     - RO
+     - [26:0] error energy of the last measured DMRS symbol (release 3.2)
+   * - 0x034
+     - ERRPOW_COUNT
+     - RO
+     - [11:0] samples counted in that symbol, [17:16] its branch (release 3.2)
    * - 0x100 + 4·(16b + j)
      - COEF
      - RO
@@ -559,7 +571,7 @@ The registers reset to zero, except where the table gives another value.
      - WO
      - the same for buffer 1
 
-The settings in CTRL[2:0], CTRL[5], DELAY, STEP and GAIN act through the shadow copies, from the next symbol start.
+The settings in CTRL[2:0], CTRL[8:5], DELAY, STEP and GAIN act through the shadow copies, from the next symbol start.
 ECC_MASK, IRQ_EN and the REF registers act at once.
 
 CTRL
@@ -575,12 +587,15 @@ The host may request it while both streams carry beats, and the beats in flight 
 It changes no output sample.
 Like CTRL[2:0] it reaches the datapath at the next symbol start, and every branch of every beat of a symbol uses the value of that symbol.
 
+``errpow_en`` and ``errpow_branch`` choose whether the error power monitor measures the DMRS symbols and on which branch, as section Error power monitor describes.
+They reach the datapath at the next symbol start, like CTRL[2:0].
+
 STATUS
 ~~~~~~
 
 The bits are sticky and are cleared by writing 1 to them.
 An event in the same cycle as the clear wins, so the bit stays set.
-The events are described in the PIM canceller specification: the alignment events in section Transmit alignment, the reference and ECC events in section Symbols and the reference, and ``rx_clipped`` in section Receive clipping hold.
+The events are described in the PIM canceller specification: the alignment events in section Transmit alignment, the reference and ECC events in section Symbols and the reference, ``rx_clipped`` in section Receive clipping hold and ``errpow_done`` in section Error power monitor.
 ``rx_clipped`` is raised whether ``clip_hold`` is set or not, so the host can watch for clipping before it enables the hold.
 
 REF0 and REF1
@@ -597,6 +612,54 @@ COEF and COEF_Q
 A COEF read takes both halves of the coefficient from the coefficient flops in one ``clk`` cycle.
 It returns the I half and keeps the Q half for COEF_Q, and a COEF read followed by a COEF_Q read gives one complex coefficient.
 The index *j* is that of the PIM canceller specification, section Coefficient placement.
+
+
+Error power monitor
+~~~~~~~~~~~~~~~~~~~
+
+With ``errpow_en`` set, the block sums ``err_i``\ ² + ``err_q``\ ² of the branch ``errpow_branch`` over the body beats of each DMRS symbol that have a usable reference and aligned transmit data, as the PIM canceller specification, section Error power monitor, defines.
+When the first beat of the next symbol reaches the canceller output, the sum goes to ERRPOW, the number of samples and the branch go to ERRPOW_COUNT, and ``errpow_done`` is set.
+The results of one DMRS symbol are therefore readable from about 23 cycles after the first beat of the next symbol is transferred until the close of the next DMRS symbol, at least 2052 beats later with standard framing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Situation
+     - ERRPOW, ERRPOW_COUNT and ``errpow_done``
+   * - DMRS symbol of 2048 body beats with a reference and aligned data
+     - count 2048, the sum of the squares, the branch, ``errpow_done`` set at the close
+   * - DMRS symbol without a usable reference (``ref_missing``, ``ref_stale`` or fewer than four cyclic-prefix beats)
+     - count 0, sum 0, the branch, ``errpow_done`` set at the close
+   * - body beats past the 2048th
+     - counted with reference sample n mod 2048, so the count can exceed 2048
+   * - 4096 or more counted samples
+     - count 4095 and sum 0x7FF_FFFF at the latest from the 4096th full-scale sample on (each saturates on its own)
+   * - symbol that is not a DMRS symbol, or whose ``errpow_en`` was clear
+     - unchanged, ``errpow_done`` not set by its close
+   * - resynchronization within a DMRS symbol
+     - the samples before it are counted, the beats after it are unaligned and not counted, and the symbol closes at the next symbol start
+   * - reset of ``clk`` within a symbol
+     - all cleared at the first edge of the reset, no close for the symbol in progress, and a read in the first transfer executed after the reset returns zero
+   * - reset of ``hclk`` alone within a symbol
+     - no change, the symbol closes as usual, and a read in the first transfer executed after the reset returns the register
+
+The host reads the pair as one in this order: it clears ``errpow_done``, reads ERRPOW and ERRPOW_COUNT, and reads STATUS.
+If ``errpow_done`` is clear in that last read, no close came between the clear and the reads, and the pair belongs to one symbol.
+If it is set, a close came in between, the pair may mix two symbols, and the host reads the pair again.
+A close lands at most once each 2052 beats with standard framing, so the second reading is consistent.
+
+A register read takes its data from the register in one ``clk`` cycle.
+A read executed in the cycle of a close returns the earlier result, and a read in a later cycle the new one.
+A STATUS write that clears ``errpow_done`` in the cycle of a close leaves it set, as for the other bits.
+
+``errpow_en`` and ``errpow_branch`` act at a symbol start.
+A write near a symbol boundary takes effect at one of the two symbols, by the rule of section Latencies, and the close of a symbol uses the settings of that symbol.
+A symbol measured with ``errpow_en`` set closes and reports even when the next symbol runs with ``errpow_en`` clear.
+A symbol in which ``errpow_en`` is clear is neither counted nor reported.
+
+With ``errpow_en`` clear since the ``clk`` reset, the block behaves as release 3.1 at every port, except that a transfer to 0x030 or 0x034 gets OKAY (a read returns zero and a write is ignored) where release 3.1 gives ERROR, and that reads of CTRL[8:6] and IRQ_EN[10] return what was written where release 3.1 returns zero.
+A transfer to 0x038 still gets ERROR.
 
 
 Requests that meet
@@ -670,7 +733,7 @@ Status clear and an event
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A STATUS write and an event of the same bit in one cycle leave the bit set.
-This holds for ``rx_clipped`` as for the other bits.
+This holds for ``rx_clipped`` and ``errpow_done`` as for the other bits.
 Its event comes once for each clipped branch-sample, in the cycle after the output sample of that branch is formed, so the clipped branches of one beat raise it in cycles a multiple of 4 apart.
 A clear that lands between two of them leaves the bit set again by the later one.
 
@@ -696,7 +759,7 @@ Reset of ``clk`` alone
 
 From the first ``clk`` edge with ``rst_n`` low, ``tx_tready``, ``rx_tready`` and ``fft_tvalid`` are low, and beats in flight are lost.
 The synchronized reset is released at the second rising ``clk`` edge after ``rst_n`` rises, and the ready outputs rise at the third, so the first beat can be transferred at the fourth.
-The registers, the coefficients, the histories, the alignment numbering and the ping-pong state return to their reset values.
+The registers, the coefficients, the histories, the alignment numbering, the ping-pong state and the error power monitor return to their reset values.
 The SRAM contents are kept, but all alignment slots become unavailable and both reference buffers become not ready.
 
 A command that has not taken effect when the ``clk`` domain enters reset, at the first rising ``clk`` edge with ``rst_n`` low, is dropped, even if its transfer ended with OKAY.

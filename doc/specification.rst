@@ -415,7 +415,7 @@ Within a symbol the cyclic-prefix beats are numbered c = 0, 1, 2 and so on, and 
 At a symbol start, before its first beat is processed, the following happens in this order:
 
 #. If a coefficient clear is pending, all coefficients of all branches become zero and the pending bit clears.
-#. The shadow configuration is loaded from the registers (``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5`` and ``tx_delay``, and from release 1.1 ``clip_hold``).
+#. The shadow configuration is loaded from the registers (``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5`` and ``tx_delay``, from release 1.1 ``clip_hold`` and from release 3.2 ``errpow_en`` and ``errpow_branch``).
 #. If the symbol is a DMRS symbol, it gets the number N = ``dmrs_count``, the count increments (16 bits, wrapping), and the ping-pong decision below is taken.
 
 The shadow values travel with each beat through the MAC and update pipelines, so a register write cannot change the datapath inside a beat.
@@ -602,11 +602,102 @@ The control flops of the canceller output and the register file both sit at the 
 From there the event reaches ``irq`` as the other status events do.
 
 
+Error power monitor
+-------------------
+
+The error power monitor belongs to release 3.2.
+The host adapts the canceller during live traffic and needs a measure of the residue that the coefficients leave, to judge convergence, to choose step sizes and to find a branch whose residue grows.
+The monitor gives it, once for each DMRS symbol, the energy of the update error of one chosen branch and the number of samples that it sums.
+
+Settings
+~~~~~~~~
+
+``errpow_en`` (CTRL[6]) and ``errpow_branch`` (CTRL[8:7]) are read-write and reset to zero.
+They act through the shadow configuration from the next symbol start, like ``cancel_en`` and ``clip_hold``, and every branch of every beat of a symbol uses the values of that symbol.
+
+Counted samples
+~~~~~~~~~~~~~~~
+
+A branch-sample is counted when all of these hold:
+
+* its beat is a body beat of a DMRS symbol, ``ref_ok`` is set for the symbol and ``aligned_rx`` is set for the beat, so that ``upd_ch`` of section Adaptation would be set if ``adapt_dmrs_en`` were,
+* its branch is the ``errpow_branch`` of the beat,
+* the ``errpow_en`` of the beat is set.
+
+``adapt_dmrs_en``, ``adapt_empty_en`` and ``cancel_en`` do not matter.
+Each counted sample adds ``err_i``\ ² + ``err_q``\ ² to a running sum and one to a running count, where ``err_i`` and ``err_q`` are the 8-bit update error of section Error and update, exactly as the update columns receive it.
+Under the clipping hold that error is zero, so a held sample adds zero and still counts.
+
+Body beats past the 2048th of a DMRS symbol still have a usable reference: body beat *n* takes reference sample n mod 2048 (section DMRS history), and it adapts and is counted like the others.
+The receive stream should carry 2048 body beats (PIM canceller interface, section Receive and output), and a longer symbol is counted in full.
+
+Symbol close
+~~~~~~~~~~~~
+
+Each counted sample carries its flag, branch and the symbol-start mark of its beat beside its error, because the last samples of a symbol reach the monitor after the next symbol has started in the sequencer.
+A symbol closes when the first branch-sample of the first beat of the next symbol reaches the monitor, after every sample of the closing symbol has been summed, whatever the back-pressure at the output.
+
+At the close, if the closing symbol is a DMRS symbol and its ``errpow_en`` was set, the running sum goes to ERRPOW, the running count and the symbol's ``errpow_branch`` go to ERRPOW_COUNT, and ``errpow_done`` (STATUS[10]) is set.
+The running sum and count then restart from zero for the new symbol.
+The result of a DMRS symbol therefore appears when the next symbol begins, and the results change only at such a close.
+A close of any other symbol changes nothing.
+
+A DMRS symbol without a usable reference (``ref_ok`` clear, or fewer than four cyclic-prefix beats) counts no sample, and with ``errpow_en`` set it closes with a sum and a count of zero.
+A zero count tells the host that the symbol gave no measurement.
+
+Width and saturation
+~~~~~~~~~~~~~~~~~~~~
+
+A square is at most (-128)² = 2^14, so a sample adds at most 2^15.
+The sum is 27 bits unsigned and the count 12 bits, and each saturates at its full scale, 2^27 - 1 and 4095.
+The sum of 2048 samples of the most negative error is 2^26, so a symbol of 2048 body beats never saturates either.
+A run of full-scale errors first saturates both at its 4096th counted sample, when the sum would reach 2^27 and the count 4096.
+
+Resynchronization and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A resynchronization does not close a symbol.
+The beats after it are unaligned until the next symbol start and are not counted, so the symbol in progress closes at the next symbol start with the samples counted before the resynchronization.
+
+A reset of ``clk`` clears the running sum and count, ERRPOW, ERRPOW_COUNT, STATUS[10], IRQ_EN[10] and CTRL[8:6], and the symbol in progress is lost without a close.
+The first symbol after the reset starts a new sum, and its start closes nothing.
+A reset of ``hclk`` alone leaves the monitor and its results as they are.
+
+Monitor switched off
+~~~~~~~~~~~~~~~~~~~~
+
+With ``errpow_en`` clear in every symbol since the ``clk`` reset, the monitor counts nothing, sets no STATUS bit and leaves ERRPOW and ERRPOW_COUNT at zero.
+Switched off after some symbols, it keeps the last result.
+The block then equals release 3.1 at every port, except for these accesses:
+
+* A transfer to 0x030 or 0x034 gets OKAY, where release 3.1 answers ERROR, and a read returns the register. A write is ignored.
+* A read of CTRL returns bits 8 to 6 as written, and a read of IRQ_EN returns bit 10 as written, where release 3.1 reads them as zero.
+
+The first address past the two registers, 0x038, still gets ERROR, as every address up to 0x0FC does.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The shadow copies of ``errpow_en`` and ``errpow_branch`` sit in the sequencer with the other shadow settings.
+At the end of S+3 the sequencer copies them into the beat descriptor with the beat's count flag, the beat's symbol-start mark and the DMRS flag of its symbol, and the canceller output takes these with the beat at the end of S+18 (section Pipeline).
+The canceller output registers the counted flag, the branch, the mark and the symbol's flags of each branch-sample at the end of S+21+4b, at the edge that loads its error, so the monitor never reads the per-beat copy that the next beat replaces.
+
+One squaring unit in the canceller output serves both halves of a sample: it squares ``err_i`` in S+22+4b and ``err_q`` in S+23+4b, and each square is added to the running sum in the cycle after it is formed.
+The error flops gain one load each, read in the cycle after they load, so the update loop gains no stage and keeps its two spare cycles.
+The close of a symbol is decided in S+22 of the first beat of the next symbol, whose branch 0 error loads at the end of S+21.
+The last square of the beat before enters the sum at the end of its S+36, which with back-to-back beats is S+20 of the first beat of the next symbol, so the sum is complete.
+The results lie in the register file, which takes them, and ``errpow_done``, at the end of S+22.
+The map check on the ``hclk`` side accepts the two new word addresses.
+
+The new flops are the three CTRL bits, their shadows, the copies in the two beat descriptors, the per-sample flags, the squaring unit, the running sum and count, the open symbol's state, the results, STATUS[10] and IRQ_EN[10].
+Section Releases gives their number and the cells of the netlist patch in each layout.
+
+
 Register writes at a symbol boundary
 ------------------------------------
 
 The datapath settings act through the shadow copies loaded at a symbol start, so a register write reaches the datapath at a symbol boundary and not inside a symbol.
-This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay``, a pending coefficient clear and, from release 1.1, ``clip_hold``.
+This covers ``cancel_en``, ``adapt_dmrs_en``, ``adapt_empty_en``, ``step3``, ``step5``, ``step_ch``, ``gain3``, ``gain5``, ``tx_delay``, a pending coefficient clear and, from release 1.1, ``clip_hold``, and from release 3.2 ``errpow_en`` and ``errpow_branch``.
 A resynchronization acts in the cycle after the CTRL update and is not shadowed.
 
 The shadow is loaded in the cycle in which the start beat of a symbol enters the sequencer, that is, the cycle in which the sequencer starts the schedule of that beat.
