@@ -22,8 +22,11 @@ write_patch() {
         diff -u --label "a/$file" --label "b/$file" "$base" "$changed" >> "$output.new" || status=$?
         test $status -le 1 || { echo "eco_patches: diff failed on $file" >&2; exit 1; }
     done
-    test -s "$output.new" || { echo "eco_patches: $output would be empty" >&2; rm -f "$output.new"; exit 1; }
-    mv "$output.new" "$output"
+    if test -s "$output.new"; then
+        mv "$output.new" "$output"
+    else
+        rm -f "$output.new" "$output"
+    fi
 }
 
 write_patch eco/rtl.patch 'rtl/*.v'
