@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: eco_patches.sh EDITED_TREE
-# Writes eco/rtl.patch, model.patch, tb.patch and cases.patch as the differences between the release 1.0
+# Writes eco/rtl.patch, model.patch, tb.patch and cases.patch as the differences between the release 3.1
 # sources and an edited copy of the patched sources (make eco-edit). Run from the project root.
 set -eu
 edited=$1
