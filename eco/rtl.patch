@@ -418,14 +418,7 @@
      reg       shadow_adapt_dmrs_en;
      reg       shadow_adapt_empty_en;
      reg [3:0] shadow_step3;
-@@ -106,12 +114,17 @@
-     reg        pend_dmrs;
-     reg        pend_short;
-     reg        pend_clear;
-+    reg        pend_mark;
-     reg        pend_ref_use;
-     reg [10:0] pend_ref_index;
- 
+@@ -112,6 +120,10 @@
      // beat descriptor from c0
      reg         beat_cancel;
      reg         beat_clip_hold;
@@ -436,7 +429,7 @@
      reg         beat_pilot;
      reg         beat_upd_pim;
      reg         beat_upd_ch;
-@@ -193,6 +206,8 @@
+@@ -193,6 +205,8 @@
          if (rst) begin
              shadow_cancel_en <= 1'b0;
              shadow_clip_hold <= 1'b0;
@@ -445,7 +438,7 @@
              shadow_adapt_dmrs_en <= 1'b0;
              shadow_adapt_empty_en <= 1'b0;
              shadow_step3 <= 4'd0;
-@@ -204,6 +219,8 @@
+@@ -204,6 +218,8 @@
          end else begin
              shadow_cancel_en <= cfg_cancel_en;
              shadow_clip_hold <= cfg_clip_hold;
@@ -454,26 +447,18 @@
              shadow_adapt_dmrs_en <= cfg_adapt_dmrs_en;
              shadow_adapt_empty_en <= cfg_adapt_empty_en;
              shadow_step3 <= cfg_step3;
-@@ -274,6 +291,7 @@
-             pend_dmrs <= beat_symbol_dmrs;
-             pend_short <= beat_short;
-             pend_clear <= symbol_start & coef_clear_pending;
-+            pend_mark <= symbol_start;
-             pend_ref_use <= beat_symbol_dmrs & (~rx_beat_cp | ~beat_cp_index[2]);
-             pend_ref_index <= rx_beat_cp ? cp_ref_index : body_count;
-         end
-@@ -295,6 +313,10 @@
+@@ -295,6 +311,10 @@
      always @(posedge beat_gated_clk) begin
          beat_cancel <= shadow_cancel_en & rd_aligned;
          beat_clip_hold <= shadow_clip_hold;
 +        beat_errpow_count <= rd_aligned & body_dmrs & shadow_errpow_en;
-+        beat_errpow_mark <= pend_mark;
++        beat_errpow_mark <= pend_cp & (cp_count == 3'd1);
 +        beat_errpow_measured <= pend_dmrs & shadow_errpow_en;
 +        beat_errpow_branch <= shadow_errpow_branch;
          beat_pilot <= body_dmrs;
          beat_upd_pim <= rd_aligned & ~pend_cp & ((pend_dmrs & ref_good & shadow_adapt_dmrs_en) | (~pend_dmrs & shadow_adapt_empty_en));
          beat_upd_ch <= rd_aligned & body_dmrs & shadow_adapt_dmrs_en;
-@@ -390,6 +412,10 @@
+@@ -390,6 +410,10 @@
      assign out_cancel = beat_cancel;
      assign out_clip_hold = beat_clip_hold;
      assign out_pilot = beat_pilot;
