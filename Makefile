@@ -58,6 +58,7 @@ SIGNOFF_PARASITICS := $(SIGNOFF_RUN)/parasitics
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/eco.mk
 include tools/scan.mk
 include tools/power.mk
 include tools/lockstep.mk
