@@ -126,8 +126,9 @@ check-slices: $(LAYOUT)/place.def
 	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
 
 # whole sign-off from a clean checkout
-# Every layout is built side by side, with the cores shared out, and then signed off, two at a time since
-# each sign-off run takes up to a third of the memory, and runs its own checks; the RTL checks run once.
+# Every layout is built side by side with its ECO of release 3.2, with the cores shared out. The six databases are
+# then signed off, two at a time since each sign-off run takes up to a third of the memory, each followed by its
+# own checks, and the RTL checks of both releases run once.
 # With --record the sign-off runs take turns, since each of them writes runs/signoff.csv. Each layout's
 # output is kept in build/signoff/make_LAYOUT.log and printed at the end.
 SIGNOFF_LAYOUTS := default $(VARIANTS)
@@ -145,28 +146,40 @@ signoff: synth
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	printf '%s\n' $(SIGNOFF_LAYOUTS) | xargs -P $(if $(RECORDING),1,$(SIGNOFF_PARALLEL)) -I LAYOUT sh -c \
-	  '$(MAKE) --no-print-directory $(call variant_arg,LAYOUT) signoff-layout >> $(SIGNOFF_OUT)/make_LAYOUT.log 2>&1' \
+	for layout in $(SIGNOFF_LAYOUTS); do echo "$$layout signoff-layout"; echo "$$layout eco-signoff-layout"; done | \
+	  xargs -P $(if $(RECORDING),1,$(SIGNOFF_PARALLEL)) -L 1 sh -c \
+	  '$(MAKE) --no-print-directory $(call variant_arg,$$0) $$1 >> $(SIGNOFF_OUT)/make_$$0$$(test $$1 = signoff-layout || echo _eco).log 2>&1' \
 	  || status=1; \
-	for layout in $(SIGNOFF_LAYOUTS); do \
-	  echo "== layout $$layout"; cat $(SIGNOFF_OUT)/make_$$layout.log; \
-	done; \
+	for layout in $(SIGNOFF_LAYOUTS); do for suffix in "" _eco; do \
+	  echo "== layout $$layout$$suffix"; cat $(SIGNOFF_OUT)/make_$$layout$$suffix.log; \
+	done; done; \
 	echo "== RTL checks"; \
-	$(MAKE) -k xcheck sim taps-sweep lockstep || status=1; \
-	for layout in $(SIGNOFF_LAYOUTS); do \
-	  echo "signoff: $$layout: $$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/make_$$layout.log | tail -n 1)"; \
-	done; \
+	$(MAKE) -k xcheck sim taps-sweep lockstep eco-xcheck eco-sim eco-lockstep || status=1; \
+	for layout in $(SIGNOFF_LAYOUTS); do for suffix in "" _eco; do \
+	  echo "signoff: $$layout$$suffix: $$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/make_$$layout$$suffix.log | tail -n 1)"; \
+	done; done; \
 	echo "signoff: $$(( $$(date +%s) - started )) s, status $$status"; \
 	exit $$status
 
-# the layout, its views and the equivalence of its final netlist
-signoff-build: final views equivalence-final
+# the layout, its views and the equivalence of its final netlist, and the same for its ECO of release 3.2
+signoff-build: final views equivalence-final eco eco-views eco-equivalence
 
 # the sign-off run of one layout, then its own checks
 signoff-layout: signoff-build
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN); \
 	status=$$?; \
 	$(MAKE) -k scan-shift final-checks model-compare || status=1; \
+	exit $$status
+
+# the sign-off run of the layout's ECO of release 3.2, then its own checks
+ECO_SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME)_eco.toml
+ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/$(LAYOUT_NAME)_eco
+
+.PHONY: eco-signoff-layout
+eco-signoff-layout: eco eco-views eco-equivalence
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN); \
+	status=$$?; \
+	$(MAKE) -k eco-scan-shift eco-final-checks eco-model-compare || status=1; \
 	exit $$status
 
 # power by unit and kind from the sign-off's power report, with the workload's load counts and the hold cells
@@ -196,20 +209,35 @@ HANDOFF := $(ROOT)/build/handoff$(SUFFIX)
 RUN ?=
 
 .PHONY: handoff handoff-layout
+# Release 3.2 is the ECO database of each layout, and make handoff writes its views. make handoff-3.1 writes
+# those of release 3.1.
+define handoff_recipe
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2)/final.gds $(1)/pim_canceller.gds
+	cp $(2)/final.v $(1)/pim_canceller.v
+	cp $(addprefix $(2)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(1)/
+	cp $(2)/scan_chains.txt $(1)/pim_canceller_scan_chains.txt
+	$(PYTHON) scripts/handoff_manifest.py --folder $(1) --report $(3)/report.json --run '$(RUN)' \
+	  --layout '$(4) ($(patsubst $(ROOT)/%,%,$(FLOW_CONFIG)))'
+endef
+
+.PHONY: handoff-3.1 eco-handoff-layout
 handoff:
+	@for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory $(call variant_arg,$$layout) eco-handoff-layout || exit 1; \
+	done
+
+handoff-3.1:
 	@for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MAKE) --no-print-directory $(call variant_arg,$$layout) handoff-layout || exit 1; \
 	done
 
 handoff-layout: final views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(LAYOUT)/final.gds $(HANDOFF)/pim_canceller.gds
-	cp $(LAYOUT)/final.v $(HANDOFF)/pim_canceller.v
-	cp $(addprefix $(LAYOUT)/pim_canceller,.lef .spef .sdc _shift.sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) $(HANDOFF)/
-	cp $(LAYOUT)/scan_chains.txt $(HANDOFF)/pim_canceller_scan_chains.txt
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_RUN)/report.json --run '$(RUN)' \
-	  --layout '$(LAYOUT_NAME) ($(patsubst $(ROOT)/%,%,$(FLOW_CONFIG)))'
+	$(call handoff_recipe,$(HANDOFF),$(LAYOUT),$(SIGNOFF_RUN),$(LAYOUT_NAME))
+
+eco-handoff-layout: eco eco-views
+	$(call handoff_recipe,$(HANDOFF)_eco,$(ECO_LAYOUT),$(ECO_SIGNOFF_RUN),$(LAYOUT_NAME)_eco)
 
 # release 3.2 sources
 # The release 3.1 sources stay as they are. A copy of them takes the patches of eco/, and only files
@@ -255,6 +283,30 @@ eco-cases-check: eco-sources
 	cd $(ECO_CASES_CHECK) && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
 	cd $(ECO_CASES_CHECK) && $(PYTHON) model/gen_cases.py
 	diff -r $(ECO_SOURCES)/tests/cases $(ECO_CASES_CHECK)/tests/cases
+
+# own checks of the ECO layouts and of the patched sources
+ECO_CHECKS := clock-report vt-share final-floorplan final-slices final-checks model-compare
+ECO_CHECK_FOLDERS := CHECKS_LAYOUT=$(ECO_LAYOUT) CHECKS_DIR=$(ROOT)/build/checks$(SUFFIX)_eco \
+	REPORTS_SIGNOFF=$(ECO_SIGNOFF_RUN) REPORTS_DIR=$(ROOT)/build/reports$(SUFFIX)_eco
+
+.PHONY: eco-scan-shift $(addprefix eco-,$(ECO_CHECKS)) eco-xcheck eco-sim eco-bench eco-mutants
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(ECO_LAYOUT) SCAN_DIR=$(ROOT)/build/scan_shift$(SUFFIX)_eco
+
+$(addprefix eco-,$(ECO_CHECKS)): eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_FOLDERS)
+
+eco-xcheck: eco-sources
+	$(MAKE) --no-print-directory xcheck SIM_RTL_DIR=$(ECO_SOURCES)/rtl SIM_DIR=$(ECO_DIR)/sim
+
+eco-sim: eco-sources
+	$(MAKE) --no-print-directory sim SIM_RTL_DIR=$(ECO_SOURCES)/rtl SIM_BENCH=$(ECO_SOURCES)/tb/pim_canceller_tb.sv SIM_DIR=$(ECO_DIR)/sim
+
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco_bench$(SUFFIX)
+
+eco-mutants: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco_mutants$(SUFFIX)
 
 # continuous integration
 .PHONY: ci
