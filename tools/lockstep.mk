@@ -53,3 +53,22 @@ lockstep:
 	  "$$transfer_total transfers compared in order," \
 	  "$$unknown_total bit-edges unknown on both sides"; \
 	test $$runs -gt 0 && test $$failed -eq 0
+
+# release 3.1 RTL of this tree and the patched RTL of release 3.2 side by side under the unpatched testbench,
+# every output at every edge but the accesses that the error power monitor's rule covers
+ECO_LOCKSTEP_DIR ?= $(LOCKSTEP_ROOT)/build/eco/lockstep
+ECO_LOCKSTEP_CURRENT ?= $(LOCKSTEP_ROOT)/eco/design.json
+
+.PHONY: eco-lockstep
+eco-lockstep: eco-sources
+	rm -rf $(ECO_LOCKSTEP_DIR)
+	$(LOCKSTEP_PYTHON) $(LOCKSTEP_ROOT)/scripts/eco_lockstep.py prepare --current $(ECO_LOCKSTEP_CURRENT) \
+	  --out $(ECO_LOCKSTEP_DIR)
+	{ cat $(ECO_LOCKSTEP_DIR)/sources.f && printf '%s\n' $(LOCKSTEP_MODELS) $(LOCKSTEP_BENCH); } > $(ECO_LOCKSTEP_DIR)/bench.f
+	mkdir -p $(ECO_LOCKSTEP_DIR)/logs
+	@cd $(LOCKSTEP_ROOT) && while read -r run plusargs; do \
+	  $(POPPY) sim -f $(ECO_LOCKSTEP_DIR)/bench.f $(LOCKSTEP_FLAGS) $$plusargs \
+	    > $(ECO_LOCKSTEP_DIR)/logs/$$run.log 2>&1 < /dev/null; \
+	  echo $$? > $(ECO_LOCKSTEP_DIR)/logs/$$run.status; \
+	done < $(ECO_LOCKSTEP_DIR)/runs.txt
+	$(LOCKSTEP_PYTHON) $(LOCKSTEP_ROOT)/scripts/eco_lockstep.py summary --out $(ECO_LOCKSTEP_DIR)
