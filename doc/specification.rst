@@ -1643,6 +1643,46 @@ A run fails when it compares no clock edge or no transfer.
 On the release 3.0 RTL (commit b31657f) 12 of 12 runs pass with 132,303 transfers compared in order, and 504 bit-edges are unknown on both sides, against 3,720 before, because the output payload is no longer compared before the first beat.
 The planted fault ``narrow_reads_outside_valid`` still fails it with "first fft_tdata differs".
 
+Lock-step against release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock-step run of release 3.2 (``make eco-lockstep``) places the release 3.1 RTL of ``rtl/`` and the patched RTL of ``make eco-sources`` under the unpatched testbench, on its twelve runs.
+Both sides take every input from the testbench, and the testbench sees the release 3.1 outputs, because its cases expect release 3.1 in the accesses where section Monitor switched off lets the two differ.
+Every output port, stream payloads included, must equal release 3.1 at each rising and falling edge of ``clk`` and ``hclk``, with the values settled before the edge, except in the accesses below.
+A current bit that is unknown where release 3.1 is known is a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Access
+     - Compared by the rule of the monitor switched off
+   * - transfer of legal format to 0x030 or 0x034
+     - release 3.1 must give the two-cycle ERROR from its address phase on, and the patched RTL must give OKAY after its own wait states, with zero as read data. ``ahb_hreadyout`` and ``ahb_hresp`` are not compared between the two until the testbench has taken the transfer.
+   * - read of CTRL or IRQ_EN with CTRL[8:6] or IRQ_EN[10] last written nonzero
+     - the patched ``ahb_hrdata`` must equal the release 3.1 data with those bits as written, and the handshake is compared at every edge
+   * - ``ahb_hrdata`` after either kind of read, until the next read returns its data
+     - the patched side must keep the value that the rule gave
+   * - write that changes CTRL[8:6] or IRQ_EN[10]
+     - at every edge, and the bits as written are kept for the reads above
+
+The transfers to 0x030 and 0x034 cannot run cycle by cycle on both sides.
+Release 3.1 ends them with ERROR after two ``hclk`` cycles, while the patched RTL passes a read through the command FIFO with 6 to 8 wait states, and the testbench queues its next transfer behind the ERROR.
+While such a transfer is open, the testbench therefore sees the patched side's wait states, with HREADYOUT and HRESP low, and then the two cycles of an ERROR, which is the response that its case expects.
+HREADY, which the testbench drives from the HREADYOUT that it sees, holds both sides until the ERROR ends, and the testbench leaves the cycle after the ERROR idle, so both sides are idle and aligned when the next transfer starts.
+Meanwhile release 3.1 has ended its own ERROR and stays idle.
+A write to 0x030 or 0x034 is taken with no wait state by the patched RTL, and the testbench then sees exactly the release 3.1 response.
+A read adds its wait states to the run, so the host transfers after it, and the end of the run, come that many ``hclk`` cycles later than in the run against release 3.1 alone.
+
+The rule holds only while ``errpow_en`` has never acted.
+The check keeps CTRL[8:6] and IRQ_EN[10] as last written, cleared by a reset of ``clk``, and a run fails when a receive beat is transferred or still in flight while ``errpow_en`` is written set or in the 16 ``clk`` edges after the write that clears it, because a symbol start could then load the setting.
+A run also fails when a transfer to 0x030 or 0x034 is still open at its end, and for the reasons that the lock-step against release 1.1 gives.
+The summary lists every access compared by the rule, with the response and data of both sides.
+
+Only the ahb run touches the new registers and bits, with a read and a write of 0x030, reads of CTRL and IRQ_EN with the new bits set, and the four writes that set and clear them (run record r55).
+No symbol starts while its ``errpow_en`` is written set.
+No run accesses 0x034 or 0x038, so a patched RTL that answers OKAY at 0x038 or reads ERRPOW_COUNT wrongly passes this check, and those accesses are left to the release 3.2 testbench.
+
 Verification at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
