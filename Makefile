@@ -65,7 +65,7 @@ include scripts/checks.mk
 
 .PHONY: help
 help:
-	@echo "model-test cases cases-check sim xcheck taps-sweep lockstep bench"
+	@echo "model-test cases cases-check sim xcheck taps-sweep lockstep eco-lockstep bench"
 	@echo "synth floorplan place image equivalence early check-floorplan check-slices"
 	@echo "route final views equivalence-final equivalence-reference scan-shift final-checks model-compare least-period"
 	@echo "power-counts power-report"
