@@ -66,3 +66,4 @@ r51,2026-12-22,0bc8c11,analysis,,,,,,,,,power report of release 3.0 against rele
 r52,2026-12-22,471a6de,global route,-4.5,-4.5,,0,,52317,,56.0,1.2 GHz grade synthesized with its ports timed from the registers' clock (SYNTH_CLOCK_LATENCY=153): 1 failing clk endpoint against 35 of the present grade (worst -24.2 ps); synthesis estimate of the datapath +3.5 ps (present -67.9 ps); 1958 hold buffers (2316); SLVT 14.4% (18.9%); hold at FF +5.1 ps on one endpoint; setup estimated from placement; not routed
 r53,2026-12-22,0f4f4f8,signoff,14.1,0.0,8.8,0,0,52317,8019.9,55.9,1.2 GHz grade synthesized with its ports timed from the registers' clock; routed and signed off with --record: SIGNOFF PASS 29 passed; power_mw 32.306; logic 21.146 (r48: +18.2 ps; 20.844 mW); not adopted (e81624d); the record of r48 stays
 r54,2026-12-22,57452b1,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.1: make signoff --release and make handoff RUN=r54 from a clean clone: default; compact and 1.2 GHz grade SIGNOFF PASS 30 passed each (faults 42 of 42; 8 of 8; 8 of 8; record 17 of 17 each); grade's bench; coverage; mutants and gatesim pass at 833 ps; own checks and RTL checks pass; DEFs and netlists equal to r48 and r49; 5196 s; three hand-offs PASS; CI 22 of 22 in 15 min 27 s
+r55,2026-12-22,989973b,simulation,,,,,,,,,release 3.2 RTL (eco/rtl.patch of ef86d3d) against release 3.1 in lock-step under the unpatched testbench: make eco-lockstep 12 of 12 runs pass; 1799616 clk and 677349 hclk edges on 11 ports of 178 bits; 8 accesses of the ahb run by the rule of the monitor switched off (read and write of 0x030; CTRL and IRQ_EN set; read back and cleared); 22 hclk edges of the handshake and 164 of hrdata by the rule; planted changes fail it; OKAY at 0x038 and ERRPOW_COUNT unseen
