@@ -1669,7 +1669,7 @@ A current bit that is unknown where release 3.1 is known is a difference.
 The transfers to 0x030 and 0x034 cannot run cycle by cycle on both sides.
 Release 3.1 ends them with ERROR after two ``hclk`` cycles, while the patched RTL passes a read through the command FIFO with 6 to 8 wait states, and the testbench queues its next transfer behind the ERROR.
 While such a transfer is open, the testbench therefore sees the patched side's wait states, with HREADYOUT and HRESP low, and then the two cycles of an ERROR, which is the response that its case expects.
-HREADY, which the testbench drives from the HREADYOUT that it sees, holds both sides until the ERROR ends, and the testbench leaves the cycle after the ERROR idle, so both sides are idle and aligned when the next transfer starts.
+HREADY, which the testbench drives from the HREADYOUT that it sees, holds both sides until the ERROR ends, and the testbench drives IDLE in the ERROR's second cycle, so both sides are idle and aligned when the next transfer starts.
 Meanwhile release 3.1 has ended its own ERROR and stays idle.
 A write to 0x030 or 0x034 is taken with no wait state by the patched RTL, and the testbench then sees exactly the release 3.1 response.
 A read adds its wait states to the run, so the host transfers after it, and the end of the run, come that many ``hclk`` cycles later than in the run against release 3.1 alone.
