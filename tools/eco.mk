@@ -41,7 +41,7 @@ ECO_STAGES := $(ECO_RESULTS)/eco_2_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RES
 $(ECO_STAGES): private BUILD_DIR = $(ECO_BUILD)
 
 .PHONY: eco eco-views eco-equivalence
-eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.png
+eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco.png
 
 # the stage script ends with the database it writes, so a missing file is its failure
 $(ECO_RESULTS)/eco_2_grt.odb: $(RESULTS)/6_final.gds $(LAYOUT_DIR)/scan_chains.txt $(ECO_NETLIST) $(ECO_PATCH_NETLIST) $(ECO_SCRIPTS)
@@ -76,6 +76,11 @@ $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYO
 
 $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def
 	$(image_recipe)
+
+# the cells that the ECO added, marked on the layout
+$(ECO_LAYOUT)/eco.png: $(ECO_LAYOUT)/final.def $(PROJECT_DIR)/scripts/eco_image.py
+	$${PYTHON_EXE:-python3} $(PROJECT_DIR)/scripts/eco_image.py --def $< --cells $(ECO_REPORTS)/eco_cells.txt --out $@ \
+	  $(addprefix --lef ,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef))
 
 # views of the ECO database, made as those of release 3.1
 ECO_VIEWS := $(addprefix $(ECO_LAYOUT)/$(DESIGN_NAME),.lef _ss.lib _ff.lib .spef .sdc)
