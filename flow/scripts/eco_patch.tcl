@@ -352,21 +352,39 @@ if {$rewired == 0} {
 }
 
 # legalizing the new cells alone
-# Old cells are locked around the detailed placer and get their own status back after it.
+# Old cells are locked around the detailed placer and get their own status back after it. The placer has
+# been seen to shift a locked cell by a site beside the new ones, so every old cell is put back where it
+# was and the new cells are legalized again around it.
 proc detailed_placement_new {} {
-    set locked {}
-    foreach inst $::old_insts {
-        set status [$inst getPlacementStatus]
-        if {$status in {PLACED FIRM}} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst $status
+    for {set round 0} {$round < 4} {incr round} {
+        set locked {}
+        foreach inst $::old_insts {
+            set status [$inst getPlacementStatus]
+            if {$status in {PLACED FIRM}} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst $status
+            }
+        }
+        detailed_placement
+        foreach {inst status} $locked {
+            $inst setPlacementStatus $status
+        }
+        set moved 0
+        foreach inst $::old_insts {
+            lassign [dict get $::old_places [$inst getName]] x y orient
+            if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+        puts $::report "old cells put back after detailed placement: $moved"
+        if {$moved == 0} {
+            check_placement -verbose
+            return
         }
     }
-    detailed_placement
-    foreach {inst status} $locked {
-        $inst setPlacementStatus $status
-    }
-    check_placement -verbose
+    error "eco: old cells still move after four rounds of detailed placement"
 }
 
 # placement
@@ -415,6 +433,12 @@ foreach cell $new_cells {
 }
 
 remove_fillers
+set old_places [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $new_set [$inst getName]]} {
+        dict set old_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+}
 set old_insts {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_set [$inst getName]]} {
@@ -649,7 +673,14 @@ foreach net [$block getNets] {
     }
 }
 
+# scan_en is held by case analysis and its nets get no estimated wire, so its leaf nets, which the new flops
+# joined, are repaired with the case lifted, as the flow does after the tree
 set before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -case_ports
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 25
 set before_hold [llength [$block getInsts]]
