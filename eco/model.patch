@@ -37,7 +37,7 @@
  
  
  class UnwrittenReference(Exception):
-@@ -265,6 +275,13 @@
+@@ -265,6 +275,14 @@
          self.body_index = 0
          self.framing_checked = False
          self.first_symbol = True
@@ -46,12 +46,13 @@
 +        self.errpow_measured_branch = 0
 +        self.errpow_sum = 0
 +        self.errpow_samples = 0
-+        # closes of dmrs symbols, measured or not, after which the cases read the results
++        # closes of dmrs symbols, measured or not, after which the cases read the results, and those reported
 +        self.dmrs_closes = 0
++        self.errpow_reports = 0
          self.resync()
  
      # a resynchronization falls between two receive beats, and the symbol state carries on across it
-@@ -291,7 +308,7 @@
+@@ -291,7 +309,7 @@
      def address_valid(self, address, size):
          if size != 2 or address & 3 or address > 0xFFFF:
              return False
@@ -60,7 +61,7 @@
              return True
          if ADDRESS_COEF <= address < ADDRESS_COEF + 4 * 16 * BRANCHES:
              return (address - ADDRESS_COEF) // 4 % 16 < self.ncoef
-@@ -377,6 +394,10 @@
+@@ -377,6 +395,10 @@
              return OKAY, self.active | (self.dmrs_count << 16)
          if address == ADDRESS_COEF_Q:
              return OKAY, None if self.coef_q is None else self.coef_q & 0xFFFF_FFFF
@@ -71,7 +72,7 @@
          if ADDRESS_COEF <= address < ADDRESS_REFBUF0:
              index = (address - ADDRESS_COEF) // 4
              coefficient = self.coefficients[index // 16][index % 16]
-@@ -417,7 +438,30 @@
+@@ -417,7 +439,31 @@
  
      # receive side
  
@@ -87,6 +88,7 @@
 +        self.errpow_count = self.errpow_samples
 +        self.errpow_measured_branch = self.shadow.errpow_branch
 +        self.status |= STATUS_ERRPOW_DONE
++        self.errpow_reports += 1
 +        self.errpow_sum = 0
 +        self.errpow_samples = 0
 +
@@ -102,7 +104,7 @@
          if self.coef_clear_pending:
              self.coefficients = [[(0, 0)] * self.ncoef for _ in range(BRANCHES)]
              self.coef_clear_pending = 0
-@@ -433,6 +477,8 @@
+@@ -433,6 +479,8 @@
          shadow.gain3 = self.gain & 0xF
          shadow.gain5 = (self.gain >> 4) & 0xF
          shadow.tx_delay = self.delay
@@ -111,7 +113,7 @@
          self.shadow = shadow
  
          self.in_symbol = True
-@@ -556,6 +602,7 @@
+@@ -556,6 +604,7 @@
          else:
              update_pim = aligned and body and self.in_symbol and shadow.adapt_empty_en
          update_channel = aligned and body and dmrs_symbol and self.ref_ok and shadow.adapt_dmrs_en
@@ -119,7 +121,7 @@
  
          # branches; every processed beat is checked for full-scale samples, whatever its kind and alignment
          received = split_beat(data)
-@@ -577,6 +624,8 @@
+@@ -577,6 +626,8 @@
              if shadow.clip_hold and self.last_clipped[branch]:
                  # no coefficient of the branch, PIM or channel, moves on this sample
                  err = (0, 0)
