@@ -247,7 +247,7 @@
        $display("clip race (case line %0d): calibration of branch %0d, event %b, clear %b", event_line[index], branch,
                 event_candidates[branch][CANDIDATE_BIAS - 32 +: 40], clear_candidates[CANDIDATE_BIAS - 8 +: 24]);
        return;
-@@ -1756,6 +1839,333 @@
+@@ -1756,6 +1839,337 @@
                 event_line[index], event_offset[index]);
    endtask
  
@@ -287,12 +287,15 @@
 +    logic [31:0] errpow;
 +    logic [31:0] count;
 +    logic [31:0] status;
++    logic [63:0] first_pair;
 +    int attempt;
 +    status = ERRPOW_DONE;
 +    for (attempt = 0; attempt < 4 && status[10] !== 1'b0; attempt = attempt + 1) begin
 +      bus_push(ADDRESS_STATUS, 1'b1, 2, ERRPOW_DONE, '1, EXPECT_OKAY, 1'b0, event_line[index]);
 +      read_results(event_line[index], errpow, count);
 +      read_register(ADDRESS_STATUS, event_line[index], status);
++      if (attempt == 0)
++        first_pair = {errpow, count};
 +    end
 +    if (status[10] !== 1'b0)
 +      report_error($sformatf("pair reading (case line %0d): errpow_done still set after %0d readings", event_line[index],
@@ -302,7 +305,8 @@
 +      report_error($sformatf("pair reading (case line %0d): ERRPOW %h ERRPOW_COUNT %h, expected %h %h or %h %h",
 +                             event_line[index], errpow, count, event_result[index][0], event_result[index][1],
 +                             event_result[index][2], event_result[index][3]));
-+    $display("pair reading (case line %0d): %0d readings, pair %h %h", event_line[index], attempt, errpow, count);
++    $display("pair reading (case line %0d): %0d readings, first %h %h, kept %h %h", event_line[index], attempt,
++             first_pair[63:32], first_pair[31:0], errpow, count);
 +    pair_readings = pair_readings + 1;
 +    if (attempt > 1)
 +      pair_repeated = pair_repeated + 1;
@@ -581,7 +585,7 @@
    // sustained throughput
    int measure_first = -1;
    int measure_last = -1;
-@@ -1774,7 +2184,8 @@
+@@ -1774,7 +2188,8 @@
        for (index = phase_event_first[phase]; index <= phase_event_end[phase]; index = index + 1) begin
          if (index < phase_event_end[phase] && event_kind[index] != EVENT_PAUSE_WRITE
              && event_kind[index] != EVENT_PAUSE_READ && event_kind[index] != EVENT_RESET_CLK
@@ -591,7 +595,7 @@
            continue;
          stop = (index < phase_event_end[phase]) ? event_rx[index] + 1 : phase_rx_end[phase];
          if (stop - start > best) begin
-@@ -1862,6 +2273,7 @@
+@@ -1862,6 +2277,7 @@
        finish_fail($sformatf("case %s not read", path));
      if (case_taps != taps)
        finish_fail($sformatf("case %s is for TAPS %0d, the design has TAPS %0d", path, case_taps, taps));
@@ -599,7 +603,7 @@
      $display("case %s: %0d phases, %0d tx, %0d rx, %0d host commands, %0d events",
               path, phase_total, tx_total, rx_total, host_total, event_total);
  
-@@ -1883,7 +2295,7 @@
+@@ -1883,7 +2299,7 @@
        streams_on = 1'b1;
  
        for (index = phase_event_first[phase]; index < phase_event_end[phase] && !after_reset; index = index + 1) begin
@@ -608,7 +612,7 @@
            wait (rx_done >= event_count[index]);
          else if (event_kind[index] == EVENT_START_RACE)
            wait (rx_done >= event_rx[index]);
-@@ -1930,8 +2342,21 @@
+@@ -1930,8 +2346,21 @@
              start_race(index);
              set_pause(index + 1, phase_event_end[phase]);
            end
@@ -631,7 +635,7 @@
            EVENT_RESET_WRITE: begin
              reset_clk_after_write(event_count[index], event_offset[index], event_addr[index], event_data[index],
                                    event_line[index]);
-@@ -1970,6 +2395,15 @@
+@@ -1970,6 +2399,15 @@
  
      if (race_total > 0 && race_seen != 3'b111)
        report_error($sformatf("the clip races landed one cycle before, in and after the event %b, not all three", race_seen));
