@@ -247,7 +247,7 @@
        $display("clip race (case line %0d): calibration of branch %0d, event %b, clear %b", event_line[index], branch,
                 event_candidates[branch][CANDIDATE_BIAS - 32 +: 40], clear_candidates[CANDIDATE_BIAS - 8 +: 24]);
        return;
-@@ -1756,6 +1839,337 @@
+@@ -1756,6 +1839,344 @@
                 event_line[index], event_offset[index]);
    endtask
  
@@ -318,6 +318,10 @@
 +  // errpow_done reads as set only from the cycle after the close. Each read starts its address phase half a clk
 +  // period before a clk edge, in calibration and race alike, so that its crossing takes the same clk edges.
 +  localparam int READ_SPAN = 64;
++  // The close sets errpow_done at the 23rd rising clk edge after the closing beat is transferred with the pipeline
++  // idle, and the beat's fft_tvalid rises at the 34th (PIM canceller interface, section Latencies), so with the fft
++  // ready the close lies 12 edges before the beat's output transfer, whatever the beat's start.
++  localparam int CLOSE_BEFORE_OUTPUT = 12;
 +
 +  logic [127:0] close_candidates = '1;
 +  logic [READ_SPAN - 1:0] read_candidates = '1;
@@ -419,6 +423,9 @@
 +      else if (close_latency != out_cycle_mem[r] - int'(best))
 +        report_error($sformatf("close race (case line %0d): the closing beat left %0d cycles after the train started, not %0d",
 +                               event_line[index], out_cycle_mem[r] - int'(best), close_latency));
++      if ($onehot(close_candidates) && candidate(close_candidates) != -CLOSE_BEFORE_OUTPUT)
++        report_error($sformatf("close race (case line %0d): errpow_done set %0d edges before the output transfer, not %0d",
++                               event_line[index], -candidate(close_candidates), CLOSE_BEFORE_OUTPUT));
 +      calibrate_clear(index, "close race");
 +      $display("close race (case line %0d): calibration, close %b, clear %b", event_line[index],
 +               close_candidates[CANDIDATE_BIAS - 32 +: 40], clear_candidates[CANDIDATE_BIAS - 8 +: 24]);
@@ -585,7 +592,7 @@
    // sustained throughput
    int measure_first = -1;
    int measure_last = -1;
-@@ -1774,7 +2188,8 @@
+@@ -1774,7 +2195,8 @@
        for (index = phase_event_first[phase]; index <= phase_event_end[phase]; index = index + 1) begin
          if (index < phase_event_end[phase] && event_kind[index] != EVENT_PAUSE_WRITE
              && event_kind[index] != EVENT_PAUSE_READ && event_kind[index] != EVENT_RESET_CLK
@@ -595,7 +602,7 @@
            continue;
          stop = (index < phase_event_end[phase]) ? event_rx[index] + 1 : phase_rx_end[phase];
          if (stop - start > best) begin
-@@ -1862,6 +2277,7 @@
+@@ -1862,6 +2284,7 @@
        finish_fail($sformatf("case %s not read", path));
      if (case_taps != taps)
        finish_fail($sformatf("case %s is for TAPS %0d, the design has TAPS %0d", path, case_taps, taps));
@@ -603,7 +610,7 @@
      $display("case %s: %0d phases, %0d tx, %0d rx, %0d host commands, %0d events",
               path, phase_total, tx_total, rx_total, host_total, event_total);
  
-@@ -1883,7 +2299,7 @@
+@@ -1883,7 +2306,7 @@
        streams_on = 1'b1;
  
        for (index = phase_event_first[phase]; index < phase_event_end[phase] && !after_reset; index = index + 1) begin
@@ -612,7 +619,7 @@
            wait (rx_done >= event_count[index]);
          else if (event_kind[index] == EVENT_START_RACE)
            wait (rx_done >= event_rx[index]);
-@@ -1930,8 +2346,21 @@
+@@ -1930,8 +2353,21 @@
              start_race(index);
              set_pause(index + 1, phase_event_end[phase]);
            end
@@ -635,7 +642,7 @@
            EVENT_RESET_WRITE: begin
              reset_clk_after_write(event_count[index], event_offset[index], event_addr[index], event_data[index],
                                    event_line[index]);
-@@ -1970,6 +2399,15 @@
+@@ -1970,6 +2406,15 @@
  
      if (race_total > 0 && race_seen != 3'b111)
        report_error($sformatf("the clip races landed one cycle before, in and after the event %b, not all three", race_seen));
