@@ -5,7 +5,7 @@ The PIM canceller (``pim_canceller``) is delivered as a flat ASAP7 hard macro wi
 The default layout and the compact derivative are timed for ``clk`` at 941 ps (1.0625 GHz), and the speed grade of release 3.0 for ``clk`` at 833 ps (1.2 GHz), all with ``hclk`` at 2.5 ns at the SS corner (0.63 V, 100 C) and for hold at the FF corner (0.77 V, 0 C).
 These notes give what the chip needs to place, supply, clock, reset and test the block, and the views it is handed over with.
 The ports, the register map and the behaviour at the ports are given in the PIM canceller interface, and the function in the PIM canceller specification.
-The notes apply to the three layouts of release 3.0, which differ from release 1.0 as sections Release 1.1, Release 2.0, Release 2.1 and Release 3.0 give.
+The notes apply to the three layouts of release 3.0, which release 3.1 keeps, and which differ from release 1.0 as sections Release 1.1, Release 2.0, Release 2.1 and Release 3.0 give.
 ``make handoff`` collects the views of the three layouts from the current sources, each in a folder of its own: ``build/handoff`` for the default layout, ``build/handoff_compact`` for the compact derivative and ``build/handoff_fast`` for the 1.2 GHz speed grade.
 All three carry the macro name ``pim_canceller``, so a chip uses one of them.
 
@@ -930,6 +930,10 @@ The grade's timing, power and figures at sign-off are those of section "Release 
 Its logic power keeps a margin of 0.66 mW to its goal of 21.5 mW, and its supply plan stays that of that section.
 The FFT data ports of every layout come from the output buffer's multiplexer, as section "Output stream in all three
 layouts" gives, and the testbench of release 3.1 checks what they show while ``fft_tvalid`` is low.
+
+Release 3.2 is in progress: it adds an error power monitor as a functional ECO on the three layouts of release 3.1.
+These notes will give what it changes for the chip once it is signed off, and until then the views of release 3.1
+stand.
 
 
 Caveats

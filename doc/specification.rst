@@ -1053,6 +1053,14 @@ outline with its own sign-off configuration (``signoff/pim_canceller_compact.tom
 the macro name ``pim_canceller``; a chip uses one of them. The default layout keeps the 54% outline of section
 Outline, its floorplan check and its records, and comes out of the flow byte for byte as in run r41.
 
+.. image:: images/layout_compact.png
+   :width: 256
+   :alt: routed layout of the compact derivative of releases 3.0 and 3.1, run r48
+
+The picture is the routed compact derivative of release 3.0 (run r48), which release 3.1 keeps byte for byte (run
+r54), at the scale of the default layout's picture in the README, drawn by ``flow/scripts/layout_image.tcl`` from
+the final DEF with ``IMAGE_RESOLUTION=0.32`` (um a pixel).
+
 The derivative departs on purpose from the 54% starting utilization of the default, which no core smaller than
 the default's 31,718 um² can meet with 17,128 um² of cells and SRAMs. Its outline is derived from the budget below,
 and its floorplan check holds it to its own utilization and aspect ratio.
@@ -1180,6 +1188,14 @@ The grade has the function, ports, outline, locked limits and external port dela
 A beat still takes 16 cycles, so each branch carries 75.03 Msample/s, against 66.42 Msample/s at 941 ps, which is a margin of 22.1% over the line rate of 61.44 Msample/s.
 The grade is synthesized on its own at 833 ps and laid out in the default outline (die 154.818 x 214.920 um, floorplan check target 54%), with its own sign-off configuration (``signoff/pim_canceller_fast.toml``) and hand-off.
 All three layouts carry the macro name ``pim_canceller``, and a chip uses one of them.
+
+.. image:: images/layout_fast.png
+   :width: 300
+   :alt: routed layout of the 1.2 GHz speed grade of releases 3.0 and 3.1, run r48
+
+The picture is the routed grade of release 3.0 (run r48), which release 3.1 keeps byte for byte (run r54), at the
+scale of the default layout's picture in the README, drawn by ``flow/scripts/layout_image.tcl`` from the final DEF
+with ``IMAGE_RESOLUTION=0.32`` (um a pixel).
 
 Period and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1529,6 +1545,8 @@ The buffer of release 3.0 shows another value on the data ports between transfer
 For the output stream the list holds ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` of each cycle with ``fft_tvalid`` and ``fft_tready`` high.
 For an input stream it holds the input beat of each cycle in which the valid and that side's ready are high, so a ready that rises a cycle apart passes as long as both sides take the same beats in the same order.
 A current port that is unknown where the reference is known is a difference under every rule.
+The compare is four-state and strict, so an unknown bit passes only where it is unknown on both sides.
+The target reads release 1.1 from the history with git, so it fails in a shallow clone.
 
 .. list-table::
    :header-rows: 1
@@ -1550,6 +1568,7 @@ A current port that is unknown where the reference is known is a difference unde
 A payload difference is reported as "``fft_tdata`` differs at ... ns" while valid, or as "``fft_tdata`` differs in transfer N" in the transfer list, so the first difference of a run names the port.
 A run fails when it compares no clock edge or no transfer.
 On the release 3.0 RTL (commit b31657f) 12 of 12 runs pass with 132,303 transfers compared in order, and 504 bit-edges are unknown on both sides, against 3,720 before, because the output payload is no longer compared before the first beat.
+The 504 all fall before the reset synchronizers act, and no known value is compared there.
 The planted fault ``narrow_reads_outside_valid`` still fails it with "first fft_tdata differs".
 
 Verification at 833 ps
@@ -1579,6 +1598,8 @@ The derivative keeps its outline unless its datapath fill at placement passes 65
 Each layout runs its own checks after its sign-off, and the RTL checks run once.
 ``make handoff`` writes ``build/handoff``, ``build/handoff_compact`` and ``build/handoff_fast``.
 The grade's sign-off plants its eight layout faults (``fast_*``) in its own build, and the RTL faults stay in the default's configuration.
+Each of the project's own checks (scan shift, clock report, SLVT share, floorplan and slice checks, four-state reset check, TAPS sweep and model comparison) has a planted fault under ``[[fault]]`` in ``signoff/pim_canceller.toml``, and the layout checks have theirs again in ``signoff/pim_canceller_compact.toml`` and ``signoff/pim_canceller_fast.toml``, planted in the derivative's and the grade's own builds.
+So has each decision of the release 1.1 logic, as a patch of ``rtl/`` that the bench must catch, and the sign-off's ``faults`` check sees each one fail.
 CI places the three layouts side by side, the grade from its own synthesis, and runs the floorplan, slice, datapath fill and early checks of each.
 It also checks the equivalence of the default and the grade, runs the grade's bench beside the default's, and runs the coverage and mutants of both side by side, the grade's at 833 ps.
 Run record r47 lays out the release 3.0 RTL in the three layouts, and run record r48 gives their sign-off figures beside those of r41 and r44.
@@ -1924,6 +1945,12 @@ Release 2.0 draws 29.50 mW on the workload (run r41), of which the SRAMs 11.10 m
 
 The measured savings follow the estimates: 2.77 mW for the 28 register gates on their groups and gates (2.76 mW estimated without the leaf buffers, whose share appears in the clock buffers), 10.88 mW for the SRAM gates (10.89 mW, both on the abstract views) and 0.135 mW for the restitch (0.13 mW), which left 407 hold cells on scan inputs of 2,144 in all.
 Run record r41 gives each gate's saving beside its estimate.
+It measures them with ``make power-report``, whose ``POWER_BASELINE`` and ``POWER_BASELINE_LAYOUT`` name the sign-off folder and the layout folder of a baseline, here the sign-off of the release 1.1 sources rebuilt from b74e5d4.
+The report sets the power by kind and by unit of both sign-offs side by side and gives the measured saving of each change beside the estimate of r34.
+A register gate saves the power of its group's flops in the baseline less their power and the gate's own in the new layout, and the leaf buffers that the gates replace show as 1.12 mW less in the clock buffers.
+An SRAM gate saves the internal power of the SRAM view less that of the view and the gate, which stays an estimate on the abstract views.
+The restitch is judged by the hold cells on scan inputs, 0.135 mW against 0.132 mW estimated.
+Each group is found by the registers that the workload counts name for its gate, and the report fails when a group's flops differ between the two layouts or when a gate clocks other flops than its group.
 
 Release 3.0 draws 29.583 mW on the workload in the default layout, 0.084 mW more than release 2.0, and 32.005 mW in the 1.2 GHz grade at 833 ps (run r48, repeated byte for byte by the release run r49).
 ``make power-report`` compares the two entry gates of the FFT output buffer with the head and spare gates of release 2.0 as one group of 262 flops.
@@ -1980,10 +2007,11 @@ The default's rise is in the combinational logic (0.177 mW, among it the entry m
      - 32.005
 
 The grade's ``clk`` runs 1.1297 times as fast as the default's, while its workload run is only 1.1092 times shorter, because the ``hclk`` parts of the run keep their time.
-At the same energy per ``clk`` edge the faster clock accounts for 2.43 mW of the grade's 2.42 mW more, and at the same energy per run for 2.05 mW.
+At the same energy per ``clk`` edge the faster clock accounts for 2.43 mW of the grade's 2.422 mW more, and at the same energy per run for 2.05 mW.
 The grade's own netlist therefore adds between -0.05 and +0.33 mW of dynamic power, and 0.04 mW of leakage in its SLVT cells (18.9% of the cells against 9.3%).
 Its largest share is the repair buffers, 870 more than in the default, at 0.08 to 0.12 mW beyond the clock, and the clock tree costs no more than the rate of the clock gives.
 The flow's power recovery after global route changed no cell of the grade with the slow corner alone, as with both corners (run record r51).
+Run record r51 ran the report on the default of release 3.0 against release 2.0 and on the grade against the default, for the grade with ``POWER_PERIOD_NS=0.833``.
 
 
 Size
@@ -2180,41 +2208,66 @@ Release 3.0 changed the FFT output buffer for the timing of the 1.2 GHz grade, w
 Releases
 --------
 
-Release 1.0 (commit ea1e92c) is the frozen RTL laid out by the flow and signed off in run r20.
-Release 1.1 (commit e3e00f5, signed off in run r27 at 0c4d479) added the receive clipping hold as a functional ECO on the routed database of release 1.0.
+Each release is rebuilt and signed off from a clean clone of its commit with an empty build folder by ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff RUN=rNN``, and the README lists the releases with their commits and release runs.
+The sources hold the function of release 1.1, whose RTL, model, test cases and testbench were folded in from its ECO, the register and SRAM clock gates and leaf-ordered scan chains of release 2.0, the two-entry FFT output buffer of release 3.0 and the testbench of release 3.1.
+``make signoff`` lays them out afresh with the flow in the frozen outline of release 1.0, in the outline of the compact derivative and as the 1.2 GHz grade, and signs the three layouts off.
+
+Release 1.0 (commit ea1e92c) is the frozen RTL laid out by the flow (run record r19) and signed off in run r20.
+Release 1.1 (commit e3e00f5) added the receive clipping hold as a functional ECO on the routed database of release 1.0, and was signed off in run r27 at 0c4d479, whose later commits add only records and documents; ``make signoff-1.0`` there signs release 1.0 off again (run r29).
 Its seven flops and their decode entered the netlist at the register boundary, so every gate of release 1.0 stayed, and they were placed beside the cells that they connect to, with every old cell locked and each new flop on the leaf net of its neighbours.
 Only the touched nets were routed again.
 The ECO had its own sign-off configuration with the locked limits and a ``[frozen]`` table against the release 1.0 database, and it added 252 cells against a goal of 270, moved none and routed 478 nets again (run record r22).
 The RTL, model, test-case and testbench changes were patches applied to a copy of the sources.
-That configuration, its stage scripts and its patches stay at the release commits, whose own documents describe them.
+That configuration, its stage scripts, its patches and the release 1.0 targets stay at the release commits, whose own documents describe them.
 
 The sources now hold the function of release 1.1 with the patches folded in.
 The folded RTL equals the patched RTL byte for byte, and equivalence checking proves its netlist equal to the reference netlist of the ECO, the patched RTL synthesized with the frozen script (run record r30).
+The test cases equal the patched cases, ``make cases-check`` regenerates them from the folded model, and the testbench differs from the patched one only in its case path and comment lines.
+The sixteen planted faults of the clipping hold patch ``rtl/`` and stand in ``signoff/pim_canceller.toml`` beside those of release 1.0.
 The flow of release 1.0 lays the folded sources out afresh with the frozen outline, as the baseline of the next implementation.
 That layout is not a release, and run record r32 compares it with the ECO layout of release 1.1.
-Its synthesis keeps the border of the reset synchronizers, which release 1.0 did not need (PIM canceller design review, finding 21).
+Its first run failed the sign-off's crossing check, because synthesis had built the ``scan_mode`` select of the ``clk`` reset so that only the logic, not a constant, masks ``rst_n`` in ``func`` (run record r31, PIM canceller design review, finding 21).
+The synthesis script now keeps the border of the reset synchronizers, which release 1.0 did not need, and the RTL did not change.
+Since the fold the testbench has gained cases for every survivor of nine extra mutant draws that a port can observe, because it was to stay unchanged through release 2.0 (run record r35).
+Run r36 ran ``make signoff`` and ``make handoff RUN=r36`` in a clean clone of b74e5d4, which holds them, with an empty build folder: SIGNOFF PASS with 30 checks passed and none open, the record check holding every figure that r32 recorded, all 25 faults caught, every own check passing, and the final DEF byte for byte that of r32 and r33 (run records r33, r36).
+That layout is the baseline of release 2.0.
 
 Release 2.0 (commit 97ba353, signed off in the release run r42) recovers power at the function of release 1.1.
-It changes the RTL after the freeze for the reason that run record r34 gives: 28 register clock gates and one gate in each SRAM wrapper, as section Scan and clock gating lists them.
-The flow lays it out afresh in the frozen outline, hangs the SRAM gates in place of leaf buffers and restitches the scan chains by clock leaf net after the tree.
-The testbench and its cases are those of release 1.1, byte for byte, and a lock-step simulation of both RTLs compares every output port in every cycle of the twelve runs.
+Run record r34 found most of the power where little work is done, and release 2.0 changes the RTL after the freeze for that reason alone (run record r37): 28 register clock gates and one gate in each SRAM wrapper, as section Scan and clock gating lists them.
+Each register group outside the MAC columns that r34 found worth 0.05 mW or more loads through a clock gate enabled by its load condition or by the valid of the stage before it, each SRAM wrapper clocks its macro through a gate enabled by the chip enable, and every gate has ``scan_en`` as its test enable.
+The flow lays it out afresh in the frozen outline, the clock tree hooks hang each SRAM gate in place of a leaf buffer (run record r39), and after the tree the scan chains are stitched again so that the flops of each clock leaf net follow each other (run record r40).
+The testbench and its cases are those of release 1.1, byte for byte, and ``make lockstep`` shows every output port of release 2.0 equal to release 1.1 in every cycle of the twelve runs.
+Power on the workload fell from 44.44 to 29.50 mW, and the logic's share, without the SRAMs, to 18.40 mW (run records r41, r42, and section Power).
 The views of release 2.0 replace those of release 1.1, and the chain order of the hand-off changes with the restitch.
 
-Release 2.1 adds the compact derivative of section "The compact derivative": the sources, testbench and default layout
-of release 2.0, and a second layout of them in an outline of 24,260.5 um², signed off in run r44 with its own
-configuration and handed over in a folder of its own. The RTL did not change.
+Release 2.1 (commit 72181ee, release run r45) adds the compact derivative of section "The compact derivative": the sources, testbench and default layout of release 2.0, and a second layout of them in an outline of 24,260.5 um², signed off in run r44 with its own configuration (``signoff/pim_canceller_compact.toml``) and handed over in a folder of its own.
+The RTL did not change, and the default layout stays that of release 2.0, byte for byte, with its 54% outline, its floorplan check and its records.
+The make variable ``OUTLINE=compact`` (``VARIANT=compact`` from release 3.0) selects the derivative for every layout target and own check, and its flow settings are ``flow/compact.mk``.
+Its outline departs on purpose from the 54% starting utilization of the default: it is derived from the fill of the datapath rows outside the slice bands, at most 65% at placement, and chosen from seven placed trials (run record r43), with the core 75.3% full at placement and the pilot channel 14.04 um wide.
+The integration notes give the derivative's footprint, pins and supply.
 
-Release 3.0 adds the 1.2 GHz speed grade of section "The 1.2 GHz speed grade", a third layout of the block with
-``clk`` at 833 ps in the default outline, synthesized on its own, signed off with its own configuration and handed
-over in a folder of its own. Its one RTL change, the two-entry FFT output buffer, holds for every layout, so the
-default layout and the compact derivative are laid out and signed off again from the release 3.0 RTL. Run record r46
-is the placed trial at 833 ps with the release 2.1 RTL, run record r47 lays out the release 3.0 RTL in all three
-layouts, run record r48 signs the three off with ``--record``, and run record r49 is the release run.
+Release 3.0 (commit 7779a07, release run r49) adds the 1.2 GHz speed grade of section "The 1.2 GHz speed grade", a third layout of the block for a chip that runs it at 1.2 GHz, with the function, ports, outline, port delays and locked limits of the default layout and ``clk`` at 833 ps at SS.
+A beat still takes 16 cycles, so a branch carries 75.03 Msample/s.
+The grade is synthesized at 833 ps on its own (``flow/fast.mk``, at high effort), laid out in the default outline, signed off with ``signoff/pim_canceller_fast.toml``, whose design file ``design_fast.json`` runs the testbench, its throughput and the power workload at 833 ps, and handed over in a folder of its own.
+The constraints take the period from ``PIM_CLK_PERIOD`` (941 ps where unset), and the make variable ``VARIANT`` (``compact`` or ``fast``) selects the layout.
+The power goals of the grade are those of release 2.0 scaled by 1.2/1.0625, the same energy per sample: 35.0 mW and 21.5 mW of logic power.
+The placed trial of the release 2.1 RTL at 833 ps (run record r46) showed that synthesis and repair at the new period close the multiply stages, the output sums and the pilot read with cells, so no stage was rebalanced and the pilot read keeps its cycle.
+The one RTL change is the FFT output buffer, two entries written in turn and read under a registered pointer, so that ``fft_tready`` reaches four flops and no load enable of a data bit.
+It holds for every layout, so the default layout and the compact derivative are laid out again from the release 3.0 RTL and signed off again with ``--record``, and the compact outline stands, with its datapath rows 63.9% full at placement.
+Between transfers the FFT data ports now show the entry that the next beat will be written to (PIM canceller interface, section Output between transfers), and the lock-step check compares stream payloads while valid and the valids and readies by their transfers.
+Run record r47 lays out the release 3.0 RTL in the three layouts and closes the grade: port buffers that a timing repair takes out are put back, and synthesis at high effort brings the grade's logic power under its goal.
+Run record r48 signs the three off with ``--record``, and run record r49 is the release run, in which the grade's verdict stayed open on the locked testbench's ahb run at 833 ps.
 
-Release 3.1 (commit 57452b1) signs the 1.2 GHz grade off with no change to the RTL or to any layout. The testbench
-is the project's own from this release. Its clip-race calibration moves ``hclk`` against ``clk`` and passes at any
-ratio of the periods up to 4, so the grade's bench, coverage, mutant and gate-level checks run at 833 ps, and it checks
-the data ports between transfers, which turns a surviving mutant of the output buffer into a planted fault (run
-record r50). Run record r51 breaks down the power of release 3.0 and of the grade, run records r52 and r53 try the
-grade's synthesis with its ports timed from the registers' clock and keep the synthesis of release 3.0, and run
-record r54 is the release run.
+Release 3.1 (commit 57452b1, release run r54) signs the 1.2 GHz grade off with no change to the RTL or to any layout.
+From this release the testbench is the project's own, and only the limits stay locked.
+At 833 ps one ``hclk`` period is 3.0012 ``clk`` periods, and the testbench's ahb run waited for the two clocks to drift into the phases that its clip-race calibration needs, so the calibration never settled.
+The testbench now moves ``hclk`` against ``clk`` by stretching one low phase, as a free-running clock drifts, and reads each window of ``irq`` from the ``hclk`` edges as they came (section Verification).
+Its twelve runs pass at 941, 900 and 833 ps and at exact ratios of 2, 3 and 4 to 1 (run record r50), so the grade's bench, coverage, mutant and gate-level checks run at 833 ps and nothing is pending.
+Every run now also checks what the FFT data ports show between transfers, and the mutant that took ``rst`` out of the enable of ``u_entry1_gate``, which had passed every run, is a planted fault of the default's configuration.
+The documents say that ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from the output buffer's multiplexer and not from a flop, with their slack in each layout, and why the multiplexer stays (section "Data ports after the multiplexer").
+``make power-report`` reads the gates of release 3.0 and breaks down the default against release 2.0 and the grade against the default (run record r51, section Power).
+Synthesis with the grade's port paths timed from the registers' clock took its failing endpoints at global route from 35 to 1 (run record r52), but the routed grade signed off with 4.1 ps less setup slack at SS and 0.30 mW more logic power (run record r53), so every layout keeps its synthesis of release 3.0.
+The release run r54 signs all three layouts off, each byte for byte that of r48.
+
+Release 3.2 is in progress: an error power monitor added as a functional ECO on the three layouts of release 3.1.
+Its sources are those of release 3.1 with the patches of ``eco/`` applied to a copy (``make eco-sources``), and it has no result yet.
