@@ -5,7 +5,9 @@ POWER_MODELS ?= $(wildcard $(POWER_ROOT)/tb/models/*.v)
 POWER_BENCH ?= $(POWER_ROOT)/tb/pim_canceller_tb.sv
 POWER_COUNTS ?= $(POWER_ROOT)/tests/power/pim_power_counts.sv
 POWER_TEST ?= workload
-POWER_PERIOD_NS ?= 0.941
+# clk period of the workload run in ns: that of the layout's flow settings (PIM_CLK_PERIOD in ps, which the top
+# Makefile exports from them, 941 where they set none), unless given
+POWER_PERIOD_NS ?= $(shell awk 'BEGIN { print $(or $(PIM_CLK_PERIOD),941) / 1000 }')
 POWER_THREADS ?= 4
 POWER_SEED ?= 1
 
