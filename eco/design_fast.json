@@ -58,18 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=pingpong",
-      "+test=delay",
-      "+test=saturation",
-      "+test=ecc",
-      "+test=modes",
-      "+test=ahb",
-      "+test=alignment",
-      "+test=align_lost"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=stalls +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=reset_clk +cases=build/eco/src/tests/cases",
+      "+test=reset_hclk +cases=build/eco/src/tests/cases",
+      "+test=pingpong +cases=build/eco/src/tests/cases",
+      "+test=delay +cases=build/eco/src/tests/cases",
+      "+test=saturation +cases=build/eco/src/tests/cases",
+      "+test=ecc +cases=build/eco/src/tests/cases",
+      "+test=modes +cases=build/eco/src/tests/cases",
+      "+test=ahb +cases=build/eco/src/tests/cases",
+      "+test=alignment +cases=build/eco/src/tests/cases",
+      "+test=align_lost +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
