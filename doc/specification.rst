@@ -2012,6 +2012,10 @@ The grade's own netlist therefore adds between -0.05 and +0.33 mW of dynamic pow
 Its largest share is the repair buffers, 870 more than in the default, at 0.08 to 0.12 mW beyond the clock, and the clock tree costs no more than the rate of the clock gives.
 The flow's power recovery after global route changed no cell of the grade with the slow corner alone, as with both corners (run record r51).
 Run record r51 ran the report on the default of release 3.0 against release 2.0 and on the grade against the default, for the grade with ``POWER_PERIOD_NS=0.833``.
+The workload counts now take the ``clk`` period from the layout's flow settings, so the grade needs that setting no more, and ``POWER_PERIOD_NS`` only overrides it.
+The report classes hold cells as the sign-off's hold cell tables do, by the pins at the end of their buffers, and lists those whose buffers start at an input port apart.
+Run record r51 counted 431 hold cells on scan inputs in the default of release 3.0, where the hold cell tables count 407 (run record r48), because it counted with them the 24 behind a scan-in port, and the restitch figures of r41 counted those on both sides too.
+The report now gives 407 and 24, and it judges the restitch by the 407 alone, since no restitch moves a cell behind a port.
 
 
 Size

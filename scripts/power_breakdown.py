@@ -146,10 +146,12 @@ def clock_source(net, drivers, pins):
     return "free", net
 
 
-def hold_class(name, loads, pins, port_nets):
-    net = pins[name]["Y"]
+# Hold cells are classed as the sign-off's hold cell tables class them (scripts/hold_buffers.tcl and
+# scripts/hold_cell_summary.py): by the pins at the end of their string of buffers, logic before an output port
+# before one kind of pin, and apart, "from a port", where the string in front of the cell starts at an input port.
+def hold_class(name, drivers, loads, pins, input_bits, output_bits):
     kinds = set()
-    pending = [net]
+    pending = [pins[name]["Y"]]
     while pending:
         net = pending.pop()
         for load, cell, pin in loads.get(net, []):
@@ -157,17 +159,47 @@ def hold_class(name, loads, pins, port_nets):
                 pending.append(pins[load]["Y"])
             elif cell.startswith(MACRO_PREFIX):
                 kinds.add("SRAM input pins")
-            elif cell.startswith("SDF") and pin == "SI":
-                kinds.add("scan-in pins")
+            elif cell.startswith("SDF") and pin in ("SI", "SE"):
+                kinds.add("scan-in pins" if pin == "SI" else "scan enable pins")
             elif FLOP_CELL.match(cell) or cell.startswith("ICG"):
                 kinds.add("functional D pins")
             else:
                 kinds.add("logic")
-        if net in port_nets:
+        if net in output_bits:
             kinds.add("output ports")
     if not kinds:
         fail(f"hold cell {name} drives nothing")
-    return kinds.pop() if len(kinds) == 1 else "mixed"
+    from_port = starts_at_port(pins[name]["A"], drivers, pins, input_bits)
+    if "logic" in kinds:
+        return "input port logic" if from_port else "logic"
+    if "output ports" in kinds:
+        return "output ports"
+    if len(kinds) > 1:
+        return "mixed"
+    return kinds.pop() + (" from a port" if from_port else "")
+
+
+# whether a net is an input port or is driven from one through buffers alone
+def starts_at_port(net, drivers, pins, input_bits):
+    for _ in range(64):
+        if net in input_bits:
+            return True
+        driver = drivers.get(net)
+        if driver is None or not BUFFER_CELL.match(driver[1]):
+            return False
+        net = pins[driver[0]].get("A")
+    fail(f"the buffers in front of net {net} cannot be followed")
+
+
+# the nets of the ports of one direction, a bus bit by bit
+def port_bits(header, direction):
+    bits = set()
+    for msb, lsb, name in re.findall(rf"^\s*{direction}\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header, re.M):
+        if msb:
+            bits.update(f"{name}[{bit}]" for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1))
+        else:
+            bits.add(name)
+    return bits
 
 
 def unit_of(name, cell):
@@ -324,7 +356,7 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
     pins = {name: connections for name, (_, connections) in netlist.items()}
     drivers, loads = netlist_maps(netlist)
     header = open(netlist_path).read(200000)
-    port_nets = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+);", header, re.M))
+    input_bits, output_bits = port_bits(header, "input"), port_bits(header, "output")
 
     # kind and unit of every instance
     by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -388,7 +420,7 @@ def read_signoff(folder, netlist_path, chains_path, stated_mw, limits_path):
             if name not in netlist:
                 fail(f"hold cell {name} is not in {netlist_path}")
             kind = "hold cells"
-            cls = hold_class(name, loads, pins, port_nets)
+            cls = hold_class(name, drivers, loads, pins, input_bits, output_bits)
             hold[cls][0] += 1
             hold[cls][1] += total
         elif FLOP_CELL.match(cell):
@@ -518,8 +550,8 @@ def breakdown(s, stated_mw):
 
     hold_rows = [(cls, count, power) for cls, (count, power) in sorted(s.hold.items(), key=lambda item: -item[1][1])]
     hold_rows.append(("total", sum(row[1] for row in hold_rows), sum(row[2] for row in hold_rows)))
-    table("Hold cells (named holdN by the repair) by the pins they protect (mW)", ["protects", "cells", "total"],
-          hold_rows, [24, 7, 9])
+    table("Hold cells (named holdN by the repair) by the pins they protect, classed as in the sign-off's hold cell "
+          "tables: those behind an input port apart (mW)", ["protects", "cells", "total"], hold_rows, [32, 7, 9])
 
     by_kind = s.by_kind
     print("\nCross-checks against the report (not part of the totals)")
@@ -536,8 +568,8 @@ def breakdown(s, stated_mw):
     kept = min(scan_cells, round(per_hop * after))
     print(f"\nScan chains: {s.same + s.other} hops, {s.same} within one leaf net, {s.other} across two; "
           f"{len(s.chain_leaves)} chains touch {sum(len(leaves) for leaves in s.chain_leaves)} leaf nets")
-    print(f"  restitched by leaf net: at least {after} hops across leaf nets; at {per_hop:.2f} scan-in hold cells "
-          f"per such hop, {kept} cells kept of {scan_cells}, saving {scan_mw * (1 - kept / scan_cells) if scan_cells else 0.0:.3f} mW")
+    print(f"  restitched by leaf net: at least {after} hops across leaf nets; at {per_hop:.2f} hold cells on scan-in pins "
+          f"(not from a port) per such hop, {kept} cells kept of {scan_cells}, saving {scan_mw * (1 - kept / scan_cells) if scan_cells else 0.0:.3f} mW")
 
 
 def gating(args, counts, gates, s):
@@ -731,18 +763,21 @@ def compare(base, subject, gates):
           [32, 6, 8, 8, 8, 8, 7, 7, 8])
     sram_saving, sram_estimate = rows[-1][7], rows[-1][8]
 
-    # scan restitch: hold cells on scan inputs
+    # scan restitch: hold cells on scan inputs, without those behind a scan-in port, which no restitch moves
     base_cells, base_mw = base.hold.get("scan-in pins", [0, 0.0])
     cells, mw = subject.hold.get("scan-in pins", [0, 0.0])
+    base_port, port = (side.hold.get("scan-in pins from a port", [0, 0.0])[0] for side in (base, subject))
     base_all = [sum(value[0] for value in base.hold.values()), sum(value[1] for value in base.hold.values())]
     all_hold = [sum(value[0] for value in subject.hold.values()), sum(value[1] for value in subject.hold.values())]
     rows = [("chain hops across two leaf nets", base.other, subject.other, subject.other - base.other,
              sum(len(leaves) - 1 for leaves in base.chain_leaves)),
             ("hold cells on scan-in pins", base_cells, cells, cells - base_cells, R34_SCAN_HOLD_KEPT),
             ("their power (mW)", base_mw, mw, mw - base_mw, base_mw * R34_SCAN_HOLD_KEPT / base_cells if base_cells else 0.0),
+            ("hold cells from a scan-in port", base_port, port, port - base_port, ""),
             ("all hold cells", base_all[0], all_hold[0], all_hold[0] - base_all[0], ""),
             ("their power (mW)", base_all[1], all_hold[1], all_hold[1] - base_all[1], "")]
-    table("Scan restitch: hold cells on scan inputs", ["", "baseline", "here", "change", "r34 after"], rows, [34, 9, 9, 9, 9])
+    table("Scan restitch: hold cells on scan inputs, those from a port apart", ["", "baseline", "here", "change", "r34 after"],
+          rows, [34, 9, 9, 9, 9])
 
     print(f"\nSavings against the baseline, with the r34 estimates in brackets: register gates {register_saving:.3f} mW "
           f"({register_estimate:.3f}), SRAM gates {sram_saving:.3f} mW ({sram_estimate:.3f}, estimate), "
