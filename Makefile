@@ -40,7 +40,6 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(LAYOUT_NAME)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-OPENROAD ?= openroad
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
@@ -61,6 +60,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/power.mk
 include tools/lockstep.mk
+include tools/layout_checks.mk
 include scripts/checks.mk
 
 .PHONY: help
@@ -105,24 +105,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants$(SUFFIX)
 
-# checks on the placed design
-.PHONY: early check-floorplan check-slices datapath-fill
+# checks on the placed design; the floorplan, datapath fill and slice checks (check-floorplan, datapath-fill,
+# check-slices) are those of tools/layout_checks.mk
+.PHONY: early
 # the deciding budget of the outline (PIM canceller specification, section "The compact derivative")
 DATAPATH_FILL_MAX ?= 0.65
 early: $(LAYOUT)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early$(SUFFIX)
-
-check-floorplan: $(LAYOUT)/place.def
-	DEF_FILE=$(LAYOUT)/place.def FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-
-# fill of the datapath rows outside the slice bands, and of the bands, at placement
-datapath-fill: $(LAYOUT)/place.def
-	DEF_FILE=$(LAYOUT)/place.def DATAPATH_FILL_MAX=$(DATAPATH_FILL_MAX) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -exit -no_init scripts/datapath_fill.tcl
-
-check-slices: $(LAYOUT)/place.def
-	DEF_FILE=$(LAYOUT)/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init flow/scripts/check_slices.tcl
 
 # whole sign-off from a clean checkout
 # Every layout is built side by side, with the cores shared out, and then signed off, two at a time since
