@@ -358,6 +358,36 @@ From this release the testbench is the project's own, so the first finding is fi
      - None. The step's power report names no corner, which fails with two loaded (STA-0103). With the slow corner alone the step runs and changes no cell on the grade, so the flow keeps the step off.
      - the recovery on the grade's global route database with one corner and with two (r51)
 
+Review of release 3.2
+---------------------
+
+The plan of the error power monitor and of its ECO on the three layouts of release 3.1 was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - A close at the sequencer's symbol start loses the last beat's sample. Branch 3's error of the last body beat of a DMRS symbol loads at T+21 and reaches the sum at T+23 or later, while the next symbol's first beat starts about 17 cycles after T at 941 ps, so the symbol is copied with 2,047 samples and the last one goes into the next symbol. FFT back-pressure changes which sample it is, and the output unit's per-beat copy has moved on by then.
+     - high
+     - Each branch-sample carries its counted flag, branch and symbol-start mark beside its error, and a symbol closes when the first sample of the next symbol's first beat reaches the monitor, after every sample of the closing symbol is summed.
+     - cases with FFT back-pressure on the last beats of a DMRS symbol and on the first beat of the next, and with two DMRS symbols in a row, checked against the model in the release 3.2 bench
+   * - 43
+     - The new addresses change the block with the monitor off. Release 3.1 answers a read of 0x030 with ERROR and release 3.2 with OKAY and zero, and CTRL[8:6] and IRQ_EN[10] now read back, so the block is not exactly release 3.1 with ``errpow_en`` clear, and a lock-step run that touches them fails.
+     - medium
+     - The plan, the specification and the interface state these exceptions. The lock-step check compares each such access by the rule of the monitor switched off and names it, and a patched case shows that 0x038 still gets ERROR.
+     - the lock-step record of release 3.2 (r55) and the patched ahb case
+   * - 44
+     - The saturation rule is misstated. The 27-bit sum and the 12-bit count first saturate at 4,096 full-scale samples, so a symbol a few beats longer than the reference reaches neither, and planted faults in the saturation logic would survive.
+     - medium
+     - Saturation starts at 4,096 counted samples. Body beats past the 2048th have a usable reference (sample n mod 2048), so a bench case runs DMRS symbols of 4,095, 4,096 and 4,100 body beats at full-scale error.
+     - that case and the planted faults of both saturations
+
 Results
 -------
 
@@ -455,3 +485,9 @@ Run r46 placed the release 2.1 RTL at 833 ps as the trial of the speed grade of 
      - At global route the grade with its ports timed from the registers' clock failed 1 endpoint at -4.5 ps against 35 at -24.2 ps (r52). Routed, it signed off with +14.1 ps of setup slack at SS and 21.146 mW of logic power, against +18.2 ps and 20.844 mW, so it was not adopted (r53).
    * - 41
      - On the grade's global route database the recovery stopped with STA-0103 with both corners loaded, and with the slow corner alone it swapped no cell, with setup slack at +10.1 ps and power at SS unchanged (r51).
+   * - 42
+     - The release 3.2 bench checks ERRPOW and ERRPOW_COUNT after every DMRS symbol that closes once a run has enabled the monitor, and its cases hold FFT back-pressure across a close and two DMRS symbols in a row. All twelve runs pass on the patched RTL in Verilator and in the simulator, and the sign-off bench of the ECO configuration passes 16 of 16 items (r56). Faults that close at the wrong sample or drop the mark fail the bench.
+   * - 43
+     - The lock-step check passes 12 of 12 runs against release 3.1 and names the eight accesses of the ahb run that the rule of the monitor switched off covers (r55). Neither 0x034 nor 0x038 is accessed by an unpatched run, so the patched ahb case covers them.
+   * - 44
+     - The saturation case reaches 4,095 counted samples without saturation and both saturations at the 4,096th, and the planted faults of either saturation fail the bench.

@@ -2404,5 +2404,10 @@ The documents say that ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from 
 Synthesis with the grade's port paths timed from the registers' clock took its failing endpoints at global route from 35 to 1 (run record r52), but the routed grade signed off with 4.1 ps less setup slack at SS and 0.30 mW more logic power (run record r53), so every layout keeps its synthesis of release 3.0.
 The release run r54 signs all three layouts off, each byte for byte that of r48.
 
-Release 3.2 is in progress: an error power monitor added as a functional ECO on the three layouts of release 3.1.
-Its sources are those of release 3.1 with the patches of ``eco/`` applied to a copy (``make eco-sources``), and it has no result yet.
+Release 3.2 is in progress: the error power monitor of section "Error power monitor", added as a functional ECO on the three layouts of release 3.1, and not yet signed off.
+Its sources are those of release 3.1 with the patches of ``eco/`` applied to a copy (``make eco-sources``): the RTL, the model, the cases and the testbench.
+The netlist patch (``eco/errpow_patch.v``) holds the monitor's 123 registers and their logic at the register boundary, 617 cells at 941 ps and 641 at 833 ps, and one stage script (``flow/scripts/eco_patch.tcl``) enters it into each routed database of release 3.1.
+It adds 700, 803 and 721 cells with repair to the default, the compact derivative and the grade, routes 874, 999 and 891 nets again, and each final netlist is proved equal to the patched RTL (run record r56).
+A partial sign-off of the default's ECO passed 22 checks, with no cell of release 3.1 moved and 29.805 mW on the workload (r56), the patched bench passes every run, and the lock-step check against release 3.1 passes its twelve runs (r55).
+Each layout's ECO has its own sign-off configuration (``signoff/pim_canceller_eco.toml``, ``_compact_eco`` and ``_fast_eco``, written by ``scripts/eco_signoff_configs.py``), ``make signoff`` builds and signs off the three layouts of release 3.1 and their three ECOs, and ``make handoff`` writes the views of release 3.2 from the ECO databases (``make handoff-3.1`` those of release 3.1).
+The whole sign-off of the three ECOs and the release run have not been run.

@@ -5,7 +5,7 @@ The error power monitor goes into the routed databases of release 3.1 as a netli
 specification, sections "Error power monitor" and Releases). The release 3.1 layouts were first rebuilt in an empty
 build folder at commit 8f1245e with ``make signoff-build`` at 5 threads each, and their final DEFs have the sha256 of
 r48 (default 00c4a95c..., compact e2c9ecc9..., grade 23b37a73...). The stage then ran with ``make eco`` at 4 or 5
-threads on each, at commits 24c1eaa (first build) and 9e0a0c2 (second build, after the fixes below).
+threads on each, at commits 24c1eaa (first build) and a9f4a6b (second build, after the fixes below).
 
 Netlist patch
 -------------
@@ -93,7 +93,7 @@ The detailed placer and repair shifted old cells beside the new ones by a site a
 ``scan_en`` leaf nets that the new flops joined were left unrepaired, because ``scan_en`` is held by case analysis
 and its nets get no wire in the estimate. The stage now records every old cell's place, puts back any cell that
 moved and legalizes the new cells again around it, and repairs the ``scan_en`` nets with the case analysis lifted,
-as the flow does after the tree (commit 9e0a0c2).
+as the flow does after the tree (commit a9f4a6b).
 
 Second build, partial sign-off of the default ECO
 -------------------------------------------------
