@@ -352,39 +352,46 @@ if {$rewired == 0} {
 }
 
 # legalizing the new cells alone
-# Old cells are locked around the detailed placer and get their own status back after it. The placer has
-# been seen to shift a locked cell by a site beside the new ones, so every old cell is put back where it
-# was and the new cells are legalized again around it.
-proc detailed_placement_new {} {
-    for {set round 0} {$round < 4} {incr round} {
-        set locked {}
-        foreach inst $::old_insts {
-            set status [$inst getPlacementStatus]
-            if {$status in {PLACED FIRM}} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst $status
-            }
-        }
-        detailed_placement
-        foreach {inst status} $locked {
-            $inst setPlacementStatus $status
-        }
-        set moved 0
-        foreach inst $::old_insts {
-            lassign [dict get $::old_places [$inst getName]] x y orient
-            if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                incr moved
-            }
-        }
-        puts $::report "old cells put back after detailed placement: $moved"
-        if {$moved == 0} {
-            check_placement -verbose
-            return
+# Old cells are locked around the detailed placer and get their own status back after it. An old cell that
+# has moved all the same stops the stage, since the frozen check would fail on it.
+proc lock_old_cells {} {
+    set locked {}
+    foreach inst $::old_insts {
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst $status
         }
     }
-    error "eco: old cells still move after four rounds of detailed placement"
+    return $locked
+}
+
+proc unlock_old_cells {locked} {
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+}
+
+proc check_old_cells {step} {
+    set moved {}
+    foreach inst $::old_insts {
+        lassign [dict get $::old_places [$inst getName]] x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            lappend moved "[$inst getName] from $x $y $orient to [$inst getLocation] [$inst getOrient]"
+        }
+    }
+    puts $::report "old cells moved by $step: [llength $moved]"
+    if {[llength $moved]} {
+        error "eco: $step moved [llength $moved] old cells, first [lindex $moved 0]"
+    }
+}
+
+proc detailed_placement_new {} {
+    set locked [lock_old_cells]
+    detailed_placement
+    unlock_old_cells $locked
+    check_old_cells "detailed placement"
+    check_placement -verbose
 }
 
 # placement
@@ -666,6 +673,9 @@ set held_nets {}
 foreach inst $old_insts {
     $inst setDoNotTouch 1
 }
+# The resizer legalizes around the cells that it sizes or adds and, unless they are locked, shifts held old
+# cells by one to three sites (137 on the compact derivative).
+set repair_locked [lock_old_cells]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
         $net setDoNotTouch 1
@@ -690,6 +700,8 @@ puts $report "cells added by repair: [expr {[llength [$block getInsts]] - $befor
 foreach inst $old_insts {
     $inst setDoNotTouch 0
 }
+unlock_old_cells $repair_locked
+check_old_cells repair
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
