@@ -51,14 +51,14 @@ $(ECO_RESULTS)/eco_2_grt.odb: $(RESULTS)/6_final.gds $(LAYOUT_DIR)/scan_chains.t
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	ECO_REFERENCE=$(ECO_NETLIST) ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) ECO_CHAINS_IN=$(LAYOUT_DIR)/scan_chains.txt \
 	RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_patch.tcl $(ORFS) RUN_LOG_NAME_STEM=eco_patch run \
-	> $(ECO_BUILD)/eco_patch.log 2>&1
+	> $(ECO_BUILD)/eco_patch.log 2>&1; \
 	test -f $@ || { grep -m 5 -e '^\[ERROR' -e '^Error' $(ECO_BUILD)/eco_patch.log; tail -20 $(ECO_BUILD)/eco_patch.log; exit 1; }
 	cat $(ECO_REPORTS)/eco_patch.rpt | grep -v -e '^clock of' -e '^scan of' -e '^map check'
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_grt.odb
 	rm -f $@
 	RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl $(ORFS) RUN_LOG_NAME_STEM=eco_route run \
-	> $(ECO_BUILD)/eco_route.log 2>&1
+	> $(ECO_BUILD)/eco_route.log 2>&1; \
 	test -f $@ || { grep -m 5 -e '^\[ERROR' -e '^Error' $(ECO_BUILD)/eco_route.log; tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_final.sdc
