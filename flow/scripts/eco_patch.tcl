@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source [file join [file dirname [info script]] dont_use.tcl]
+source [file join [file dirname [info script]] error_flop_paths.tcl]
 
 # routes of every net whose pins change are made again when the session of edits ends
 global_route -start_incremental
@@ -650,7 +651,6 @@ proc eco_timing {label} {
     foreach cell $::new_cells {
         lappend pins {*}[get_pins -quiet -of_objects [get_cells [$cell getName]]]
     }
-    set error_flops [get_cells -quiet {u_output.err_i* u_output.err_q*}]
     foreach corner {slow fast} {
         set setup [sta::worst_slack -max -scene $corner]
         set hold [sta::worst_slack -min -scene $corner]
@@ -660,8 +660,7 @@ proc eco_timing {label} {
     report_checks -path_delay max -through $pins -group_path_count 5 -format end > $paths
     report_checks -path_delay min -through $pins -group_path_count 5 -format end >> $paths
     report_checks -path_delay max -through $pins -scene slow >> $paths
-    report_checks -path_delay max -from $error_flops -scene slow >> $paths
-    report_checks -path_delay max -to $error_flops -scene slow >> $paths
+    report_error_flop_paths $paths
 }
 eco_timing placed
 
