@@ -10,7 +10,7 @@ ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/errpow_patch.v
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN_NAME)/base
 ECO_REPORTS := $(ECO_BUILD)/reports/asap7/$(DESIGN_NAME)/base
 ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,eco_patch.tcl eco_route.tcl dont_use.tcl)
+ECO_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/scripts/,eco_patch.tcl eco_route.tcl dont_use.tcl error_flop_paths.tcl)
 
 # patched sources
 $(ECO_RTL_FILES): $(PROJECT_DIR)/build/eco/src/.patched ;
@@ -35,6 +35,15 @@ $(ECO_PATCH_NETLIST): $(PROJECT_DIR)/eco/errpow_patch.v $(PROJECT_DIR)/tools/eco
 	$(SYNTH_EXE) $(PROJECT_DIR)/tools/eco_patch.tcl > $(ECO_PATCH_DIR)/synth.log 2>&1 || \
 	{ tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO_PATCH_DIR)/synth.log
+
+# paths of the error flops in the release 3.1 database, by the ECO stage's report and estimate
+.PHONY: eco-baseline-paths
+eco-baseline-paths: $(RESULTS)/6_final.gds
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/error_paths.tcl $(ORFS) RUN_LOG_NAME_STEM=error_paths run \
+	> $(BUILD_DIR)/error_paths.log 2>&1; \
+	test -s $(BUILD_DIR)/reports/asap7/$(DESIGN_NAME)/base/error_paths.rpt || \
+	{ grep -m 5 -e '^\[ERROR' -e '^Error' $(BUILD_DIR)/error_paths.log; tail -20 $(BUILD_DIR)/error_paths.log; exit 1; }
+	grep -e '^Startpoint' -e '^Endpoint' -e 'slack' $(BUILD_DIR)/reports/asap7/$(DESIGN_NAME)/base/error_paths.rpt
 
 # ECO stages on the release 3.1 routed database
 ECO_STAGES := $(ECO_RESULTS)/eco_2_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
