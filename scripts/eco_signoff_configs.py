@@ -49,6 +49,7 @@ LAYOUTS = {
 
 # the netlist patch of flow/scripts/eco_patch.tcl: 617 cells at 941 ps, 641 at 833 ps (run record r56)
 PATCH_CELLS = 641
+LARGE_CASE = "build/eco/src/tests/cases/saturation.case"
 
 LAYOUT_FAULTS = [
     ("scan_link_cut", "cut_scan_link.py", "eco-scan-shift", "chain 3: scan_out[3] holds x", ["final.v", "scan_chains.txt"]),
@@ -101,6 +102,10 @@ def config(variant, settings, registers):
             lines.append(f'value = "{expression}"')
         lines += [f"{bound} = {value}", ""]
     lines += [
+        "# the workload run, which reads the patched cases",
+        "[power]",
+        'workload = "test=workload,cases=cases"',
+        "",
         "[vars]",
         f'build = "{build}"',
         "",
@@ -149,9 +154,14 @@ def config(variant, settings, registers):
     if settings["rtl_faults"]:
         faults = sorted(glob.glob(str(ROOT / "tests/faults/errpow_*.patch")))
         if faults:
-            lines.append("# faults in the new logic, which the patched testbench must catch")
+            lines += [
+                "# faults in the new logic, which the patched testbench must catch",
+                "# The patched cases lie in the build folder, and the sign-off's copy of a project past 3 GB leaves out",
+                "# built files over 1 MB, so the saturation case is named.",
+            ]
         for fault in faults:
-            lines += ["[[fault]]", f'patch = "{Path(fault).relative_to(ROOT)}"', 'fails = "bench"', ""]
+            lines += ["[[fault]]", f'patch = "{Path(fault).relative_to(ROOT)}"', 'fails = "bench"',
+                      f'needs = ["{LARGE_CASE}"]', ""]
     else:
         lines.append("# The RTL faults belong to the default's ECO configuration, whose RTL and bench this layout shares.")
     return "\n".join(lines).rstrip() + "\n"

@@ -1,14 +1,11 @@
-# Sign-off settings that every layout of the PIM canceller shares: macros, the power workload, port
-# budgets of the scan ports, crossings, inserted scan and allowed structure. Each layout's configuration
-# includes this file beside the locked limits, and gives its design file, modes and power goals.
+# Sign-off settings that every layout of the PIM canceller shares: macros, port budgets of the scan
+# ports, crossings, inserted scan and allowed structure. Each layout's configuration includes this file beside
+# the locked limits, and gives its design file, modes, power workload and power goals.
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_2048x39"
-
-[power]
-workload = "test=workload"
 
 # scan ports in func, and every port in shift, where the specification gives no budget
 [[timing.port]]

@@ -21,6 +21,9 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 19.0
 
+[power]
+workload = "test=workload"
+
 [vars]
 build = "build/pim_canceller"
 

@@ -34,6 +34,9 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 21.5
 
+[power]
+workload = "test=workload"
+
 [vars]
 build = "build/pim_canceller_fast"
 
