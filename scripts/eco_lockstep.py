@@ -5,10 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-from lockstep_wrapper import rename_modules, top_header
+from lockstep_wrapper import (PREFIXES, REPORTED_DIFFERENCES, declare_counts, display_counts, edge_compare,
+                              rename_sides, wrapper_head, write_lists)
 
-PREFIXES = {"reference": "reference_", "current": "current_"}
-REPORTED_DIFFERENCES = 10
 HOST_PORTS = ("ahb_hreadyout", "ahb_hresp", "ahb_hrdata")
 HOST_INPUTS = ("ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready")
 STREAMS = (("rx_tvalid", "rx_tready"), ("tx_tvalid", "tx_tready"), ("fft_tvalid", "fft_tready"))
@@ -32,18 +31,6 @@ DIFFERENCE = re.compile(r"^ERROR: .*?lockstep: (.*)$")
 
 def fail(message):
     sys.exit(f"eco-lockstep: {message}")
-
-
-def edge_compare(width, name, indent):
-    reference = f"$sampled(reference_{name})"
-    current = f"$sampled(current_{name})"
-    return [
-        f"{indent}if ({reference} !== {current})",
-        f'{indent}    differ($sformatf("{name} differs at %0.3f ns on %s: reference {width}\'h%h, current {width}\'h%h",',
-        f"{indent}                     $realtime, edge_name, {reference}, {current}));",
-        f"{indent}else if ($isunknown({reference}))",
-        f"{indent}    unknown_bits += $countbits({reference}, 1'bx, 1'bz);",
-    ]
 
 
 def new_register_case(indent):
@@ -71,37 +58,8 @@ def wrapper(top, parameters, ports):
     if missing:
         fail(f"the top has no port {', '.join(missing)}")
 
-    lines = ["// written by scripts/eco_lockstep.py", ""]
-    if parameters:
-        lines.append(f"module {top} #(")
-        lines.append(",\n".join(f"    parameter {name} = {value}" for name, value in parameters))
-        lines.append(") (")
-    else:
-        lines.append(f"module {top} (")
-    declarations = []
-    for direction, signed, width, name in ports:
-        kind = "wire signed" if signed else "wire"
-        declarations.append(f"    {direction:6} {kind} {f'[{width - 1}:0]' if width > 1 else '':9} {name}")
-    lines.append(",\n".join(declarations))
-    lines += [");", ""]
-
-    outputs = [(width, name) for direction, _, width, name in ports if direction == "output"]
+    lines, outputs = wrapper_head("scripts/eco_lockstep.py", top, parameters, ports)
     names_out = {name for _, name in outputs}
-    bits = sum(width for width, _ in outputs)
-    for side in PREFIXES:
-        for width, name in outputs:
-            lines.append(f"    wire {f'[{width - 1}:0]' if width > 1 else '':9} {side}_{name};")
-        lines.append("")
-
-    overrides = ", ".join(f".{name}({name})" for name, _ in parameters)
-    for side, prefix in PREFIXES.items():
-        lines.append(f"    {prefix}{top} {'#(' + overrides + ') ' if overrides else ''}{side} (")
-        connections = []
-        for direction, _, _, name in ports:
-            connections.append(f"        .{name:14} ({side + '_' + name if direction == 'output' else name})")
-        lines.append(",\n".join(connections))
-        lines += ["    );", ""]
-
     lines += [
         "    localparam logic [1:0] WINDOW_IDLE = 2'd0;",
         "    localparam logic [1:0] WINDOW_WAIT = 2'd1;",
@@ -120,15 +78,7 @@ def wrapper(top, parameters, ports):
         "    assign ahb_hresp = window == WINDOW_IDLE ? reference_ahb_hresp",
         "                       : window == WINDOW_ERROR || current_ahb_hreadyout || current_ahb_hresp;",
         "",
-        "    longint clk_edges = 0;",
-        "    longint hclk_edges = 0;",
-        "    longint differences = 0;",
-        "    longint unknown_bits = 0;",
-        "    longint transfers = 0;",
-        "    longint accesses = 0;",
-        "    longint handshake_edges = 0;",
-        "    longint hrdata_edges = 0;",
-        "    longint errpow_en_edges = 0;",
+        *declare_counts("accesses", "handshake_edges", "hrdata_edges", "errpow_en_edges"),
         "",
         "    // host transfer in its data phase",
         "    logic data_phase = 1'b0;",
@@ -406,9 +356,7 @@ def wrapper(top, parameters, ports):
         "    final begin",
         "        if (window != WINDOW_IDLE)",
         '            differ($sformatf("the transfer to 0x%04h at %0.3f ns has not ended", data_address, data_start));',
-        f'        $display("LOCKSTEP clk_edges %0d hclk_edges %0d ports {len(outputs)} bits {bits} differences %0d '
-        f'unknown_bits %0d transfers %0d",',
-        "                 clk_edges, hclk_edges, differences, unknown_bits, transfers);",
+        *display_counts(outputs),
         '        $display("LOCKSTEP_NEW_RULE accesses %0d handshake_edges %0d hrdata_edges %0d errpow_en_clk_edges %0d",',
         "                 accesses, handshake_edges, hrdata_edges, errpow_en_edges);",
         "    end",
@@ -431,28 +379,14 @@ def prepare(arguments):
     if missing:
         fail(f"{current_design} names {len(missing)} missing files, the first {root / missing[0]}")
 
-    sources = []
-    headers = {}
-    for side, design in designs.items():
-        sources += rename_modules(root, design, PREFIXES[side], out / side)
-        headers[side] = top_header(root, design)
-    if headers["reference"][1] != headers["current"][1]:
-        fail("the ports of the release 3.1 top and the patched top differ")
-    if [name for name, _ in headers["reference"][0]] != [name for name, _ in headers["current"][0]]:
-        fail("the parameters of the release 3.1 top and the patched top differ")
+    sources, headers = rename_sides({side: (root, design) for side, design in designs.items()}, out,
+                                    "the release 3.1 top", "the patched top", failure=fail)
 
     reference = designs["reference"]
     wrapper_path = out / f"{reference['top']}_eco_lockstep.sv"
     wrapper_path.write_text(wrapper(reference["top"], *headers["reference"]))
     sources.append(wrapper_path)
-    (out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
-
-    period = reference["clocks"][0]["period_ns"]
-    runs = []
-    for plusargs in reference["bench"]["plusargs"]:
-        name = ",".join(word.lstrip("+") for word in plusargs.split())
-        runs.append(f"{name} {plusargs} +period_ns={period}\n")
-    (out / "runs.txt").write_text("".join(runs))
+    runs = write_lists(out, sources, reference)
     ports = headers["reference"][1]
     print(f"eco-lockstep: rtl against {current_design.relative_to(root) if current_design.is_relative_to(root) else current_design}, "
           f"{len(sources) - 1} source files, {len(ports)} ports, {len(runs)} runs, "

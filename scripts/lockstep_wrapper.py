@@ -12,6 +12,7 @@ PREFIXES = {"reference": "reference_", "current": "current_"}
 REPORTED_DIFFERENCES = 10
 PAYLOAD = ("tdata", "tuser", "tlast")
 RULES = {"edge": "at every edge", "valid": "while valid", "transfers": "by transfers"}
+COUNTS = ("clk_edges", "hclk_edges", "differences", "unknown_bits", "transfers")
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
@@ -90,6 +91,22 @@ def top_header(root, design):
     return parameters, ports
 
 
+# each side's modules renamed with its prefix into out/SIDE, for sides as {side: (root, design)}; returns the sources
+# and the headers of both tops, which must show the testbench the same ports and parameters, since the wrapper takes
+# the top's place (else failure names what differs, with the tops named as given)
+def rename_sides(sides, out, reference_top, current_top, failure=fail):
+    sources = []
+    headers = {}
+    for side, (root, design) in sides.items():
+        sources += rename_modules(root, design, PREFIXES[side], out / side)
+        headers[side] = top_header(root, design)
+    if headers["reference"][1] != headers["current"][1]:
+        failure(f"the ports of {reference_top} and {current_top} differ")
+    if [name for name, _ in headers["reference"][0]] != [name for name, _ in headers["current"][0]]:
+        failure(f"the parameters of {reference_top} and {current_top} differ")
+    return sources, headers
+
+
 # a stream is a valid and a ready of opposite directions under one prefix, with the payload beside the valid
 def streams(ports):
     directions = {name: direction for direction, _, _, name in ports}
@@ -143,8 +160,10 @@ def edge_compare(width, name, indent):
     ]
 
 
-def wrapper(top, parameters, ports):
-    lines = ["// written by scripts/lockstep_wrapper.py", ""]
+# the wrapper's header, which takes the top's place, with the outputs of each side and both sides' instances;
+# returns the lines and the outputs as (width, name)
+def wrapper_head(script, top, parameters, ports):
+    lines = [f"// written by {script}", ""]
     if parameters:
         lines.append(f"module {top} #(")
         lines.append(",\n".join(f"    parameter {name} = {value}" for name, value in parameters))
@@ -159,7 +178,6 @@ def wrapper(top, parameters, ports):
     lines += [");", ""]
 
     outputs = [(width, name) for direction, _, width, name in ports if direction == "output"]
-    bits = sum(width for width, _ in outputs)
     for side in PREFIXES:
         for width, name in outputs:
             lines.append(f"    wire {f'[{width - 1}:0]' if width > 1 else '':9} {side}_{name};")
@@ -173,21 +191,45 @@ def wrapper(top, parameters, ports):
             connections.append(f"        .{name:14} ({side + '_' + name if direction == 'output' else name})")
         lines.append(",\n".join(connections))
         lines += ["    );", ""]
+    return lines, outputs
 
+
+# the counts that the LOCKSTEP line at the end of each run gives, declared, with any further counts after them
+def declare_counts(*more):
+    return [f"    longint {name} = 0;" for name in COUNTS + more]
+
+
+# the LOCKSTEP line of the counts, with the number and bits of the compared outputs
+def display_counts(outputs):
+    bits = sum(width for width, _ in outputs)
+    return [
+        f'        $display("LOCKSTEP clk_edges %0d hclk_edges %0d ports {len(outputs)} bits {bits} differences %0d '
+        f'unknown_bits %0d transfers %0d",',
+        f"                 {', '.join(COUNTS)});",
+    ]
+
+
+# sources.f with the sources in order, and runs.txt with each run as the sign-off bench of the design gives it,
+# with the first clock's period last; returns the runs
+def write_lists(out, sources, design):
+    (out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
+    period = design["clocks"][0]["period_ns"]
+    runs = []
+    for plusargs in design["bench"]["plusargs"]:
+        name = ",".join(word.lstrip("+") for word in plusargs.split())
+        runs.append(f"{name} {plusargs} +period_ns={period}\n")
+    (out / "runs.txt").write_text("".join(runs))
+    return runs
+
+
+def wrapper(top, parameters, ports):
+    lines, outputs = wrapper_head("scripts/lockstep_wrapper.py", top, parameters, ports)
     for _, name in outputs:
         lines.append(f"    assign {name} = current_{name};")
 
     rule = rules(ports)
     found = streams(ports)
-    lines += [
-        "",
-        "    longint clk_edges = 0;",
-        "    longint hclk_edges = 0;",
-        "    longint differences = 0;",
-        "    longint unknown_bits = 0;",
-        "    longint transfers = 0;",
-        "",
-    ]
+    lines += ["", *declare_counts(), ""]
     for stream in found:
         width = sum(width for width, _ in stream["payload"])
         for side in PREFIXES:
@@ -302,9 +344,7 @@ def wrapper(top, parameters, ports):
             f"                             reference_{name}_transfers, current_{name}_transfers));",
         ]
     lines += [
-        f'        $display("LOCKSTEP clk_edges %0d hclk_edges %0d ports {len(outputs)} bits {bits} differences %0d '
-        f'unknown_bits %0d transfers %0d",',
-        "                 clk_edges, hclk_edges, differences, unknown_bits, transfers);",
+        *display_counts(outputs),
         "    end",
         "",
         "endmodule",
@@ -325,33 +365,15 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
     extract_reference(root, arguments.reference, reference_root)
 
-    designs = {"reference": reference_root, "current": root}
-    sources = []
-    headers = {}
-    for side, side_root in designs.items():
-        design = json.loads((side_root / "design.json").read_text())
-        sources += rename_modules(side_root, design, PREFIXES[side], out / side)
-        headers[side] = top_header(side_root, design)
-
-    # the wrapper takes the top's place, so both tops must show the testbench the same ports
-    if headers["reference"][1] != headers["current"][1]:
-        fail("the ports of the reference top and the current top differ")
-    if [name for name, _ in headers["reference"][0]] != [name for name, _ in headers["current"][0]]:
-        fail("the parameters of the reference top and the current top differ")
+    sides = {side: (side_root, json.loads((side_root / "design.json").read_text()))
+             for side, side_root in (("reference", reference_root), ("current", root))}
+    sources, headers = rename_sides(sides, out, "the reference top", "the current top")
 
     current = json.loads((root / "design.json").read_text())
     wrapper_path = out / f"{current['top']}_lockstep.sv"
     wrapper_path.write_text(wrapper(current["top"], *headers["current"]))
     sources.append(wrapper_path)
-    (out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
-
-    # each run as the sign-off bench gives it, with the first clock's period last
-    period = current["clocks"][0]["period_ns"]
-    runs = []
-    for plusargs in current["bench"]["plusargs"]:
-        name = ",".join(word.lstrip("+") for word in plusargs.split())
-        runs.append(f"{name} {plusargs} +period_ns={period}\n")
-    (out / "runs.txt").write_text("".join(runs))
+    runs = write_lists(out, sources, current)
     rule = rules(headers["current"][1])
     (out / "rules.txt").write_text("".join(f"{name} {rule[name]}\n" for name in rule))
     print(f"lockstep: reference {arguments.reference}, {len(sources) - 1} source files, "
