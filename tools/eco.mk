@@ -23,13 +23,14 @@ $(PROJECT_DIR)/build/eco/src/.patched: $(wildcard $(PROJECT_DIR)/eco/*.patch) $(
 .PHONY: eco-synth eco-patch-netlist
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl $(SYNTH_OPTIONS_FILE)
+$(ECO_NETLIST): $(ECO_RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/libraries.tcl \
+	$(SYNTH_OPTIONS_FILE)
 	$(call synth_recipe,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # cells of the netlist patch, synthesized at the layout's period
 eco-patch-netlist: $(ECO_PATCH_NETLIST)
 
-$(ECO_PATCH_NETLIST): $(PROJECT_DIR)/eco/errpow_patch.v $(PROJECT_DIR)/tools/eco_patch.tcl
+$(ECO_PATCH_NETLIST): $(PROJECT_DIR)/eco/errpow_patch.v $(PROJECT_DIR)/tools/eco_patch.tcl $(PROJECT_DIR)/tools/libraries.tcl
 	mkdir -p $(ECO_PATCH_DIR)
 	PATCH_DIR=$(ECO_PATCH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PATCH_TOP=errpow_patch PATCH_RTL=$< \
 	$(SYNTH_EXE) $(PROJECT_DIR)/tools/eco_patch.tcl > $(ECO_PATCH_DIR)/synth.log 2>&1 || \

@@ -6,14 +6,7 @@ file mkdir $out_dir
 set_thread_count 1
 
 # the libraries, cells and register handling of the frozen synthesis script
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-foreach vt {RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-    }
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef -library $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef

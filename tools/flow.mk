@@ -52,7 +52,7 @@ $(SYNTH_OPTIONS_FILE):
 	mkdir -p $(dir $@)
 	echo '$(SYNTH_OPTIONS)' > $@
 
-$(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl $(SYNTH_OPTIONS_FILE)
+$(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/libraries.tcl $(SYNTH_OPTIONS_FILE)
 	$(call synth_recipe,$(SYNTH_DIR),$(RTL_FILES))
 
 # layout

@@ -8,14 +8,7 @@ set_thread_count $::env(NUM_CORES)
 
 # slow corner libraries
 # The first library sets the units, so the flops come first. The macros come last.
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-foreach vt {RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-    }
-}
+source [file join [file dirname [info script]] libraries.tcl]
 foreach macro $::env(MACRO_NAMES) {
     read_liberty $lib_dir/$macro.lib
 }
