@@ -11,6 +11,8 @@ SIM_SEED ?= 1
 
 SIM_RUNS ?= workload stalls reset_clk reset_hclk pingpong delay saturation ecc modes ahb alignment align_lost
 SIM_ARGS_stalls ?= +seed=1
+# plusargs of every run, such as the case folder of the patched sources
+SIM_PLUSARGS ?=
 
 POPPY ?= poppy
 POPPY_FLAGS ?= --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps
@@ -39,7 +41,7 @@ sim-bench: $(SIM_DIR)/bench.f
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy/$$run.log; \
 	  case $$run in stalls) extra="$(SIM_ARGS_stalls)";; *) extra="";; esac; \
-	  $(POPPY) sim -f $(SIM_DIR)/bench.f $(POPPY_FLAGS) +test=$$run $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(POPPY) sim -f $(SIM_DIR)/bench.f $(POPPY_FLAGS) +test=$$run $$extra $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && $(call sim_verdict,$$log); then echo "pass $$run"; else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; \
@@ -66,7 +68,7 @@ sim-bench-verilator: $(SIM_DIR)/verilator/bench
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/verilator/$$run.log; \
 	  case $$run in stalls) extra="$(SIM_ARGS_stalls)";; *) extra="";; esac; \
-	  $(SIM_DIR)/verilator/bench +test=$$run $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_DIR)/verilator/bench +test=$$run $$extra $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && $(call sim_verdict,$$log); then echo "pass $$run"; else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; \
