@@ -289,7 +289,8 @@ eco-xcheck: eco-sources
 	$(MAKE) --no-print-directory xcheck SIM_RTL_DIR=$(ECO_SOURCES)/rtl SIM_DIR=$(ECO_DIR)/sim
 
 eco-sim: eco-sources
-	$(MAKE) --no-print-directory sim SIM_RTL_DIR=$(ECO_SOURCES)/rtl SIM_BENCH=$(ECO_SOURCES)/tb/pim_canceller_tb.sv SIM_DIR=$(ECO_DIR)/sim
+	$(MAKE) --no-print-directory sim SIM_RTL_DIR=$(ECO_SOURCES)/rtl SIM_BENCH=$(ECO_SOURCES)/tb/pim_canceller_tb.sv SIM_DIR=$(ECO_DIR)/sim \
+	  SIM_PLUSARGS=+cases=$(ECO_SOURCES)/tests/cases
 
 eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco_bench$(SUFFIX)
