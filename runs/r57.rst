@@ -559,5 +559,7 @@ Not checked
 
 The sign-off's faults check was not run, so the table above comes from the same patches and runs and not from it.
 The faults ran at 941 ps in Verilator only. ``make eco-xcheck``, ``make eco-lockstep``, ``make eco-mutants``,
-coverage and gate-level simulation of the patched RTL were not run here. ``make eco-sim`` still reads the release
-3.1 cases, as the makefile stands at dd3f86f, and fails the ahb run, and it is a step of ``make signoff``.
+coverage and gate-level simulation of the patched RTL were not run here. At dd3f86f ``make eco-sim`` read the
+release 3.1 cases and failed the ahb run, and it is a step of ``make signoff``. Commit 5353b07 gives it the patched
+case folder (``SIM_PLUSARGS``), and it then passed 12 of 12 in 16.3 s, with the ahb log checking the monitor's
+results.
