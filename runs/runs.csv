@@ -69,3 +69,4 @@ r54,2026-12-22,57452b1,signoff,18.2,0.0,7.9,0,0,52684,7998.2,55.5,release 3.1: m
 r55,2026-12-22,989973b,simulation,,,,,,,,,release 3.2 RTL (eco/rtl.patch of ef86d3d) against release 3.1 in lock-step under the unpatched testbench: make eco-lockstep 12 of 12 runs pass; 1799616 clk and 677349 hclk edges on 11 ports of 178 bits; 8 accesses of the ahb run by the rule of the monitor switched off (read and write of 0x030; CTRL and IRQ_EN set; read back and cleared); 22 hclk edges of the handshake and 164 of hrdata by the rule; planted changes fail it; OKAY at 0x038 and ERRPOW_COUNT unseen
 r56,2026-12-22,a9f4a6b,signoff,25.7,0.0,8.2,0,,53085,8035.9,,release 3.2 ECO stage on the three release 3.1 layouts (rebuilt equal to r48): 700/803/721 cells added; 874/999/891 nets routed again; all three equivalent to the patched RTL; partial sign-off of the default ECO: 22 passed; frozen with 0 cells moved; power 29.805 mW; logic 18.707 mW; first build failed frozen (8 old cells shifted) and slew (62 scan_en pins) and was fixed; bench; coverage; mutants; gatesim; DRC and faults not run
 r57,2026-12-22,dd3f86f,simulation,,,,,,,,,release 3.2 testbench patch (65 new case phases; changed ahb and workload lines): make eco-bench 16 of 16 in 30 s; patched runs 12 of 12 in Verilator and the simulator at 941; 900 and 833 ps with hclk 2.5 ns and at exact 2; 3 and 4 to 1; 5 to 1 fails reset_clk and ahb on release 3.1 cases; faults 38 of 38 caught (22 min); six unobservable places not planted; make eco-sim reads the release 3.1 cases and fails ahb
+r58,2026-12-22,048ff53,signoff,25.7,0.0,8.4,0,0,53095,8036.1,55.9,whole sign-off of the three release 3.2 ECOs with --record in clean clones: SIGNOFF PASS with 30 passed each; faults 46/8/46; power 29.809/29.557/32.262 mW; logic 18.711/18.464/21.101 mW; cells added 704/801/726 with no old cell moved (the resizer had shifted them; old cells now locked through repair); own checks pass; first round at dd3f86f failed power and IR (workload run name); faults (saturation case left out of the copies) and record
