@@ -54,10 +54,18 @@ the error adder or of another release 3.1 cone is copied.
      - +10.4 ps
      - +10.2 ps
      - +8.7 ps
+   * - worst path from an error flop, SS, release 3.1
+     - +616.9 ps
+     - +466.5 ps
+     - +370.0 ps
    * - error flop to square register, SS
      - +128.4 ps
      - +70.9 ps
      - +161.4 ps
+   * - worst path into an error flop, SS, release 3.1
+     - +97.6 ps
+     - +87.6 ps
+     - +79.0 ps
    * - worst path into an error flop, SS
      - +96.5 ps
      - +79.8 ps
@@ -72,8 +80,9 @@ the error adder or of another release 3.1 cone is copied.
      - equivalent
 
 The path figures are those of the stage's own report on global-route parasitics
-(``eco_paths_repaired.rpt``). The error flops' paths of release 3.1 were not reported separately, so only the ECO
-side of that comparison stands here. The new cells sit between the canceller output and the register file, north
+(``eco_paths_repaired.rpt``). The release 3.1 rows come from the same report procedure and estimate run on the
+rebuilt release 3.1 databases (``make eco-baseline-paths``, commit dd69e0a, run record r58), where the error flops
+feed only the update columns. The new cells sit between the canceller output and the register file, north
 of the inner pilot SRAM (``doc/images/eco_default.png`` marks them on the default layout).
 
 First build and its failures
