@@ -205,9 +205,10 @@ chain of its leaf net. Shift setup at SS falls from +150.9, +146.3 and +84.4 ps 
 +64.9 ps. In all three the worst path of that mode is now the reset input ``rst_n`` to a bit of
 ``u_registers.response_value``, timed by ``set_max_delay`` at one ``clk`` period, and it passes the read multiplexer
 of the patch (``eco_patch_0633`` on the compact derivative, an AO221). Release 3.1's worst paths of that mode were not
-compared here. The release 3.1 figures come from run record r48. The new flops hang on the leaf nets of their gating
-with no buffer added, so the worst clock pin slew at TT rose from 22.2, 21.6 and 22.5 ps (r48) to the figures above,
-against the limit of 60 ps, on a new flop in the default and the grade. ``make eco-xcheck`` passed on the patched sources, and
+compared here. The release 3.1 figures come from run record r48. The worst clock pin slew at TT rose from 22.2, 21.6 and
+22.5 ps (r48) to the figures above, against the limit of 60 ps. In the default and the grade the worst pin is a new
+flop, which hangs on the leaf net of its gating with no buffer added. In the compact derivative it is an old flop
+on ``clknet_leaf_56_clk``, which gained no sink, and that was not traced further. ``make eco-xcheck`` passed on the patched sources, and
 ``make eco-sim`` passed 12 of 12 once it read the patched cases (run record r57).
 
 Not checked here
