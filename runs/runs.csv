@@ -70,3 +70,4 @@ r55,2026-12-22,989973b,simulation,,,,,,,,,release 3.2 RTL (eco/rtl.patch of ef86
 r56,2026-12-22,a9f4a6b,signoff,25.7,0.0,8.2,0,,53085,8035.9,,release 3.2 ECO stage on the three release 3.1 layouts (rebuilt equal to r48): 700/803/721 cells added; 874/999/891 nets routed again; all three equivalent to the patched RTL; partial sign-off of the default ECO: 22 passed; frozen with 0 cells moved; power 29.805 mW; logic 18.707 mW; first build failed frozen (8 old cells shifted) and slew (62 scan_en pins) and was fixed; bench; coverage; mutants; gatesim; DRC and faults not run
 r57,2026-12-22,dd3f86f,simulation,,,,,,,,,release 3.2 testbench patch (65 new case phases; changed ahb and workload lines): make eco-bench 16 of 16 in 30 s; patched runs 12 of 12 in Verilator and the simulator at 941; 900 and 833 ps with hclk 2.5 ns and at exact 2; 3 and 4 to 1; 5 to 1 fails reset_clk and ahb on release 3.1 cases; faults 38 of 38 caught (22 min); six unobservable places not planted; make eco-sim reads the release 3.1 cases and fails ahb
 r58,2026-12-22,048ff53,signoff,25.7,0.0,8.4,0,0,53095,8036.1,55.9,whole sign-off of the three release 3.2 ECOs with --record in clean clones: SIGNOFF PASS with 30 passed each; faults 46/8/46; power 29.809/29.557/32.262 mW; logic 18.711/18.464/21.101 mW; cells added 704/801/726 with no old cell moved (the resizer had shifted them; old cells now locked through repair); own checks pass; first round at dd3f86f failed power and IR (workload run name); faults (saturation case left out of the copies) and record
+r59,2026-12-23,52badbb,signoff,17.8,0.0,7.9,0,0,53410,,55.8,release run of release 3.2: make signoff --release in a clean clone with empty build and HOME: 7015 s; SIGNOFF PASS for the three release 3.1 layouts (30 passed) and the default and compact ECOs (31 passed); the grade ECO failed faults 17 of 46 on a full disk and gave SIGNOFF PASS 31 passed on a second start in the same clone (1753 s); own and RTL checks pass; release 3.1 DEFs equal r48; three hand-off manifests PASS
