@@ -2404,10 +2404,43 @@ The documents say that ``fft_tdata``, ``fft_tuser`` and ``fft_tlast`` come from 
 Synthesis with the grade's port paths timed from the registers' clock took its failing endpoints at global route from 35 to 1 (run record r52), but the routed grade signed off with 4.1 ps less setup slack at SS and 0.30 mW more logic power (run record r53), so every layout keeps its synthesis of release 3.0.
 The release run r54 signs all three layouts off, each byte for byte that of r48.
 
-Release 3.2 is in progress: the error power monitor of section "Error power monitor", added as a functional ECO on the three layouts of release 3.1, and not yet signed off.
+The figures of release 3.1 are those of run record r48, which the release runs r49 and r54 repeated byte for byte, at SS (0.63 V, 100 C) for setup and FF for hold unless stated.
+
+===============================  ==========================  ===================  ===================  ===================
+Target                           Specification               Default              Compact derivative   1.2 GHz grade
+===============================  ==========================  ===================  ===================  ===================
+Verdict, release run r54         SIGNOFF PASS                PASS                 PASS                 PASS
+Setup slack, func SS/TT/FF (ps)  0 or more                   +25.4/+223.8/+265.8  +22.6/+207.7/+245.5  +18.2/+129.3/+181.5
+Hold slack, func SS/TT/FF (ps)   0 or more                   +29.5/+16.2/+8.3     +27.8/+14.3/+7.4     +27.0/+15.9/+7.9
+Scan shift setup, SS/FF (ps)     at 100 MHz, 0 or more       +150.9/+537.1        +146.3/+517.0        +84.4/+437.0
+Insertion and skew at SS (ps)    at most 350 and 80 (aims    243.4 and 41.0       253.4 and 37.8       241.1 and 36.3
+                                 300 and 60)
+Clock pin slew at TT (ps)        at most 60                  22.2                 21.6                 22.5
+Power on the workload, TT (mW)   at most 31.0 (grade 35.0)   29.583               29.302               32.005
+Logic power (mW)                 at most 19.0 (grade 21.5)   18.485               18.209               20.844
+IR drop, M9 pins, VDD and VSS    at most 3% per rail         0.54% and 0.52%      0.67% and 0.55%      0.63% and 0.63%
+SLVT share of cells              at most 32%                 9.3%                 8.6%                 18.9%
+Utilization placed, routed       54% (derivative 75%) at     54.3%, 55.3%         74.9%, 76.3%         54.4%, 55.5%
+                                 the floorplan
+Cells synthesized, routed        about 49,000 (at most       45,667, 52,391       45,667, 52,205       45,503, 52,684
+                                 147,000)
+Hold cells, on scan inputs       scan inputs under 1,000     2,165, 407           2,057, 437           2,316, 416
+Pilot read path at SS (ps)       0 or more                   +91.9                +80.0                +47.5
+Die (um)                         1.4 times as tall as        154.8 x 214.9        132.1 x 183.6        154.8 x 214.9
+                                 wide; derivative at most                         (24,260.5 um²)
+                                 28,280 um²
+Throughput (Msample/s a branch)  at least 66.4 (grade 75.0)  66.42                66.42                75.03
+Coverage, mutants (r50, r54)     90%, 90%, 85% and 70%       98.5%, 97.2%, 90%    the default's, on    98.5%, 97.2%, 90%
+                                                             (27 of 30) and 95%   the same RTL         (27 of 30), 95%
+                                                             (19 of 20)                                (19 of 20), 833 ps
+===============================  ==========================  ===================  ===================  ===================
+
+Release 3.2 (commit 52badbb, release run r59) adds the error power monitor of section "Error power monitor" as a functional ECO on the three layouts of release 3.1.
 Its sources are those of release 3.1 with the patches of ``eco/`` applied to a copy (``make eco-sources``): the RTL, the model, the cases and the testbench.
 The netlist patch (``eco/errpow_patch.v``) holds the monitor's 123 registers and their logic at the register boundary, 617 cells at 941 ps and 641 at 833 ps, and one stage script (``flow/scripts/eco_patch.tcl``) enters it into each routed database of release 3.1.
-It adds 700, 803 and 721 cells with repair to the default, the compact derivative and the grade, routes 874, 999 and 891 nets again, and each final netlist is proved equal to the patched RTL (run record r56).
-A partial sign-off of the default's ECO passed 22 checks, with no cell of release 3.1 moved and 29.805 mW on the workload (r56), the patched bench passes every run, and the lock-step check against release 3.1 passes its twelve runs (r55).
+The old cells stay locked through the stage's placement and repair, and the stage stops if one of them moves (run record r58).
+It adds 704, 801 and 726 cells with repair to the default, the compact derivative and the grade, routes their changed nets again, moves no old cell, and each final netlist is proved equal to the patched RTL.
 Each layout's ECO has its own sign-off configuration (``signoff/pim_canceller_eco.toml``, ``_compact_eco`` and ``_fast_eco``, written by ``scripts/eco_signoff_configs.py``), ``make signoff`` builds and signs off the three layouts of release 3.1 and their three ECOs, and ``make handoff`` writes the views of release 3.2 from the ECO databases (``make handoff-3.1`` those of release 3.1).
-The whole sign-off of the three ECOs and the release run have not been run.
+Run record r57 gives the testbench patch and its 38 planted faults, r55 the lock-step check against release 3.1, and r56 the ECO stage.
+Run record r58 signs the three ECOs off with ``--record``, and r59 is the release run, in which all six configurations give SIGNOFF PASS, the grade's ECO on a second start after the machine's disk had filled during its faults check.
+With the monitor measuring branch 2 of the workload, logic power rises by 0.23, 0.25 and 0.26 mW to 18.711, 18.464 and 21.101 mW.
