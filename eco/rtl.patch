@@ -321,7 +321,31 @@
              end
              if (write_ecc_mask) begin
                  ecc_mask <= command_data[6:0];
-@@ -238,7 +254,8 @@
+@@ -222,23 +238,30 @@
+         end
+     end
+ 
+-    // a new request wins over a clear that completes in the same cycle
++    // The sequencer copies the pending clear at the edge that loads a symbol's shadow and reports its completion
++    // one cycle later. A request taken at the copying edge belongs to the next symbol, so the completion keeps it,
++    // and a new request in the cycle of the completion wins over it.
++    reg        coef_clear_taken;
++
+     always @(posedge clk) begin
+         if (rst) begin
+             coef_clear_pending <= 1'b0;
++            coef_clear_taken <= 1'b0;
+             resync_req <= 1'b0;
+         end else begin
+             if (write_ctrl & command_data[3]) begin
+                 coef_clear_pending <= 1'b1;
+             end else if (coef_clear_done) begin
+-                coef_clear_pending <= 1'b0;
++                coef_clear_pending <= coef_clear_taken;
+             end
++            coef_clear_taken <= write_ctrl & command_data[3];
+             resync_req <= write_ctrl & command_data[4];
+         end
      end
  
      // sticky status, an event wins over its clear
@@ -331,7 +355,7 @@
          ev_rx_clipped,
          ev_align_lost,
          ev_rx_framing,
-@@ -250,11 +267,11 @@
+@@ -250,11 +273,11 @@
          ev_tx_underrun,
          ev_tx_overrun
      };
@@ -345,7 +369,7 @@
              irq <= 1'b0;
          end else begin
              status <= (status & ~status_clear) | status_events;
-@@ -262,23 +279,38 @@
+@@ -262,23 +285,38 @@
          end
      end
  
