@@ -1,4 +1,4 @@
-// netlist patch of the error power monitor, as the release 3.2 RTL patch gives it
+// netlist patch of the error power monitor and of the kept coefficient clear request, as the RTL patch gives them
 // Inputs ending in _n are the QN nets of release 3.1 flops, *_next the old next states of the registers that
 // change, and each register's name is its RTL name with the unit's instance in front (registers__ for
 // u_registers). flow/scripts/eco_patch.tcl ties the ports to the routed database.
@@ -19,6 +19,9 @@ module errpow_patch (
     output wire [26:0] response_patched,
     input  wire        irq_next,
     output wire        irq_patched,
+    input  wire        coef_clear_done_n,
+    input  wire        coef_clear_pending_next,
+    output wire        coef_clear_pending_patched,
 
     input  wire        pend_cp_n,
     input  wire        pend_dmrs_n,
@@ -105,6 +108,20 @@ module errpow_patch (
 
     assign response_patched = response_next | ({27{register_read & ~rst_registers}} & read_extra);
     assign irq_patched = irq_next | (~rst_registers & registers__status[10] & registers__irq_en[10]);
+
+    // coefficient clear
+    // A completion leaves the pending bit set when a request was taken at the edge that copied it.
+    reg        registers__coef_clear_taken;
+
+    always @(posedge clk_registers) begin
+        if (rst_registers) begin
+            registers__coef_clear_taken <= 1'b0;
+        end else begin
+            registers__coef_clear_taken <= write_ctrl & command_data[3];
+        end
+    end
+
+    assign coef_clear_pending_patched = coef_clear_pending_next | (~rst_registers & ~coef_clear_done_n & registers__coef_clear_taken);
 
     // sequencer
     reg        sequencer__shadow_errpow_en;

@@ -217,6 +217,7 @@ bind_qn cp_count_n u_sequencer.cp_count 3
 bind_qn ref_ok_n u_pilot_buffer.ref_ok
 bind_qn rd_aligned_n u_align_buffer.rd_aligned
 bind_qn out_load_n u_sequencer.out_load
+bind_qn coef_clear_done_n u_sequencer.coef_clear_done
 bind_qn narrow_valid_n u_output.narrow_valid
 bind_qn sum_stage_branch_n u_output.sum_stage_branch 2
 bind_qn err_i_n u_output.err_i 8
@@ -234,6 +235,7 @@ for {set bit 0} {$bit < 27} {incr bit} {
     patch_next "response_next\[$bit\]" "response_patched\[$bit\]" "u_registers.response_value\[$bit\]"
 }
 patch_next irq_next irq_patched u_registers.irq
+patch_next coef_clear_pending_next coef_clear_pending_patched u_registers.coef_clear_pending
 
 # address inputs of the host-side map check, after their port buffers
 proc port_load_net {name} {
