@@ -468,8 +468,8 @@ Each command queued ahead of a transfer adds the time to execute it in the ``clk
      - 6 to 8 wait states
    * - coefficient read
      - 7 to 9 wait states
-   * - status event to ``irq``
-     - two ``clk`` cycles, then three or four ``hclk`` edges
+   * - STATUS bit set, to ``irq``
+     - the next rising ``clk`` edge, then the third or fourth rising ``hclk`` edge after it
    * - receive beat whose first clipped sample is in branch *b*, to ``rx_clipped`` set, pipeline idle
      - rising ``clk`` edge 22+4b after the edge that transferred the beat
    * - first beat of the symbol after a measured DMRS symbol, to ERRPOW, ERRPOW_COUNT and ``errpow_done``, pipeline idle
@@ -771,9 +771,10 @@ A register write that took effect is cleared by the reset, so after the reset ev
 A sample write that took effect stays in the pilot SRAM, and a lost one leaves the old word there.
 The host therefore repeats the setup after a reset of ``clk`` and rewrites any sample that it wrote around the reset.
 
-On the AHB port each transfer gets ERROR while the ``clk`` reset is seen through its synchronizer on ``hclk``, from about two ``hclk`` edges after ``rst_n`` falls until two or three ``hclk`` edges after it rises.
+On the AHB port each transfer gets ERROR while the ``clk`` reset is seen through its synchronizer on ``hclk``, that is, each transfer whose address phase is sampled from the third rising ``hclk`` edge after ``rst_n`` falls to the second after it rises, each bound one edge later if the synchronizer resolves late.
+A transfer sampled at the first or second edge after the fall is taken.
 A read waiting for its data then ends with ERROR, and commands still queued are lost.
-``irq`` falls, since STATUS is cleared.
+``irq`` falls at the third or fourth rising ``hclk`` edge after the first ``clk`` edge with ``rst_n`` low, since STATUS is cleared.
 The first transfer after that window is executed normally.
 
 Reset of ``hclk`` alone

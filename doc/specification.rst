@@ -516,7 +516,7 @@ Beat W goes to slot W mod 512, which is SRAM W[0] at address W[8:1].
 Receive numbering
 ~~~~~~~~~~~~~~~~~
 
-While the receive stream is unstarted, receive beats pass to the output uncancelled and adapt nothing (``aligned_rx`` is clear).
+While the receive stream is unstarted, receive beats pass to the output uncancelled and adapt nothing (``aligned_rx`` is clear), and their transmit sample is zero.
 The first symbol start starts the receive stream and is receive beat R = 0, with ``aligned_rx`` set.
 R increments with each processed receive beat.
 
@@ -538,9 +538,9 @@ Overwrite rule
 
 Transmit beat W is written only if W - q_next ≤ 511, where q_next is the transmit beat needed by the next receive beat not yet read.
 Otherwise the beat waits in the TX input buffer with ``tx_tready`` low, and ``tx_overrun`` is flagged in each cycle in which it waits.
-q_next is formed with the delay of the latest receive beat read, because the delay of the next beat is not known before its read, and that delay is zero after a reset.
+q_next is formed with the delay of the latest receive beat read, because the delay of the next beat is not known before its read, and that delay is zero after a reset and kept by a resynchronization.
 A delay of 511 therefore holds under FFT back-pressure.
-After a reset, transmit beats 0 to 511 can be written ahead of the first receive symbol start, and later ones wait.
+After a reset, transmit beats 0 to 511 can be written ahead of the first receive symbol start, and later ones wait, and after a resynchronization 512 beats less the kept delay.
 After a delay increase the first beats under the new delay can find their slot already overwritten, and they read zero and flag ``tx_underrun``, as the availability rule states.
 
 Lead
