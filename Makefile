@@ -115,7 +115,7 @@ early: $(LAYOUT)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early$(SUFFIX)
 
 # whole sign-off from a clean checkout
-# Every layout is built side by side with its ECO of release 3.2, with the cores shared out. The six databases are
+# Every layout is built side by side with its ECO of release 3.3, with the cores shared out. The six databases are
 # then signed off, two at a time since each sign-off run takes up to a third of the memory, each followed by its
 # own checks, and the RTL checks of both releases run once.
 # With --record the sign-off runs take turns, since each of them writes runs/signoff.csv. Each layout's
@@ -150,7 +150,7 @@ signoff: synth
 	echo "signoff: $$(( $$(date +%s) - started )) s, status $$status"; \
 	exit $$status
 
-# the layout, its views and the equivalence of its final netlist, and the same for its ECO of release 3.2
+# the layout, its views and the equivalence of its final netlist, and the same for its ECO of release 3.3
 signoff-build: final views equivalence-final eco eco-views eco-equivalence
 
 # the sign-off run of one layout, then its own checks
@@ -160,7 +160,7 @@ signoff-layout: signoff-build
 	$(MAKE) -k scan-shift final-checks model-compare || status=1; \
 	exit $$status
 
-# the sign-off run of the layout's ECO of release 3.2, then its own checks
+# the sign-off run of the layout's ECO of release 3.3, then its own checks
 ECO_SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME)_eco.toml
 ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/$(LAYOUT_NAME)_eco
 
@@ -198,7 +198,7 @@ HANDOFF := $(ROOT)/build/handoff$(SUFFIX)
 RUN ?=
 
 .PHONY: handoff handoff-layout
-# Release 3.2 is the ECO database of each layout, and make handoff writes its views. make handoff-3.1 writes
+# Release 3.3 is the ECO database of each layout, and make handoff writes its views. make handoff-3.1 writes
 # those of release 3.1.
 define handoff_recipe
 	rm -rf $(1)
@@ -228,7 +228,7 @@ handoff-layout: final views
 eco-handoff-layout: eco eco-views
 	$(call handoff_recipe,$(HANDOFF)_eco,$(ECO_LAYOUT),$(ECO_SIGNOFF_RUN),$(LAYOUT_NAME)_eco)
 
-# release 3.2 sources
+# release 3.3 sources
 # The release 3.1 sources stay as they are. A copy of them takes the patches of eco/, and only files
 # whose content changed are replaced, so that later stages see no new dates.
 ECO_DIR := $(ROOT)/build/eco
@@ -260,7 +260,7 @@ eco-edit: eco-sources
 eco-patches:
 	scripts/eco_patches.sh $(ECO_EDIT)
 
-# release 3.2 model and cases: the patched model's unit tests, then the patched generator run in a copy of the
+# release 3.3 model and cases: the patched model's unit tests, then the patched generator run in a copy of the
 # patched sources, whose cases must equal the patched ones, like cases-check for release 3.1
 ECO_CASES_CHECK := $(ECO_DIR)/cases-check
 
