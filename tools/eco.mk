@@ -1,4 +1,5 @@
-# release 3.2: the error power monitor as a functional ECO on the routed database of the chosen layout
+# release 3.3: the error power monitor and the kept coefficient clear request as a functional ECO on the routed
+# database of the chosen layout
 # The ECO of each layout builds in build/LAYOUT_eco. The default and the compact derivative share the reference
 # netlist of the patched RTL, as they share the netlist of release 3.1.
 ECO_BUILD := $(BUILD_DIR)_eco

@@ -54,7 +54,7 @@ lockstep:
 	  "$$unknown_total bit-edges unknown on both sides"; \
 	test $$runs -gt 0 && test $$failed -eq 0
 
-# release 3.1 RTL of this tree and the patched RTL of release 3.2 side by side under the unpatched testbench,
+# release 3.1 RTL of this tree and the patched RTL of release 3.3 side by side under the unpatched testbench,
 # every output at every edge but the accesses that the error power monitor's rule covers
 ECO_LOCKSTEP_DIR ?= $(LOCKSTEP_ROOT)/build/eco/lockstep
 ECO_LOCKSTEP_CURRENT ?= $(LOCKSTEP_ROOT)/eco/design.json
