@@ -5,12 +5,13 @@ The PIM canceller has three AXI4-Stream ports on ``clk`` (transmit in, receive i
 This document gives what can be seen at these ports and in the registers, fully enough to verify the block from it.
 The function behind them is given in the PIM canceller specification.
 
-This document describes release 3.2.
+This document describes release 3.3.
 Release 1.1 added the receive clipping hold, with ``clip_hold`` in CTRL[5], ``rx_clipped`` in STATUS[9] and its enable in IRQ_EN[9].
 The ports, their timing, the ID value and every other register and behaviour are those of release 1.0, in which these three bits read as zero and ignore writes.
 Releases 2.0 and 2.1 changed nothing at the ports.
 Release 3.2 adds the error power monitor, with ``errpow_en`` and ``errpow_branch`` in CTRL[8:6], ``errpow_done`` in STATUS[10], its enable in IRQ_EN[10], and the registers ERRPOW and ERRPOW_COUNT (section Error power monitor).
 With ``errpow_en`` clear it differs from release 3.1 only in the accesses that section Error power monitor lists.
+Release 3.3 keeps a coefficient clear request that misses the shadow of the symbol start at which a pending clear completes, which releases up to 3.2 dropped (section CTRL).
 Release 3.0 drives the data ports of the output stream through a multiplexer (section Ports), which changes what they show between transfers (section Output between transfers), and its 1.2 GHz speed grade runs ``clk`` at 833 ps with the same external delays.
 
 
@@ -579,7 +580,7 @@ CTRL
 
 Writing 1 to ``coef_clear`` requests that all coefficients of all branches be cleared at the next symbol start, and the bit reads 1 until that happens.
 Writing 0 to it has no effect.
-A new request in the cycle in which a pending clear completes wins, so the bit stays set and the clear repeats at the following symbol start.
+A request that misses the shadow of the symbol start at which a pending clear completes is kept, so the bit stays set and the clear repeats at the following symbol start with the request's other fields (PIM canceller specification, section Register writes at a symbol boundary).
 Writing 1 to ``resync`` resynchronizes the transmit and receive numbering in the cycle after the register update, and the bit reads 0.
 The host may request it while both streams carry beats, and the beats in flight are treated as section Requests that meet states.
 

@@ -1665,7 +1665,7 @@ The planted fault ``narrow_reads_outside_valid`` still fails it with "first fft_
 Lock-step against release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock-step run of release 3.2 (``make eco-lockstep``) places the release 3.1 RTL of ``rtl/`` and the patched RTL of ``make eco-sources`` under the unpatched testbench, on its twelve runs.
+The lock-step run of releases 3.2 and 3.3 (``make eco-lockstep``) places the release 3.1 RTL of ``rtl/`` and the patched RTL of ``make eco-sources`` under the unpatched testbench, on its twelve runs.
 Both sides take every input from the testbench, and the testbench sees the release 3.1 outputs, because its cases expect release 3.1 in the accesses where section Monitor switched off lets the two differ.
 Every output port, stream payloads included, must equal release 3.1 at each rising and falling edge of ``clk`` and ``hclk``, with the values settled before the edge, except in the accesses below.
 A current bit that is unknown where release 3.1 is known is a difference.
@@ -1701,6 +1701,7 @@ The summary lists every access compared by the rule, with the response and data 
 Only the ahb run touches the new registers and bits, with a read and a write of 0x030, reads of CTRL and IRQ_EN with the new bits set, and the four writes that set and clear them (run record r55).
 No symbol starts while its ``errpow_en`` is written set.
 No run accesses 0x034 or 0x038, so a patched RTL that answers OKAY at 0x038 or reads ERRPOW_COUNT wrongly passes this check, and those accesses are left to the release 3.2 testbench.
+The kept clear request of release 3.3 differs from release 3.1 only where a clear request misses the shadow of the symbol start at which a pending clear completes, and the twelve unpatched runs pass against release 3.1 with it (run record r60), so that case is left to the patched alignment run.
 
 Verification at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2287,6 +2288,11 @@ That beat is cancelled with the old alignment, and the beats after it pass uncan
 No port shows the crossing of the CTRL write before the resynchronization acts (``tx_tready`` falls one cycle after it), so the testbench cannot wait on the observed crossing.
 It places the write by the register update at the fifth ``clk`` edge after the data phase, and the case is built so that an update at the sixth edge moves the read out of the resynchronization cycle with the same outcome, so it holds for both latencies that the interface gives.
 The symbol-start case above depends on that latency, and an update one edge earlier or later makes it fail rather than pass unseen.
+
+From release 3.3 the alignment run also places a CTRL write that sets ``coef_clear`` and ``cancel_en`` while a clear is pending, so that its update comes from two edges before the edge that loads the shadow of a symbol start to two edges after it.
+The testbench checks every output beat and reads CTRL inside the two symbols after the write, so a write whose clear and ``cancel_en`` reach different symbol starts fails.
+The update at the shadow-load edge meets the completion of the pending clear, and the planted fault ``clear_taken_dropped`` fails there.
+Like the resynchronization cases it places the update at the fifth ``clk`` edge, and a sixth-edge update was not simulated.
 
 The align_lost run lasts 571,631 ``clk`` cycles.
 In the release run r27 the twelve runs took 5.4 s of simulation in the sign-off's bench, of which align_lost took 3.2 s, against the limit of 40 s, and each start of align_lost took 49 to 60 s in the gate-level check on the synthesized netlist and 62 to 66 s on the ECO netlist.
