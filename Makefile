@@ -161,11 +161,12 @@ signoff-layout: signoff-build
 	exit $$status
 
 # the sign-off run of the layout's ECO of release 3.3, then its own checks
+# The frozen check compares with the base layout's final DEF, so the base layout's final stage is made too.
 ECO_SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME)_eco.toml
 ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/$(LAYOUT_NAME)_eco
 
 .PHONY: eco-signoff-layout
-eco-signoff-layout: eco eco-views eco-equivalence
+eco-signoff-layout: final eco eco-views eco-equivalence
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN); \
 	status=$$?; \
 	$(MAKE) -k eco-scan-shift eco-final-checks eco-model-compare || status=1; \
