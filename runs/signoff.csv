@@ -45,47 +45,47 @@ pim_canceller_fast,synth_cells,45503
 pim_canceller_fast,timed_endpoints,36184
 pim_canceller_fast,wire_length_um,457091
 pim_canceller_compact_eco,bench_branch_msps,66.42
-pim_canceller_compact_eco,cell_area_um2,8004.03
+pim_canceller_compact_eco,cell_area_um2,8007.19
 pim_canceller_compact_eco,core_area_um2,22915.2
 pim_canceller_compact_eco,die_area_um2,24260.5
-pim_canceller_compact_eco,excepted_endpoints,9084
+pim_canceller_compact_eco,excepted_endpoints,9086
 pim_canceller_compact_eco,exceptions,14
-pim_canceller_compact_eco,hold_slack_ns,0.008951
-pim_canceller_compact_eco,logic_power_mw,18.4638
+pim_canceller_compact_eco,hold_slack_ns,0.00903
+pim_canceller_compact_eco,logic_power_mw,18.4753
 pim_canceller_compact_eco,max_delays_ns,0.941
 pim_canceller_compact_eco,period_ns,0.941
-pim_canceller_compact_eco,power_mw,29.5566
-pim_canceller_compact_eco,setup_slack_ns,0.022719
-pim_canceller_compact_eco,synth_cells,46594
-pim_canceller_compact_eco,timed_endpoints,36676
-pim_canceller_compact_eco,wire_length_um,421125
+pim_canceller_compact_eco,power_mw,29.5681
+pim_canceller_compact_eco,setup_slack_ns,0.022538
+pim_canceller_compact_eco,synth_cells,46309
+pim_canceller_compact_eco,timed_endpoints,36680
+pim_canceller_compact_eco,wire_length_um,419998
 pim_canceller_fast_eco,bench_branch_msps,75.03
-pim_canceller_fast_eco,cell_area_um2,8100.85
+pim_canceller_fast_eco,cell_area_um2,8097.91
 pim_canceller_fast_eco,core_area_um2,31694.9
 pim_canceller_fast_eco,die_area_um2,33273.5
-pim_canceller_fast_eco,excepted_endpoints,9084
+pim_canceller_fast_eco,excepted_endpoints,9086
 pim_canceller_fast_eco,exceptions,14
-pim_canceller_fast_eco,hold_slack_ns,0.007913
-pim_canceller_fast_eco,logic_power_mw,21.1014
+pim_canceller_fast_eco,hold_slack_ns,0.008188
+pim_canceller_fast_eco,logic_power_mw,21.0983
 pim_canceller_fast_eco,max_delays_ns,0.833
 pim_canceller_fast_eco,period_ns,0.833
-pim_canceller_fast_eco,power_mw,32.2621
-pim_canceller_fast_eco,setup_slack_ns,0.017819
-pim_canceller_fast_eco,synth_cells,45890
-pim_canceller_fast_eco,timed_endpoints,36676
-pim_canceller_fast_eco,wire_length_um,463629
+pim_canceller_fast_eco,power_mw,32.259
+pim_canceller_fast_eco,setup_slack_ns,0.017325
+pim_canceller_fast_eco,synth_cells,46279
+pim_canceller_fast_eco,timed_endpoints,36680
+pim_canceller_fast_eco,wire_length_um,463674
 pim_canceller_eco,bench_branch_msps,66.42
-pim_canceller_eco,cell_area_um2,8036.13
+pim_canceller_eco,cell_area_um2,8040.74
 pim_canceller_eco,core_area_um2,31694.9
 pim_canceller_eco,die_area_um2,33273.5
-pim_canceller_eco,excepted_endpoints,9084
+pim_canceller_eco,excepted_endpoints,9086
 pim_canceller_eco,exceptions,14
-pim_canceller_eco,hold_slack_ns,0.008353
-pim_canceller_eco,logic_power_mw,18.7111
+pim_canceller_eco,hold_slack_ns,0.008233
+pim_canceller_eco,logic_power_mw,18.7149
 pim_canceller_eco,max_delays_ns,0.941
 pim_canceller_eco,period_ns,0.941
-pim_canceller_eco,power_mw,29.8086
-pim_canceller_eco,setup_slack_ns,0.025748
-pim_canceller_eco,synth_cells,46594
-pim_canceller_eco,timed_endpoints,36676
-pim_canceller_eco,wire_length_um,459724
+pim_canceller_eco,power_mw,29.8125
+pim_canceller_eco,setup_slack_ns,0.025505
+pim_canceller_eco,synth_cells,46309
+pim_canceller_eco,timed_endpoints,36680
+pim_canceller_eco,wire_length_um,461005
