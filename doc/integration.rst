@@ -931,22 +931,22 @@ Its logic power keeps a margin of 0.66 mW to its goal of 21.5 mW, and its supply
 The FFT data ports of every layout come from the output buffer's multiplexer, as section "Output stream in all three
 layouts" gives, and the testbench of release 3.1 checks what they show while ``fft_tvalid`` is low.
 
-Release 3.2: the error power monitor
-------------------------------------
+Releases 3.2 and 3.3: the error power monitor and the kept clear request
+------------------------------------------------------------------------
 
-Release 3.2 adds an error power monitor as a functional ECO on the three layouts of release 3.1, and is signed off:
-the release run r59 gave SIGNOFF PASS for the three ECO databases as for the three layouts of release 3.1. The
-views of release 3.2 stand, written from the ECO databases by ``make handoff`` into ``build/handoff_eco``,
-``build/handoff_compact_eco`` and ``build/handoff_fast_eco``, and they replace those of release 3.1 for a chip that
-takes the monitor. The pins, outline, macros and supply plan stay those of release 3.1, since the ECO moves no cell
-and changes no pin.
+Release 3.2 adds an error power monitor as a functional ECO on the three layouts of release 3.1, and release 3.3
+repeats that ECO with one more register, which keeps a coefficient clear request that release 3.2 could drop
+(PIM canceller interface, section CTRL). The views of release 3.3 stand, written from the ECO databases by ``make
+handoff`` into ``build/handoff_eco``, ``build/handoff_compact_eco`` and ``build/handoff_fast_eco``, and they replace
+those of releases 3.1 and 3.2 for a chip that takes the monitor. The pins, outline, macros and supply plan stay those
+of release 3.1, since the ECO moves no cell and changes no pin.
 
 The host sees two new read-only registers, ERRPOW (0x030) and ERRPOW_COUNT (0x034), the fields ``errpow_en`` and
 ``errpow_branch`` in CTRL[8:6], ``errpow_done`` in STATUS[10] and its enable in IRQ_EN[10] (PIM canceller interface,
 section Error power monitor). With ``errpow_en`` clear the block answers 0x030 and 0x034 with OKAY where release 3.1
 gave ERROR, and reads CTRL[8:6] and IRQ_EN[10] back, and nothing else changes at the ports. With the monitor
-measuring one branch of the workload, logic power rises by 0.23, 0.25 and 0.26 mW in the default, the compact
-derivative and the grade, to 18.711, 18.464 and 21.101 mW (run record r59).
+measuring one branch of the workload, logic power rises by 0.23, 0.27 and 0.25 mW against release 3.1 in the
+default, the compact derivative and the grade, to 18.715, 18.475 and 21.098 mW (run records r61 and r62).
 
 
 Caveats

@@ -2446,7 +2446,14 @@ Its sources are those of release 3.1 with the patches of ``eco/`` applied to a c
 The netlist patch (``eco/errpow_patch.v``) holds the monitor's 123 registers and their logic at the register boundary, 617 cells at 941 ps and 641 at 833 ps, and one stage script (``flow/scripts/eco_patch.tcl``) enters it into each routed database of release 3.1.
 The old cells stay locked through the stage's placement and repair, and the stage stops if one of them moves (run record r58).
 It adds 704, 801 and 726 cells with repair to the default, the compact derivative and the grade, routes their changed nets again, moves no old cell, and each final netlist is proved equal to the patched RTL.
-Each layout's ECO has its own sign-off configuration (``signoff/pim_canceller_eco.toml``, ``_compact_eco`` and ``_fast_eco``, written by ``scripts/eco_signoff_configs.py``), ``make signoff`` builds and signs off the three layouts of release 3.1 and their three ECOs, and ``make handoff`` writes the views of release 3.2 from the ECO databases (``make handoff-3.1`` those of release 3.1).
+Each layout's ECO has its own sign-off configuration (``signoff/pim_canceller_eco.toml``, ``_compact_eco`` and ``_fast_eco``, written by ``scripts/eco_signoff_configs.py``), ``make signoff`` builds and signs off the three layouts of release 3.1 and their three ECOs, and ``make handoff`` wrote the views of release 3.2 from the ECO databases (``make handoff-3.1`` those of release 3.1).
 Run record r57 gives the testbench patch and its 38 planted faults, r55 the lock-step check against release 3.1, and r56 the ECO stage.
 Run record r58 signs the three ECOs off with ``--record``, and r59 is the release run, in which all six configurations give SIGNOFF PASS, the grade's ECO on a second start after the machine's disk had filled during its faults check.
 With the monitor measuring branch 2 of the workload, logic power rises by 0.23, 0.25 and 0.26 mW to 18.711, 18.464 and 21.101 mW.
+
+Release 3.3 (commit d0280ce, release run r62) keeps a coefficient clear request that misses the shadow of the symbol start at which a pending clear completes, which release 3.2 dropped while the request's other CTRL fields reached the next symbol (PIM canceller interface, section CTRL).
+The register file gains one register, a copy of the request that the completion leaves pending, in the RTL patch and in the netlist patch, and the same stage enters the patch of release 3.3 into the same release 3.1 databases, so release 3.3 replaces release 3.2 in every layout (run record r60).
+It adds 733, 819 and 708 cells, moves no old cell, and each final netlist is proved equal to the patched RTL.
+The alignment run gains a clear race at five spacings around the shadow-load edge, which fails on the release 3.2 RTL at that edge alone, and the planted fault ``clear_taken_dropped`` fails it (run record r60).
+Run record r61 signs the three ECOs off with ``--record``, and r62 is the release run, in which all six configurations give SIGNOFF PASS, the default layout of release 3.1 on a second start after the kernel had stopped its first for lack of memory.
+With the monitor measuring branch 2 of the workload, logic power is 18.715, 18.475 and 21.098 mW.

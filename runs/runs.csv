@@ -73,3 +73,4 @@ r58,2026-12-22,048ff53,signoff,25.7,0.0,8.4,0,0,53095,8036.1,55.9,whole sign-off
 r59,2026-12-23,52badbb,signoff,17.8,0.0,7.9,0,0,53410,,55.8,release run of release 3.2: make signoff --release in a clean clone with empty build and HOME: 7015 s; SIGNOFF PASS for the three release 3.1 layouts (30 passed) and the default and compact ECOs (31 passed); the grade ECO failed faults 17 of 46 on a full disk and gave SIGNOFF PASS 31 passed on a second start in the same clone (1753 s); own and RTL checks pass; release 3.1 DEFs equal r48; three hand-off manifests PASS
 r60,2026-12-23,4f50258,signoff,25.5,0.0,8.2,0,,53124,,,release 3.3: coef_clear_taken keeps a clear request taken at the shadow-load edge (39042ab); the alignment run's clear race at offsets +1 to -3 fails only at -1 on the release 3.2 RTL and passes with the fix (eco-sim 12/12; bench 16/16 at 941 and 833 ps); planted fault clear_taken_dropped; eco-lockstep 12/12; ECO stage on the three release 3.1 layouts (rebuilt equal to r48): 124 new registers; 733/819/708 cells added; no old cell moved; all equivalent; slack and electrical +25.5/+22.5/+17.3 ps setup
 r61,2026-12-23,c6e308a,signoff,25.5,0.0,8.2,0,0,53124,8040.7,55.6,whole sign-off of the three release 3.3 ECOs with --record in clean clones: compact SIGNOFF PASS 30 passed; default and grade FAIL on frozen and goals alone (base final DEF not built by make eco-signoff-layout; fixed in c6e308a) and frozen 6/6 after make final; faults 47/8/47; power 29.812/29.568/32.259 mW; logic 18.715/18.475/21.098 mW; own checks pass
+r62,2026-12-23,d0280ce,signoff,17.3,0.0,8.2,0,0,53392,,55.8,release run of release 3.3: make signoff --release in a clean clone with empty build and HOME: 6615 s; SIGNOFF PASS for the three ECOs (31 passed) and the compact and grade layouts of release 3.1 (30 passed); the default layout's sign-off was killed for lack of memory (a CI run beside it) and gave SIGNOFF PASS 30 passed on a second start in the same clone; own and RTL checks pass; release 3.1 DEFs equal r48; three hand-off manifests PASS
